@@ -1,0 +1,599 @@
+Abidjan-ZSE interface
+=====================
+
+Abidjan-ZSE is the hit-map zero-suppression encoder of a 256 x 256 hybrid pixel
+matrix. The top level ``zse_top`` reads the matrix in four strips of 64 columns,
+one strip per instance of the hardened partition ``zse_strip`` (``u_strip0`` to
+``u_strip3``, strip 0 at the left), and sends one framed 64-bit word stream to
+the serializers. This note gives everything that is seen at the ports and the
+registers. Every clock edge named here is a rising edge of ``clk`` unless
+another clock is named.
+
+Top-level ports
+---------------
+
+All ports are synchronous to ``clk`` except the AXI4-Lite port, which is
+synchronous to ``s_axi_aclk``, and the two reset inputs, whose assertion is
+asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - bottom centre
+     - Core clock, 75 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - left
+     - Core reset, active low
+   * - ``s_axi_aresetn``
+     - in
+     - 1
+     - left
+     - AXI reset, active low
+   * - ``mtx_hit``
+     - in
+     - 64
+     - top
+     - Hit bits, strip s on bits 16s to 16s+15
+   * - ``mtx_count``
+     - in
+     - 768
+     - top
+     - 12-bit counts, strip s on bits 192s to 192s+191
+   * - ``mtx_valid``
+     - in
+     - 4
+     - top
+     - Beat valid, bit s for strip s
+   * - ``mtx_read``
+     - out
+     - 1
+     - top
+     - Group request
+   * - ``mtx_row``
+     - out
+     - 8
+     - top
+     - Row of the request
+   * - ``mtx_group``
+     - out
+     - 2
+     - top
+     - Group within the row
+   * - ``frame_trigger``
+     - in
+     - 1
+     - left
+     - Frame trigger, a rising edge starts one frame
+   * - ``link_data``
+     - out
+     - 64
+     - bottom
+     - Link word
+   * - ``link_valid``
+     - out
+     - 1
+     - bottom
+     - Link word valid
+   * - ``link_last``
+     - out
+     - 1
+     - bottom
+     - Marks the frame trailer
+   * - ``link_ready``
+     - in
+     - 1
+     - bottom
+     - The serializer takes the word
+   * - ``s_axi_*``
+     - both
+     - 
+     - left
+     - AXI4-Lite slave, 12-bit address, 32-bit data
+   * - ``s_axi_aclk``
+     - out
+     - 1
+     - left
+     - Half-rate clock for the AXI4-Lite master, 37.5 MHz
+   * - ``scan_en``
+     - in
+     - 1
+     - right
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_mode``
+     - in
+     - 1
+     - right
+     - Test mode, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - right
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - right
+     - Scan chain outputs
+
+The AXI4-Lite port has ``s_axi_awaddr[11:0]``, ``s_axi_awprot[2:0]``,
+``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_wdata[31:0]``,
+``s_axi_wstrb[3:0]``, ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_bresp[1:0]``,
+``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_araddr[11:0]``, ``s_axi_arprot[2:0]``,
+``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``,
+``s_axi_rvalid`` and ``s_axi_rready``. The protection inputs are not used.
+
+Clocks
+------
+
+``clk`` is the only clock input. ``clk_axi`` is ``clk`` through a clock gate
+that is open on alternate cycles, so it has one pulse every two ``clk``
+cycles. ``s_axi_aclk`` is driven by a toggle register beside its pin and rises
+at the ``clk`` edges at which ``clk_axi`` rises, with a 50% duty cycle. The
+AXI4-Lite master samples the ``s_axi_*`` inputs of the block and drives its
+own on the rising edge of ``s_axi_aclk``. An "AXI cycle" below is one period of
+``s_axi_aclk``.
+
+Matrix interface
+----------------
+
+The sequencer issues one group request per cycle at most to all four strips
+together. A request is one cycle of ``mtx_read`` high, with ``mtx_row`` and
+``mtx_group``, all three driven from registers. A frame is the 1,024 requests
+from row 0 group 0 to row 255 group 3, in that order, with row r group j being
+group ``g = 4r + j`` of the frame. Group j of a strip s holds pixels ``p`` = 0 to
+15 of columns ``64s + 16j + p``.
+
+The matrix answers every request with exactly one beat on each strip, in
+request order. For a request shown after edge E, the beat of strip s is on
+``mtx_valid[s]``, ``mtx_hit[16s+15:16s]`` and ``mtx_count[192s+191:192s]`` for
+exactly one cycle, and is captured at one of the edges E+1 to E+4. Strips may
+answer with different latencies. Pixel p has hit bit ``mtx_hit[16s+p]`` and
+count ``mtx_count[192s+12p+11:192s+12p]``. The count of a pixel without a hit
+is ignored. A beat that comes without an outstanding request is an error of
+the matrix and is not defined here.
+
+The sequencer holds a credit count for each strip and issues a request only
+when every strip has a credit, so no beat is ever dropped. The credit loop and
+its depth are in the specification. With empty frames and ``link_ready`` high
+the requests of one frame come on 1,024 consecutive cycles.
+
+Link interface
+--------------
+
+``link_valid``, ``link_data`` and ``link_last`` come from registers. A word is
+taken at an edge at which ``link_valid`` and ``link_ready`` are both high. Once
+``link_valid`` is high, it stays high, and ``link_data`` and ``link_last`` stay
+unchanged, until the word is taken, except at a core reset, which drops
+``link_valid`` within the cycle in which ``rst_n`` falls.
+
+Each frame is sent as one frame header, the strips' bursts, and one trailer:
+
+.. list-table:: Frame header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - Frame number, counted from 0 after a core reset, modulo 65,536
+   * - 31:16
+     - Frame tag, the value of ``TAG`` when the frame started
+   * - 32
+     - First frame: the changes of this frame are coded against an occupancy of zero
+   * - 39:33
+     - Zero
+   * - 63:40
+     - Sync pattern ``24'hC35A96``
+
+.. list-table:: Frame trailer (``link_last`` high)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - CRC-32 of the frame
+   * - 47:32
+     - Word count: the words from the frame header to the word before the trailer, both included
+   * - 55:48
+     - Zero
+   * - 63:56
+     - Marker ``8'hE7``
+
+The CRC-32 uses the polynomial 0x04C11DB7 in the zlib convention (reflected,
+initial value and final XOR 0xFFFFFFFF) over the eight bytes of each word from
+the frame header to the word before the trailer, least significant byte first.
+In Python it is ``zlib.crc32(b"".join(w.to_bytes(8, "little") for w in words))``.
+
+Between the header and the trailer come whole bursts of the four strips, in
+the order in which the merger granted them. A burst is one burst header and
+up to ``BURST_WORDS`` payload words of one strip:
+
+.. list-table:: Burst header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - Frame number
+   * - 31:16
+     - Frame tag
+   * - 32
+     - First frame
+   * - 34:33
+     - Strip number
+   * - 35
+     - First burst of the strip's frame
+   * - 41:36
+     - ``BURST_WORDS``
+   * - 55:42
+     - Zero
+   * - 63:56
+     - Marker ``8'hB5``
+
+Every strip sends at least one burst in each frame. A frame carries exactly
+the bursts of its own frame number, and the frame header repeats the frame
+number, tag and first-frame flag of those burst headers.
+
+Strip stream
+~~~~~~~~~~~~
+
+Each strip codes its 1,024 groups of a frame into one bit stream. Stream bit k
+is bit ``k mod 64`` of payload word ``k / 64``. Every field below is written
+least significant bit first, so a field of n bits with value v takes stream
+bits ``k`` to ``k+n-1`` with bit ``k+i`` equal to bit i of v.
+
+A group is non-empty when it has a hit or a change. The change bit of pixel p
+is its hit bit XOR its occupancy in the previous frame of that strip, taken as
+zero in a first frame. Each non-empty group g gives one record:
+
+1. A skip code for the distance ``d = g - g_prev``, where ``g_prev`` is the last
+   non-empty group of the frame, or -1 for the first record.
+2. For each changed pixel in increasing pixel order, a change code holding the
+   in-group delta: the pixel number for the first changed pixel of the group,
+   otherwise the pixel number less that of the previous changed pixel, less 1.
+3. A terminator bit, 0.
+4. For each pixel with a hit, in increasing pixel order, its 12-bit count.
+
+.. list-table:: Codes
+   :header-rows: 1
+
+   * - Code
+     - Bits
+     - Layout (bit 0 first)
+   * - Short skip, d = 1 to 8
+     - 4
+     - 0, then ``d - 1`` in 3 bits
+   * - Long skip, d = 9 to 1,032
+     - 11
+     - 1, then ``d - 9`` in 10 bits
+   * - Change
+     - 5
+     - 1, then the delta in 4 bits
+   * - Terminator
+     - 1
+     - 0
+   * - Count
+     - 12
+     - the count
+
+After the last record the strip writes an end code, a skip code whose distance
+points to group 1,024 (``d = 1024 - g_prev``, 1,025 for an empty strip frame).
+No change code, terminator or count follows it. The word that holds the end
+code's last bit is the strip's last word, and its higher bits are zero. A
+record is 284 bits at most.
+
+The strip writes a burst header before payload word i whenever i is a
+multiple of ``BURST_WORDS``, so a burst holds ``BURST_WORDS`` payload words,
+except the strip frame's last burst, which ends with the last word. A decoder
+finds that end from the end code. The decoder rebuilds each strip's hits as
+the change bits XOR its own copy of the previous frame's hits, starting from
+zero in a first frame.
+
+Registers
+---------
+
+The registers are 32 bits wide on word addresses. Unused bits read 0 and are
+ignored on write. ``s_axi_wstrb`` selects the bytes written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - ``0x5A5E0001``
+     - Block identifier and version
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - ``0x00000001``
+     - [0] ``TRIG_EN``: rising edges of ``frame_trigger`` start frames. [1] ``CONTINUOUS``: a new frame starts as soon as the last request of the previous one is issued
+   * - 0x008
+     - ``COMMAND``
+     - WO
+     - 
+     - [0] ``TRIGGER``: start one frame. [1] ``CLEAR``: the next frame to start is a first frame. Writing 1 acts once, reads give 0
+   * - 0x00C
+     - ``TAG``
+     - RW
+     - ``0x00000000``
+     - [15:0] tag copied into the headers of each frame that starts later
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - 
+     - [0] frame running (requests still to issue). [1] datapath busy. [2] clock gates open. [3] trigger pending. [4] clear pending
+   * - 0x014
+     - ``FRAMES_STARTED``
+     - RO
+     - 0
+     - [15:0] frames started since the last core reset, modulo 65,536
+   * - 0x018
+     - ``FRAMES_SENT``
+     - RO
+     - 0
+     - [15:0] trailers taken by the link since the last core reset, modulo 65,536
+   * - 0x01C
+     - ``TRIG_DROPPED``
+     - RO
+     - 0
+     - [15:0] triggers dropped because one was already pending, held at 65,535
+   * - 0x020
+     - ``SCRATCH``
+     - RW
+     - 0
+     - [31:0] free for software
+
+``CTRL``, ``TAG`` and ``SCRATCH`` are reset by the AXI reset. The status and
+count registers are reset by the core reset, and read through the AXI port they
+lag the core by two cycles at most. An access to any other address is answered
+with ``SLVERR`` and changes nothing. Every other access gives ``OKAY``.
+
+The port accepts a write when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both
+high and no write response is waiting, by raising ``s_axi_awready`` and
+``s_axi_wready`` together for one AXI cycle, and gives ``s_axi_bvalid`` in the
+next AXI cycle. It accepts a read when ``s_axi_arvalid`` is high and no read
+data is waiting, and gives ``s_axi_rvalid`` in the next AXI cycle. Reads and
+writes are independent. A register is written at the AXI cycle edge at which
+its write is accepted.
+
+Triggers and frames
+-------------------
+
+A trigger comes from a rising edge of ``frame_trigger`` while ``TRIG_EN`` is
+1, or from a write of 1 to ``COMMAND.TRIGGER``. Both in the same cycle count as
+one trigger. When a trigger comes while no frame is running and no trigger is
+pending, the frame starts: the gates open if they were closed, and the first
+request follows at least two cycles after the trigger. When a frame is running,
+the trigger is held as pending and starts the next frame as soon as the last
+request of the running frame has been issued. A trigger that comes while one
+is pending is dropped and counted in ``TRIG_DROPPED``. With ``CONTINUOUS`` set,
+each frame's last request is followed by the next frame's start without a
+trigger.
+
+Each frame samples ``TAG`` and the first-frame state when it starts. After a
+core reset, and after a write of 1 to ``COMMAND.CLEAR``, the next frame to
+start is a first frame. The frames after it are not, until the next clear or
+core reset.
+
+The clock gates of the strips and of the top's datapath close once the
+datapath has been idle, with no frame running and no trigger pending, for 8
+cycles. While they are closed, the link holds ``link_valid`` low and the
+matrix sees no request. ``STATUS`` and the AXI port keep working.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - AXI read and write of one register accepted in the same AXI cycle
+     - The read returns the value before the write
+   * - ``COMMAND.TRIGGER`` and a ``frame_trigger`` edge in the same cycle
+     - One trigger
+   * - ``COMMAND.CLEAR`` and a trigger in the same cycle
+     - The clear acts first, so the frame that the trigger starts is a first frame
+   * - ``COMMAND.CLEAR`` during a frame
+     - The running frame is unchanged, the next frame to start is a first frame
+   * - ``COMMAND.CLEAR`` while the gates are closed
+     - Held in the always-on logic, and the next frame is a first frame
+   * - ``TAG`` written during a frame
+     - The running frame keeps its tag, later frames take the new one
+   * - Trigger during a core reset, or a ``COMMAND`` write while the core is in reset
+     - Ignored. No frame starts and nothing is pending when the reset ends
+   * - Trigger while a frame runs
+     - Pending, or dropped and counted when one is already pending
+   * - Link FIFO full (``link_ready`` low for long)
+     - The merger stops granting bursts, the strips' FIFOs and input buffers fill, credits run out and the sequencer stops issuing. Nothing is lost and every frame is sent whole once the link resumes
+   * - Frame-buffer read and write of one strip in one cycle
+     - Never on the same row. A read of row r in frame f+1 returns the hits of row r in frame f
+   * - Frames queued behind a stalled link across a clear
+     - Each frame keeps its own first-frame flag, carried in its burst headers
+
+Resets
+------
+
+Both resets are asserted at power-on. Each reset pin acts asynchronously only
+on the first stage of its synchronisers, and every other register takes the
+reset synchronously.
+
+A core reset (``rst_n`` low) drops ``link_valid`` and ``mtx_read`` within the
+cycle in which ``rst_n`` falls and holds them low. It stops the sequencer,
+drops pending triggers and clears, empties the strips, the merger, the framer
+and the link FIFO, resets the frame number and the status counts, and makes
+the next frame a first frame. The internal core reset is held for 10 cycles
+after ``rst_n`` rises, however short the pulse, so that every matrix beat still
+in flight is dropped. The AXI registers keep their values, and the AXI port
+keeps working.
+
+An AXI reset (``s_axi_aresetn`` low) lowers ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` within the cycle in
+which it falls, drops any open transfer, and returns ``CTRL``, ``TAG`` and
+``SCRATCH`` to their reset values. A frame in progress continues with the tag
+that it sampled. No transfer is accepted until the reset has been released for
+three AXI cycles.
+
+``s_axi_aclk`` keeps running through a reset of either domain alone. It stops
+only while both resets are asserted, and starts within three ``clk`` cycles of
+either pin rising.
+
+In scan shift (``scan_mode`` and ``scan_en`` high) every register shifts on
+``clk`` through eight chains from ``scan_in[i]`` through the top's own segment
+and ``u_strip0`` to ``u_strip3`` to ``scan_out[i]``. In functional mode
+``scan_en`` and ``scan_mode`` must be 0 and ``scan_out`` is not defined.
+
+Partition ports
+---------------
+
+Every port of ``zse_strip`` except ``clk``, ``scan_en`` and the scan chain ends
+is registered inside the partition. Matrix ports lie on the partition's top
+edge, the clock pin at its centre and every other port on its bottom edge. The
+port budgets are in the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Partition clock, from the top's H-tree tap
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous core reset from the top, active low
+   * - ``strip_id``
+     - in
+     - 2
+     - Strip number, tied at the top
+   * - ``mtx_hit``
+     - in
+     - 16
+     - Hit bits of the strip's beat
+   * - ``mtx_count``
+     - in
+     - 192
+     - Counts of the strip's beat
+   * - ``mtx_valid``
+     - in
+     - 1
+     - Beat valid
+   * - ``frame_start``
+     - in
+     - 1
+     - One-cycle pulse, a new frame's information is valid
+   * - ``frame_number``
+     - in
+     - 16
+     - Frame number, with ``frame_start``
+   * - ``frame_tag``
+     - in
+     - 16
+     - Frame tag, with ``frame_start``
+   * - ``frame_first``
+     - in
+     - 1
+     - First-frame flag, with ``frame_start``
+   * - ``credit_return``
+     - out
+     - 1
+     - One-cycle pulse for each group that leaves the input buffer
+   * - ``fb_rd_en``
+     - out
+     - 1
+     - Frame-buffer read request
+   * - ``fb_rd_addr``
+     - out
+     - 9
+     - Frame-buffer word address of the read
+   * - ``fb_rd_data``
+     - in
+     - 32
+     - Read data, four cycles after the request
+   * - ``fb_wr_en``
+     - out
+     - 1
+     - Frame-buffer write
+   * - ``fb_wr_addr``
+     - out
+     - 9
+     - Frame-buffer word address of the write
+   * - ``fb_wr_mask``
+     - out
+     - 4
+     - Byte mask of the write
+   * - ``fb_wr_data``
+     - out
+     - 16
+     - Hit bits of one group, written to both halves of the word
+   * - ``out_data``
+     - out
+     - 64
+     - Stream word
+   * - ``out_valid``
+     - out
+     - 1
+     - Stream word valid
+   * - ``out_last``
+     - out
+     - 1
+     - Last word of the strip's frame
+   * - ``out_grant``
+     - in
+     - 1
+     - One-cycle pulse, send one whole burst
+   * - ``out_burst_done``
+     - out
+     - 1
+     - One-cycle pulse when a burst's final word enters the output FIFO
+   * - ``out_burst_len``
+     - out
+     - 5
+     - Words of that burst, its header included, with ``out_burst_done``
+   * - ``busy``
+     - out
+     - 1
+     - Any group, word or grant is held in the partition
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - Chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - Chain outputs, each from a lock-up latch
+
+The frame-buffer word of group j of row r is ``2r + j/2``, with the group's 16
+hit bits in the low half for even j (``fb_wr_mask`` = ``4'b0011``) and in the
+high half for odd j (``4'b1100``). A read returns one word, so a row takes two
+reads. The strip sends ``frame_start`` information for a frame before the
+frame's first request and applies it to its next group 0.
+
+The stream port carries no ready. The strip sends the words of one whole burst
+on consecutive cycles for each ``out_grant`` pulse, in order, and may hold
+several grants. The merger counts ``out_burst_done`` pulses for each strip and
+grants a strip only as many bursts as it has announced, and only while the
+link FIFO has room for the burst and the frame's trailer and next header.
