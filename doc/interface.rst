@@ -336,7 +336,7 @@ ignored on write. ``s_axi_wstrb`` selects the bytes written.
      - ``STATUS``
      - RO
      - 
-     - [0] frame running (requests still to issue). [1] datapath busy. [2] clock gates open. [3] trigger pending. [4] clear pending
+     - [0] frame running (requests still to issue). [1] datapath busy. [2] clock gates open. [3] trigger pending. [4] first frame pending: the next frame to start is a first frame, as after a clear or a core reset
    * - 0x014
      - ``FRAMES_STARTED``
      - RO
@@ -528,7 +528,7 @@ port budgets are in the specification.
    * - ``fb_rd_data``
      - in
      - 32
-     - Read data, four cycles after the request
+     - Read data, at the port three cycles after the request, so that the round trip to the strip's input register is four cycles
    * - ``fb_wr_en``
      - out
      - 1
@@ -589,11 +589,15 @@ port budgets are in the specification.
 The frame-buffer word of group j of row r is ``2r + j/2``, with the group's 16
 hit bits in the low half for even j (``fb_wr_mask`` = ``4'b0011``) and in the
 high half for odd j (``4'b1100``). A read returns one word, so a row takes two
-reads. The strip sends ``frame_start`` information for a frame before the
-frame's first request and applies it to its next group 0.
+reads. The top sends ``frame_start`` information for a frame before the
+frame's first request, and the strip applies it to its next group 0.
 
 The stream port carries no ready. The strip sends the words of one whole burst
 on consecutive cycles for each ``out_grant`` pulse, in order, and may hold
-several grants. The merger counts ``out_burst_done`` pulses for each strip and
+several grants. The first word of a burst is on ``out_valid`` two cycles after
+the grant pulse at the port when the strip is not sending another burst, and
+right after the previous burst's last word otherwise. Every strip answers with
+the same delay, which the merger uses to start each burst in the cycle after
+the previous one ends. The merger counts ``out_burst_done`` pulses for each strip and
 grants a strip only as many bursts as it has announced, and only while the
 link FIFO has room for the burst and the frame's trailer and next header.

@@ -1,0 +1,91 @@
+// Frame-buffer SRAM of one strip with its address drivers and capture register.
+module zse_fb_sram (
+  input  wire        clk,
+  input  wire        reset_n,
+  input  wire        read_enable,
+  input  wire [8:0]  read_address,
+  output reg  [31:0] read_data,
+  input  wire        write_enable,
+  input  wire [8:0]  write_address,
+  input  wire [3:0]  write_mask,
+  input  wire [15:0] write_data,
+  output wire        busy
+);
+
+  // PIN REGISTERS
+  // Address and mask registers hold the complement because every such pin
+  // is driven by its own clkinv_16, the only way to meet the 0.04 ns slew
+  // limit of the macro.
+  reg        read_select_n;
+  reg [8:0]  read_address_n;
+  reg        write_select_n;
+  reg [8:0]  write_address_n;
+  reg [3:0]  write_mask_n;
+  reg [15:0] write_value;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      read_select_n  <= 1'b1;
+      write_select_n <= 1'b1;
+    end else begin
+      read_select_n  <= !read_enable;
+      write_select_n <= !write_enable;
+    end
+  end
+
+  always @(posedge clk) begin
+    read_address_n  <= ~read_address;
+    write_address_n <= ~write_address;
+    write_mask_n    <= ~write_mask;
+    write_value     <= write_data;
+  end
+
+  // PIN DRIVERS
+  wire [8:0] addr0;
+  wire [8:0] addr1;
+  wire [3:0] wmask0;
+
+  genvar i;
+  generate
+    for (i = 0; i < 9; i = i + 1) begin : g_address
+      sky130_fd_sc_hd__clkinv_16 u_addr0 (.A(write_address_n[i]), .Y(addr0[i]));
+      sky130_fd_sc_hd__clkinv_16 u_addr1 (.A(read_address_n[i]), .Y(addr1[i]));
+    end
+    for (i = 0; i < 4; i = i + 1) begin : g_mask
+      sky130_fd_sc_hd__clkinv_16 u_wmask0 (.A(write_mask_n[i]), .Y(wmask0[i]));
+    end
+  endgenerate
+
+  // MACRO
+  wire [31:0] dout1;
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_sram (
+    .clk0   (clk),
+    .csb0   (write_select_n),
+    .web0   (1'b0),
+    .wmask0 (wmask0),
+    .addr0  (addr0),
+    .din0   ({write_value, write_value}),
+    .dout0  (),
+    .clk1   (clk),
+    .csb1   (read_select_n),
+    .addr1  (addr1),
+    .dout1  (dout1)
+  );
+
+  assign busy = !read_select_n || !write_select_n;
+
+  // CAPTURE
+  // dout1 settles after the falling edge, so this register sits at the pins.
+  always @(posedge clk) begin
+    read_data <= dout1;
+  end
+
+  // ASSERTIONS
+  always @(posedge clk) begin
+    if (reset_n && !read_select_n && !write_select_n) begin
+      row_conflict: assert (read_address_n[8:1] != write_address_n[8:1]);
+    end
+  end
+
+endmodule
