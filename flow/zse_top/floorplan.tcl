@@ -1,0 +1,320 @@
+source [file join [file dirname [info script]] .. load.tcl]
+
+# SIZES
+proc micron {value} { expr {$value / double($::dbu)} }
+proc snap {value grid} { expr {round($value / $grid) * $grid} }
+proc snap_down {value grid {offset 0.0}} { expr {floor(($value - $offset) / $grid) * $grid + $offset} }
+
+foreach library [$db getLibs] {
+    set site [$library findSite $site_name]
+    if {$site ne "NULL"} break
+}
+set site_width [micron [$site getWidth]]
+set row_height [micron [$site getHeight]]
+
+set partitions {}
+set srams {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq "zse_strip"} { lappend partitions $inst }
+    if {[$master getName] eq $sram_master} { lappend srams $inst }
+}
+proc by_name {insts} {
+    set named [lsort -dictionary -index 0 [lmap inst $insts { list [$inst getName] $inst }]]
+    lmap entry $named { lindex $entry 1 }
+}
+set partitions [by_name $partitions]
+if {[llength $partitions] != 4 || [llength $srams] != 6} {
+    stage_fail "expected 4 partitions and 6 SRAMs, found [llength $partitions] and [llength $srams]"
+}
+set partition_width [micron [[[lindex $partitions 0] getMaster] getWidth]]
+set partition_height [micron [[[lindex $partitions 0] getMaster] getHeight]]
+set sram_width [micron [[[lindex $srams 0] getMaster] getWidth]]
+set sram_height [micron [[[lindex $srams 0] getMaster] getHeight]]
+
+# OUTLINE
+# The width follows from the row of partitions, and the height from the
+# partitions, three rows of SRAMs and the channels between them. Each SRAM
+# row may move down by one step of its grid.
+set core_x [snap_down $top_core_space $site_width]
+set core_y [snap_down $top_core_space $row_height]
+set core_width [expr {4 * $partition_width + 3 * $partition_gap}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {$partition_height + 3 * ($sram_height + $sram_grid) + [tcl::mathop::+ {*}$channel_heights]}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_x}]
+set die_height [expr {$core_height + $core_y + $top_core_space}]
+puts [format "partition %.2f x %.2f um, SRAM %.2f x %.2f um, die %.2f x %.2f um" \
+    $partition_width $partition_height $sram_width $sram_height $die_width $die_height]
+
+initialize_floorplan -site $site_name \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+source $platform_dir/make_tracks.tcl
+set_routing_layers -signal [join $top_layers -] -clock $clock_bottom_layer-[lindex $top_layers 1]
+set core_top [expr {$core_y + $core_height}]
+
+proc place_macro {inst x y orient} {
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus FIRM
+    puts [format "%-32s %-4s at %9.2f %9.2f" [$inst getName] $orient $x $y]
+}
+
+# PARTITIONS
+# In column order along the top edge of the core, which lies 20 um below
+# the die's edge, with plain channels between them. Each position is
+# rounded down to the site grid from the last one, so that no channel
+# grows past its width.
+set partition_y [expr {$core_top - $partition_height}]
+set x $core_x
+foreach partition $partitions {
+    place_macro $partition $x $partition_y R0
+    set x [snap_down [expr {$x + $partition_width + $partition_gap}] $site_width]
+}
+
+# FRAME-BUFFER SRAMS
+# Each SRAM serves the partition that its read data reaches.
+proc served_partition {sram} {
+    set frontier {}
+    foreach iterm [$sram getITerms] {
+        if {[string match dout1* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend frontier [$iterm getNet]
+        }
+    }
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] getName] eq "zse_strip"} { return $inst }
+                if {[[$inst getMaster] isBlock]} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                }
+            }
+        }
+        set frontier [lsort -unique $next]
+    }
+    return ""
+}
+
+set frame_srams {}
+set link_srams {}
+foreach sram $srams {
+    set partition [served_partition $sram]
+    if {$partition eq ""} {
+        lappend link_srams $sram
+    } else {
+        dict set frame_srams [$partition getName] $sram
+    }
+}
+set link_srams [by_name $link_srams]
+if {[dict size $frame_srams] != 4 || [llength $link_srams] != 2} {
+    stage_fail "could not tell the frame-buffer SRAMs from the link SRAMs"
+}
+
+# The upper SRAM of a stack serves the outer partition and turns its read
+# port (top edge at R0) up to the partitions. The lower one is mirrored,
+# so that both write ports face the channel between them.
+set partition_bottom [expr {$partition_y - [lindex $channel_heights 0]}]
+set upper_y [expr {[snap_down $partition_bottom $sram_grid $sram_grid_offset] - $sram_height}]
+set lower_top [expr {$upper_y - [lindex $channel_heights 1]}]
+set lower_y [expr {[snap_down $lower_top $sram_grid $sram_grid_offset] - $sram_height}]
+set left_x [snap [expr {$core_x + $sram_edge_gap}] $site_width]
+set right_x [snap [expr {$core_x + $core_width - $sram_edge_gap - $sram_width}] $site_width]
+set names [lmap partition $partitions { $partition getName }]
+place_macro [dict get $frame_srams [lindex $names 0]] $left_x $upper_y R0
+place_macro [dict get $frame_srams [lindex $names 1]] $left_x $lower_y MX
+place_macro [dict get $frame_srams [lindex $names 3]] $right_x $upper_y R0
+place_macro [dict get $frame_srams [lindex $names 2]] $right_x $lower_y MX
+
+# LINK SRAMS
+# Side by side at the bottom centre, mirrored so that their read ports
+# face the link pins.
+set link_top [expr {$lower_y - [lindex $channel_heights 2]}]
+set link_y [expr {[snap_down $link_top $sram_grid $sram_grid_offset] - $sram_height}]
+set link_x [snap [expr {$core_x + ($core_width - 2 * $sram_width - $link_sram_gap) / 2}] $site_width]
+place_macro [lindex $link_srams 0] $link_x $link_y MX
+place_macro [lindex $link_srams 1] [snap [expr {$link_x + $sram_width + $link_sram_gap}] $site_width] $link_y MX
+if {$link_y - $core_y < [lindex $channel_heights 3]} {
+    stage_fail [format "bottom channel is %.1f um" [expr {$link_y - $core_y}]]
+}
+
+# HALOS AND ROWS
+# A partition's halo leaves the rows of the channels beside it, which are
+# trimmed to the H-tree's rows below. A halo box holds the margins on the
+# left, bottom, right and top.
+set halo [expr {round($partition_halo * $dbu)}]
+foreach partition $partitions {
+    odb::dbBox_create $partition $halo $halo $halo $halo
+}
+set halo [expr {round($sram_halo * $dbu)}]
+foreach sram $srams {
+    odb::dbBox_create $sram $halo $halo $halo $halo
+}
+tapcell -distance $tap_distance -tapcell_master $tap_master -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# H-TREE ROWS
+# The channels between partitions keep only the few rows at the height of
+# the partitions' clock pins, where the H-tree stage fixes its split
+# buffers. The rest of each channel loses its rows and taps, so that it
+# stays plain.
+set tree_y [expr {round(($partition_y + $partition_height / 2) * $dbu)}]
+set window [expr {round(1.5 * $row_height * $dbu)}]
+set bottom [expr {round(($partition_y - $partition_halo) * $dbu)}]
+set channel_rows {}
+set dropped {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $bottom} continue
+    set in_channel 0
+    for {set i 1} {$i < [llength $partitions]} {incr i} {
+        if {[$box xMin] >= [[[lindex $partitions [expr {$i - 1}]] getBBox] xMax] &&
+            [$box xMax] <= [[[lindex $partitions $i] getBBox] xMin]} { set in_channel 1 }
+    }
+    if {!$in_channel} continue
+    if {[$box yMax] > $tree_y - $window && [$box yMin] < $tree_y + $window} {
+        lappend channel_rows [$row getName]
+        continue
+    }
+    dict lappend dropped [$box yMin] [list [$box xMin] [$box xMax]]
+    odb::dbRow_destroy $row
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_master} continue
+    set cell [$inst getBBox]
+    if {![dict exists $dropped [$cell yMin]]} continue
+    foreach span [dict get $dropped [$cell yMin]] {
+        if {[$cell xMin] >= [lindex $span 0] && [$cell xMax] <= [lindex $span 1]} { odb::dbInst_destroy $inst; break }
+    }
+}
+puts "H-tree rows in the channels: [llength $channel_rows]"
+
+# The placer would fill the channels between SRAMs with logic and choke
+# their mouths, so they get soft blockages. Only the SRAM pin drivers,
+# which are placed below, and repair buffers stand there.
+proc soft_blockage {x1 y1 x2 y2} {
+    set blockage [odb::dbBlockage_create $::block [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}] \
+        [expr {round($x2 * $::dbu)}] [expr {round($y2 * $::dbu)}]]
+    $blockage setSoft
+}
+foreach x [list $left_x $right_x] {
+    soft_blockage $x [expr {$lower_y + $sram_height}] [expr {$x + $sram_width}] $upper_y
+}
+soft_blockage [expr {$link_x + $sram_width}] $link_y [expr {$link_x + $sram_width + $link_sram_gap}] [expr {$link_y + $sram_height}]
+
+# POWER GRID
+# Rails on met1 and straps on met4 feed the top's own cells. Straps on
+# met5 run over the whole block and reach the partitions' met4 pins and
+# the SRAMs' met4 rings through macro grids. The met5 straps are offset so
+# that the partition centre line falls midway between two of them, which
+# leaves the H-tree its gap.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VPWR$|^VPB$|^vccd1$|^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VGND$|^VNB$|^vssd1$|^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set tree_y [expr {$partition_y + $partition_height / 2}]
+set strap_step [expr {$met5_strap_pitch / 2}]
+set met5_offset [expr {fmod($tree_y - $core_y - $strap_step / 2, $strap_step) + $strap_step}]
+define_pdn_grid -name core -voltage_domains CORE -pins met5
+add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer met4 -width $met4_strap_width -pitch $met4_strap_pitch -offset [expr {$met4_strap_pitch / 2}]
+add_pdn_stripe -grid core -layer met5 -width $met5_strap_width -pitch $met5_strap_pitch -offset $met5_offset
+add_pdn_connect -grid core -layers {met1 met4}
+add_pdn_connect -grid core -layers {met4 met5}
+
+define_pdn_grid -name partitions -macro -cells zse_strip -grid_over_boundary -halo 0
+add_pdn_connect -grid partitions -layers {met4 met5}
+define_pdn_grid -name srams -macro -cells $sram_master -grid_over_boundary -halo $sram_halo
+add_pdn_connect -grid srams -layers {met4 met5}
+pdngen
+puts [format "H-tree line at y %.2f um, met5 gap %.2f um" $tree_y [expr {$strap_step - $met5_strap_width}]]
+
+# PINS
+set pin_step 0.46                           ;# met2 pitch, also used on met3
+proc bus_bits {port} {
+    set bits [lsort -dictionary [lmap term [get_ports -quiet $port\[*\]] { get_full_name $term }]]
+    if {[llength $bits] == 0} { set bits [lmap term [get_ports $port] { get_full_name $term }] }
+    return $bits
+}
+proc put_pin {pin layer x y} {
+    place_pin -pin_name $pin -layer $layer -location [list $x $y] -force_to_die_boundary
+}
+proc spread_along {pins layer from to fixed horizontal} {
+    set count [llength $pins]
+    if {$count == 0} return
+    set step [expr {($to - $from) / $count}]
+    if {$step < 2 * $::pin_step} { stage_fail "$count pins do not fit between $from and $to um" }
+    set position [expr {$from + $step / 2}]
+    foreach pin $pins {
+        set position [snap $position $::pin_step]
+        if {$horizontal} { put_pin $pin $layer $position $fixed } else { put_pin $pin $layer $fixed $position }
+        set position [expr {$position + $step}]
+    }
+}
+
+# Matrix pins stand straight above the partition pins that they feed.
+set strip 0
+foreach partition $partitions {
+    foreach port {mtx_hit mtx_count mtx_valid} width {16 192 1} {
+        for {set bit 0} {$bit < $width} {incr bit} {
+            set iterm [$partition findITerm [expr {$width == 1 ? $port : "$port\[$bit\]"}]]
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            put_pin "$port\[[expr {$strip * $width + $bit}]\]" met2 $x $die_height
+        }
+    }
+    incr strip
+}
+
+# Matrix control at the top centre, in the channel between the middle partitions.
+set centre_x [expr {$die_width / 2}]
+set control_pins [concat mtx_read [bus_bits mtx_row] [bus_bits mtx_group]]
+spread_along $control_pins met2 [expr {$centre_x - $partition_gap / 2 + 2}] [expr {$centre_x + $partition_gap / 2 - 2}] $die_height 1
+
+# Link on the bottom, either side of the clock at the centre.
+put_pin clk met2 [snap $centre_x $pin_step] 0
+set link_pins [concat [bus_bits link_data] link_valid link_last link_ready]
+set half [expr {[llength $link_pins] / 2}]
+set link_left [expr {$link_x + 20}]
+set link_right [expr {$link_x + 2 * $sram_width + $link_sram_gap - 20}]
+spread_along [lrange $link_pins 0 $half-1] met2 $link_left [expr {$centre_x - 10}] 0 1
+spread_along [lrange $link_pins $half end] met2 [expr {$centre_x + 10}] $link_right 0 1
+
+# Frame trigger, AXI4-Lite and resets on the left and scan on the right,
+# beside the link SRAMs, below the stacks.
+set side_low [expr {$core_y + 20}]
+set side_high [expr {$link_y + $sram_height}]
+set left_pins [concat rst_n s_axi_aresetn frame_trigger s_axi_aclk]
+foreach port {awaddr awprot awvalid awready wdata wstrb wvalid wready bresp bvalid bready
+              araddr arprot arvalid arready rdata rresp rvalid rready} {
+    lappend left_pins {*}[bus_bits s_axi_$port]
+}
+spread_along $left_pins met3 $side_low $side_high 0 0
+set right_pins [concat scan_en scan_mode [bus_bits scan_in] [bus_bits scan_out]]
+spread_along $right_pins met3 $side_low $side_high $die_width 0
+
+set placed [concat $left_pins $right_pins $link_pins $control_pins clk]
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    set name [$term getName]
+    if {[string match mtx_hit* $name] || [string match mtx_count* $name] || [string match mtx_valid* $name]} continue
+    if {$name ni $placed} { stage_fail "port $name has no place in the pin plan" }
+}
+
+# CELLS BESIDE PINS
+source [file join [file dirname [info script]] pin_cells.tcl]
+start_fixing $block
+place_sram_drivers $srams
+place_capture_registers $srams
+place_port_register s_axi_aclk
+
+# CHECKS
+check_supplies 0
+check_macros
+check_constrained
+
+write_stage

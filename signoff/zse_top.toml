@@ -1,0 +1,34 @@
+include = "signoff/zse_top.limits.toml"
+design = "designs/zse_top.json"
+patience = 3
+
+[files]
+synth = "build/zse_top/synth/zse_top.v"
+def = "build/zse_top/place/zse_top.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zse_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zse_top.shift.sdc"]
+
+[power]
+workload = "test=workload"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "zse_strip"
+lef = "build/zse_strip/views/zse_strip.lef"
+gds = "build/zse_strip/views/zse_strip.gds"
+lib = { slow = "build/zse_strip/views/zse_strip_ss.lib", typical = "build/zse_strip/views/zse_strip_tt.lib", fast = "build/zse_strip/views/zse_strip_ff.lib" }
+
+# Scan flops, chains and their enables are added by the layout flow
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
