@@ -1,7 +1,7 @@
 // Zero-suppression encoder partition for one 64-column strip.
 `timescale 1ns / 1ps
 module zse_strip #(
-  parameter OUT_FIFO_DEPTH = 24
+  parameter OUT_FIFO_DEPTH = 12
 ) (
   input  wire         clk,
   input  wire         rst_n,
