@@ -28,6 +28,7 @@ set dont_use_cells {
     sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
     sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*
     sky130_fd_sc_hd__dlygate4sd* sky130_fd_sc_hd__dlymetal6s*
+    sky130_fd_sc_hd__and2_0
 }
 
 # FLOORPLAN OF THE PARTITION

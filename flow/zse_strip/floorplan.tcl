@@ -141,7 +141,27 @@ foreach left [lrange $strap_centres 0 end-1] right [lrange $strap_centres 1 end]
 set met4_pitch 0.92
 set met4_offset 0.46
 set clock_x [expr {$met4_offset + round(($clock_x - $met4_offset) / $met4_pitch) * $met4_pitch}]
-place_pin -pin_name clk -layer met4 -location [list $clock_x [expr {$die_height / 2}]] -pin_size [list $met4_pitch $met4_pitch]
+set clock_y [expr {$die_height / 2}]
+set clock_pin_size 1.6
+place_pin -pin_name clk -layer met4 -location [list $clock_x $clock_y] -pin_size [list $clock_pin_size $clock_pin_size]
+
+# The top's tap lands on the pin with a met4 pad wider than one track, so
+# a ring of met4 blockage keeps the partition's own met4 wires 0.5 um off
+# the pin. The clock net still reaches the pin from met3 below.
+set ring 0.5
+set half [expr {$clock_pin_size / 2}]
+set met4 [[ord::get_db_tech] findLayer met4]
+set inner [list [expr {$clock_x - $half}] [expr {$clock_y - $half}] [expr {$clock_x + $half}] [expr {$clock_y + $half}]]
+lassign $inner left bottom right top
+foreach box [list \
+    [list [expr {$left - $ring}] [expr {$bottom - $ring}] [expr {$right + $ring}] $bottom] \
+    [list [expr {$left - $ring}] $top [expr {$right + $ring}] [expr {$top + $ring}]] \
+    [list [expr {$left - $ring}] $bottom $left $top] \
+    [list $right $bottom [expr {$right + $ring}] $top]] {
+    lassign $box x1 y1 x2 y2
+    odb::dbObstruction_create $block $met4 \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+}
 
 # CHECKS
 check_supplies 0
