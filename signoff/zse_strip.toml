@@ -22,3 +22,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# The top's frame-buffer and link SRAMs stand in the bench that tests the partition where it stands
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"

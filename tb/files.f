@@ -1,0 +1,10 @@
+-DFUNCTIONAL
++define+UNIT_DELAY=
+$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
+$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+-y rtl/common
+-y rtl/strip
+-y rtl/top
++libext+.v
+tb/zse_tb.sv
