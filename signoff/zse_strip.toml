@@ -1,9 +1,47 @@
 include = "signoff/zse_strip.limits.toml"
 design = "designs/zse_strip.json"
 
+# PORT BUDGETS
+# Each counts from the mean clock arrival at the partition's registers.
+[[timing.port]]
+name = ["mtx_hit*", "mtx_count*", "mtx_valid"]
+modes = ["func"]
+input_ns = [0.1, 7.0]
+
+[[timing.port]]
+name = ["rst_n", "strip_id*", "frame_*", "fb_rd_data*", "out_grant"]
+modes = ["func"]
+input_ns = [-0.3, 8.0]
+
+[[timing.port]]
+name = ["credit_return", "busy", "fb_rd_en", "fb_rd_addr*", "fb_wr_*", "out_data*", "out_valid", "out_last", "out_burst_*"]
+modes = ["func"]
+output_ns = [-0.5, 8.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [-0.3, 4.0]          # against the falling edge
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [-0.5, 22.2]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.5, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
 [files]
 synth = "build/zse_strip/synth/zse_strip.v"
-def = "build/zse_strip/place/zse_strip.def"
+def = "build/zse_strip/final/zse_strip.def"
+gds = "build/zse_strip/final/zse_strip.gds"
 
 [[mode]]
 name = "func"
