@@ -92,7 +92,7 @@ TOP := $(BUILD)/zse_top
 TOP_NETLIST := $(TOP)/synth/zse_top.v
 TOP_FLOW_SDC := constraints/zse_top.func.sdc
 TOP_FLOW_CONSTRAINTS := $(TOP_FLOW_SDC)
-TOP_VIEWS := $(SRAM_VIEWS) $(STRIP)/abstract/zse_strip.lef
+TOP_VIEWS := $(SRAM_VIEWS) $(STRIP)/views/zse_strip.lef
 
 $(TOP)/floorplan/inputs.md5: $(TOP_NETLIST) $(TOP_FLOW_CONSTRAINTS) $(TOP_VIEWS) $(FLOW_COMMON) flow/zse_top/floorplan.tcl flow/zse_top/pin_cells.tcl FORCE
 	$(stamp)
@@ -117,7 +117,7 @@ $(TOP)/place/zse_top.odb: $(TOP)/place/inputs.md5
 # The top's synthesis finds the partition's views when make reads its rules,
 # so the views are made in a make of their own before the top's stages.
 top-floorplan top-scan top-global top-place: top-%:
-	$(MAKE) strip-abstract
+	$(MAKE) strip-views
 	$(MAKE) $(TOP)/$*/zse_top.odb
 
 # FLOORPLAN AND SCAN CHECK
@@ -206,3 +206,5 @@ ci-flow:
 	$(MAKE) check-bad-input STAGE=global
 
 FORCE:
+
+include flow/zse_strip/backend.mk

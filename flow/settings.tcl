@@ -16,8 +16,8 @@ set sram_lef $::env(BUILD)/platform/$sram_master.lef
 set sram_liberty $::env(BUILD)/platform/${sram_master}_TT_1p8V_25C.lib
 
 # PARTITION VIEWS
-set strip_lef $::env(BUILD)/zse_strip/abstract/zse_strip.lef
-set strip_liberty $::env(BUILD)/zse_strip/abstract/zse_strip_ss.lib
+set strip_lef $::env(BUILD)/zse_strip/views/zse_strip.lef
+set strip_liberty $::env(BUILD)/zse_strip/views/zse_strip_ss.lib
 
 # CELLS
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1

@@ -146,10 +146,13 @@ set clock_pin_size 1.6
 place_pin -pin_name clk -layer met4 -location [list $clock_x $clock_y] -pin_size [list $clock_pin_size $clock_pin_size]
 
 # The top's tap lands on the pin with a met4 pad wider than one track, so
-# a ring of met4 blockage keeps the partition's own met4 wires 0.5 um off
-# the pin. The clock net still reaches the pin from met3 below.
+# a ring of met4 blockage keeps the partition's own met4 wires 0.8 um off
+# the pin. The ring stands one met4 spacing off the pin, because the
+# router's check counts a blockage that touches the pin as a short. The
+# clock net still reaches the pin from met3 below.
 set ring 0.5
-set half [expr {$clock_pin_size / 2}]
+set ring_gap 0.3
+set half [expr {$clock_pin_size / 2 + $ring_gap}]
 set met4 [[ord::get_db_tech] findLayer met4]
 set inner [list [expr {$clock_x - $half}] [expr {$clock_y - $half}] [expr {$clock_x + $half}] [expr {$clock_y + $half}]]
 lassign $inner left bottom right top
