@@ -600,4 +600,10 @@ right after the previous burst's last word otherwise. Every strip answers with
 the same delay, which the merger uses to start each burst in the cycle after
 the previous one ends. The merger counts ``out_burst_done`` pulses for each strip and
 grants a strip only as many bursts as it has announced, and only while the
-link FIFO has room for the burst and the frame's trailer and next header.
+link FIFO has room for the burst and the frame's trailer and next header. The
+merger takes the strips round robin: after picking strip s it looks at
+strips s+1, s+2, s+3 and s, in that order (modulo 4), and picks the first
+that has an announced burst, is not masked after its last word, and has no
+burst still arriving. After a core reset the search starts at strip 0. So
+while every strip of a frame has bursts waiting, the bursts on the link come
+from the strips in turn.

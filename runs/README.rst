@@ -1,0 +1,82 @@
+Runs
+====
+
+One row for each run that reached a result, failed ones too. Slack figures
+are at the slow corner (ss_100C_1v60, 5% derate, 0.4 ns setup uncertainty)
+for setup and at the fast corner (ff_n40C_1v95) for hold, in ns. Area is the
+standard-cell area without taps and fill. A record of each run that decided
+something follows the table, in the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `r01 <r01_first_synthesis.rst>`_
+     - f0d8cde
+     - zse_strip, zse_top
+     - synthesis, OUT_FIFO_DEPTH 24
+     - +0.07 (estimate)
+     - 0
+     - 
+     - 
+     - 
+     - 232,796 (strip)
+   * - `r02 <r02_fifo_depth.rst>`_
+     - f0d8cde
+     - zse_strip
+     - synthesis at depths 12 to 28
+     - +0.03 to +0.07 (estimate)
+     - 0
+     - 
+     - 
+     - 
+     - 205,184 to 241,565
+   * - `r03 <r03_trial_placement.rst>`_
+     - fdba7b1
+     - zse_strip, zse_top
+     - placement, depth 24
+     - +1.679 (strip), +0.930 (top)
+     - 0
+     - 
+     - 15 (strip), 1 (top), trial route
+     - 
+     - 
+   * - `r04 <r04_strip_first_route.rst>`_
+     - 098432d
+     - zse_strip
+     - GDS, depth 24
+     - +1.414
+     - 0
+     - +0.058
+     - 1
+     - 12 (npc.2 in the kit's deck)
+     - 292,915
+   * - `r05 <r05_clock_pin.rst>`_
+     - 6c71e1a
+     - zse_strip, zse_top
+     - detailed route
+     - 
+     - 
+     - 
+     - 
+     - 4 shorts at the top, then 4 in the strip
+     - 
+   * - `r06 <r06_strip_depth12.rst>`_
+     - 616929a
+     - zse_strip
+     - GDS and views, depth 12
+     - +1.406 (placed +1.671)
+     - 0
+     - +0.075
+     - 2
+     - 0 (router)
+     - 258,390
