@@ -64,3 +64,8 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 # The top's frame-buffer and link SRAMs stand in the bench that tests the partition where it stands
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[allow]]
+what = "latch"
+names = ["g_scan*.u_lockup.u_latch"]
+reason = "each scan chain ends in a lock-up latch at the level boundary, so that the next level's first flop holds on its own clock"

@@ -39,3 +39,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+[[allow]]
+what = "latch"
+names = ["g_scan*.u_lockup.u_latch"]
+reason = "each scan chain ends in a lock-up latch at the level boundary, so that the next level's first flop holds on its own clock"

@@ -120,6 +120,7 @@ module zse_strip #(
   ) u_frame_queue (
     .clk       (clk),
     .rst_n     (reset_n),
+    .port_reset_n (rst_n),
     .push      (frame_valid),
     .push_data (frame_info),
     .pop       (pop_group_zero),
@@ -133,6 +134,7 @@ module zse_strip #(
   ) u_header_queue (
     .clk       (clk),
     .rst_n     (reset_n),
+    .port_reset_n (rst_n),
     .push      (pop_group_zero),
     .push_data (frame_queue_front),
     .pop       (info_pop),
@@ -157,6 +159,7 @@ module zse_strip #(
   zse_strip_input u_input (
     .clk           (clk),
     .rst_n         (reset_n),
+    .port_reset_n  (rst_n),
     .mtx_valid     (mtx_valid),
     .mtx_hit       (mtx_hit),
     .mtx_count     (mtx_count),
@@ -175,6 +178,7 @@ module zse_strip #(
   zse_strip_occupancy u_occupancy (
     .clk        (clk),
     .rst_n      (reset_n),
+    .port_reset_n (rst_n),
     .pop        (pop),
     .group      (group_index),
     .first      (pop_first),
@@ -288,6 +292,7 @@ module zse_strip #(
   ) u_packer (
     .clk               (clk),
     .rst_n             (reset_n),
+    .port_reset_n      (rst_n),
     .record_valid      (stage3_valid),
     .record            (record),
     .record_length     (record_length),
@@ -314,6 +319,7 @@ module zse_strip #(
   ) u_out_fifo (
     .clk                (clk),
     .rst_n              (reset_n),
+    .port_reset_n       (rst_n),
     .write              (word_valid),
     .write_data         (word_data),
     .write_last         (word_last),
@@ -356,7 +362,7 @@ module zse_strip #(
 
   // CHECKS
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && rst_n) begin
       frame_info_first: assert (!(pop_group_zero && !frame_queue_filled));
     end
     parameter_range: assert (OUT_FIFO_DEPTH >= 12 && OUT_FIFO_DEPTH <= 28 && OUT_FIFO_DEPTH % 2 == 0);

@@ -5,6 +5,7 @@ module zse_strip_out_fifo #(
 ) (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire port_reset_n,  // the reset port before its register, for the checks
   input  wire        write,
   input  wire [63:0] write_data,
   input  wire        write_last,
@@ -52,11 +53,18 @@ module zse_strip_out_fifo #(
   end
 
   // STORE
-  always @(posedge clk) begin
-    if (write) begin
-      store[write_pointer] <= {write_burst_end, write_last, write_data};
+  // Each entry decodes its own write, so that a pointer past the last entry
+  // writes nothing in the netlist either, as the array write does here.
+  genvar entry;
+  generate
+    for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_store
+      always @(posedge clk) begin
+        if (write && (write_pointer == entry)) begin
+          store[entry] <= {write_burst_end, write_last, write_data};
+        end
+      end
     end
-  end
+  endgenerate
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -110,7 +118,7 @@ module zse_strip_out_fifo #(
 
   // CHECKS
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && port_reset_n) begin
       no_overflow: assert (!(write && !pop && count == DEPTH));
       no_underflow: assert (!(pop && count == 5'd0));
     end

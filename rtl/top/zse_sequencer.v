@@ -208,7 +208,7 @@ module zse_sequencer (
 
   // ASSERTIONS
   always @(posedge clk) begin
-    if (core_reset_n) begin
+    if (core_reset_n && core_sync_n) begin
       // An underflow wraps to 31, so one bound covers both ends
       credit0_range: assert (credit0_next <= {1'b0, CREDITS});
       credit1_range: assert (credit1_next <= {1'b0, CREDITS});

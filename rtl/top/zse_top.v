@@ -71,6 +71,11 @@ module zse_top (
 
   assign s_axi_aclk = axi_clock;
 
+  // The partitions register their reset port. Masking it with the
+  // synchroniser output takes a partition into reset from the first edge
+  // after power-on, before the stretch registers hold a known value.
+  wire strip_reset_n = core_reset_n && core_sync_n;
+
   // CLOCK GATES
   wire gate_open;
   wire partition_clk;
@@ -221,7 +226,7 @@ module zse_top (
 
   zse_strip u_strip0 (
     .clk            (partition_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (strip_reset_n),
     .strip_id       (2'd0),
     .mtx_hit        (mtx_hit[15:0]),
     .mtx_count      (mtx_count[191:0]),
@@ -252,7 +257,7 @@ module zse_top (
 
   zse_strip u_strip1 (
     .clk            (partition_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (strip_reset_n),
     .strip_id       (2'd1),
     .mtx_hit        (mtx_hit[31:16]),
     .mtx_count      (mtx_count[383:192]),
@@ -283,7 +288,7 @@ module zse_top (
 
   zse_strip u_strip2 (
     .clk            (partition_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (strip_reset_n),
     .strip_id       (2'd2),
     .mtx_hit        (mtx_hit[47:32]),
     .mtx_count      (mtx_count[575:384]),
@@ -314,7 +319,7 @@ module zse_top (
 
   zse_strip u_strip3 (
     .clk            (partition_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (strip_reset_n),
     .strip_id       (2'd3),
     .mtx_hit        (mtx_hit[63:48]),
     .mtx_count      (mtx_count[767:576]),
@@ -347,6 +352,7 @@ module zse_top (
   zse_fb_sram u_fb_sram0 (
     .clk           (datapath_clk),
     .reset_n       (core_reset_n),
+    .core_sync_n   (core_sync_n),
     .read_enable   (fb_rd_en[0]),
     .read_address  (fb_rd_addr[8:0]),
     .read_data     (fb_rd_data[31:0]),
@@ -360,6 +366,7 @@ module zse_top (
   zse_fb_sram u_fb_sram1 (
     .clk           (datapath_clk),
     .reset_n       (core_reset_n),
+    .core_sync_n   (core_sync_n),
     .read_enable   (fb_rd_en[1]),
     .read_address  (fb_rd_addr[17:9]),
     .read_data     (fb_rd_data[63:32]),
@@ -373,6 +380,7 @@ module zse_top (
   zse_fb_sram u_fb_sram2 (
     .clk           (datapath_clk),
     .reset_n       (core_reset_n),
+    .core_sync_n   (core_sync_n),
     .read_enable   (fb_rd_en[2]),
     .read_address  (fb_rd_addr[26:18]),
     .read_data     (fb_rd_data[95:64]),
@@ -386,6 +394,7 @@ module zse_top (
   zse_fb_sram u_fb_sram3 (
     .clk           (datapath_clk),
     .reset_n       (core_reset_n),
+    .core_sync_n   (core_sync_n),
     .read_enable   (fb_rd_en[3]),
     .read_address  (fb_rd_addr[35:27]),
     .read_data     (fb_rd_data[127:96]),
@@ -408,6 +417,7 @@ module zse_top (
   zse_merger u_merger (
     .clk              (datapath_clk),
     .reset_n          (core_reset_n),
+    .core_sync_n      (core_sync_n),
     .strip_data       (out_data),
     .strip_valid      (out_valid),
     .strip_last       (out_last),
@@ -432,6 +442,7 @@ module zse_top (
   zse_framer u_framer (
     .clk          (datapath_clk),
     .reset_n      (core_reset_n),
+    .core_sync_n  (core_sync_n),
     .merged_valid (merged_valid),
     .merged_data  (merged_data),
     .merged_last  (merged_last),
@@ -449,6 +460,7 @@ module zse_top (
   zse_link_fifo u_link_fifo (
     .clk           (datapath_clk),
     .reset_n       (core_reset_n),
+    .core_sync_n   (core_sync_n),
     .word_valid    (word_valid),
     .word_data     (word_data),
     .word_last     (word_last),
