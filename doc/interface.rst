@@ -358,7 +358,11 @@ ignored on write. ``s_axi_wstrb`` selects the bytes written.
      - 0
      - [31:0] free for software
 
-``CTRL``, ``TAG`` and ``SCRATCH`` are reset by the AXI reset. The status and
+Only the bytes that hold a register's fields are written: ``CTRL`` and
+``COMMAND`` act only when ``s_axi_wstrb[0]`` is set, and ``TAG`` takes bytes 0
+and 1. All 12 address bits are decoded, so an address that is not a multiple
+of 4 is an unmapped address. ``CTRL``, ``TAG`` and ``SCRATCH`` are reset by the
+AXI reset. The status and
 count registers are reset by the core reset, and read through the AXI port they
 lag the core by two cycles at most. An access to any other address is answered
 with ``SLVERR`` and changes nothing. Every other access gives ``OKAY``.
@@ -383,7 +387,8 @@ the trigger is held as pending and starts the next frame as soon as the last
 request of the running frame has been issued. A trigger that comes while one
 is pending is dropped and counted in ``TRIG_DROPPED``. With ``CONTINUOUS`` set,
 each frame's last request is followed by the next frame's start without a
-trigger.
+trigger, and a trigger in the cycle of that last request is taken by this
+start rather than held as pending.
 
 Each frame samples ``TAG`` and the first-frame state when it starts. After a
 core reset, and after a write of 1 to ``COMMAND.CLEAR``, the next frame to
@@ -391,8 +396,8 @@ start is a first frame. The frames after it are not, until the next clear or
 core reset.
 
 The clock gates of the strips and of the top's datapath close once the
-datapath has been idle, with no frame running and no trigger pending, for 8
-cycles. While they are closed, the link holds ``link_valid`` low and the
+datapath has been idle, with no frame running, no trigger pending and every
+strip's credits returned, for 8 cycles. While they are closed, the link holds ``link_valid`` low and the
 matrix sees no request. ``STATUS`` and the AXI port keep working.
 
 Where requests meet

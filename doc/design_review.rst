@@ -1,0 +1,214 @@
+Abidjan-ZSE design review
+=========================
+
+The architecture plan was read against the requirements before design work, by
+working concrete cases through it: area and pins against the floorplan, timing
+budgets across the boundaries and corners, the clock and power plans, and the
+hazards of the design. Rows DR-1 to DR-11 were found by that reading of the
+plan, and SR-1 to SR-4 by a second reading of the plan. GR-1 to GR-3 come from
+reading the stream port of the Abidjan-ZSE interface, which replaced the plan's
+burst flag with grants, and the merger that serves it. Each row gives the
+failing case, the fix now in the design and the test or run that covers it. A
+run marked open has not yet been made on the routed design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-1
+     - high
+     - The plan's strip port had no word count, so the merger could not fill a
+       count into a burst header. Waiting on a burst of a sparse strip let the
+       dense strips fill, their credits reached zero, the sequencer stopped and
+       the block deadlocked.
+     - Each packer writes its own burst header every ``BURST_WORDS`` payload
+       words, with no count, and the last burst ends at the end code. The
+       merger forwards only whole bursts, granted as in SR-1.
+     - Bench runs ``sparse_dense`` and ``workload``
+   * - DR-2
+     - high
+     - Strip 0 is still sending frame f while strip 1 already has words of
+       frame f+1. Round robin sends them inside frame f, ahead of its trailer
+       and into its word count and CRC.
+     - After a strip's ``last`` word the merger masks that strip until all
+       four ``last`` words and the trailer have gone.
+     - Bench run ``back_to_back``
+   * - DR-3
+     - high
+     - The gates close on "no frame and FIFOs empty" while the last words and
+       the trailer are still in the merger, framer, link FIFO read pipeline or
+       link register. With ``link_ready`` low the frozen ``link_valid`` offers
+       the same trailer in every cycle.
+     - Busy is the OR of every valid bit in both gated branches,
+       ``link_valid`` included. The gates close after 8 idle cycles with no
+       frame running, no trigger pending and every credit back, where the
+       plan had about 4. A clear that comes while the gates are closed is
+       held in the always-on branch.
+     - Bench run ``gate_close``, RTL assertion that a closed gate never meets
+       a valid bit
+   * - DR-4
+     - high
+     - A core reset pulse shorter than the matrix latency releases the strips
+       before the beats of requests in flight arrive. They become groups of
+       the next frame, every later group meets the wrong occupancy, and a
+       surplus beat overfills the input buffer.
+     - The internal core reset is held for 10 cycles after ``rst_n`` rises
+       (8 stretch flops behind the 2 synchroniser flops), where the plan had
+       8. The top's credit counters stay in reset until the strips' last
+       credit pulses have arrived.
+     - Bench run ``short_reset``, RTL assertion on the credit count bound
+   * - DR-5
+     - medium
+     - The credit loop is 8 to 9 cycles against the plan's 8 credits, so an
+       empty frame takes 1,152 cycles and not 1,024.
+     - The loop is counted at 9 cycles, and credits and input buffer are 11.
+     - Bench run ``empty_frames``, RTL assertion on the credit count bound
+   * - DR-6
+     - medium
+     - The SRAM Liberty limits the address and mask transition to 0.04 ns. A
+       register or ``buf_16`` gives 44 to 72 ps at ss, and the pins lie on
+       three or four sides of each macro.
+     - Each such pin has its own ``clkinv_16`` in the SRAM wrapper, placed by
+       script within about 10 um, and the register before it holds the
+       complement. SRAM timing is typical-only and marked as an estimate.
+       The inverter still gives 0.03 to 0.08 ns at ss by its Liberty, so
+       0.04 ns is not met in every case. The project holds these pins to
+       0.10 ns and lists them as macro pins in sign-off.
+     - Max-slew report at ss on the placed top (open). The trial placement
+       r03 read 0.071 ns at the address pins.
+   * - DR-7
+     - medium
+     - A flip-flop divider puts the AXI sinks 1.1 to 1.5 ns away from every
+       other sink, so the skew or the insertion limit fails.
+     - ``clk_axi`` is a clock gate on ``clk`` that opens on alternate cycles,
+       and ``s_axi_aclk`` comes from a toggle register at its pin.
+     - ``make check-clock-tree`` (open), flat hold at ff by
+       ``make check-flat-timing`` (open)
+   * - DR-8
+     - medium
+     - Both resets are asserted at power-on and the AXI reset is released
+       first. An AXI synchroniser on a stopped ``clk_axi`` never releases, or
+       a divider released straight from the pin gives a runt pulse on
+       ``s_axi_aclk``.
+     - The AXI reset is also synchronised into ``clk``. The half-rate enable
+       register is reset only while both ``clk``-domain resets are asserted.
+     - Bench run ``power_on``
+   * - DR-9
+     - medium
+     - A partition signed off with an ideal clock at its pin pads matrix-input
+       hold by about 0.2 ns, but flat at ff the bus needs about 1.6 ns. The 836
+       matrix inputs fail and the top has no room for about 33,000 um2 of
+       delay cells.
+     - The partition's budgets take the H-tree tap arrival at each corner as
+       the clock latency at its pin, so the partition pads its own inputs.
+     - Flat hold at ff by ``make check-flat-timing`` (open), hold-buffer area
+       at each level by ``make check-hold-area`` (open)
+   * - DR-10
+     - medium
+     - The long skip code holds 1,024 values, but the end code must reach
+       group 1,024 from group -1. An empty strip frame, the commonest case,
+       cannot be ended.
+     - The long skip holds the distance less 9 (9 to 1,032).
+     - ``model/test_model.py``, bench run ``empty_frames`` with the model's
+       cases
+   * - DR-11
+     - low
+     - Three SRAM rows under 780 um partitions in a 2,250 um outline leave
+       200 um of height for every channel, where about 280 um is needed at 70%
+       track use.
+     - The outline estimate is 2,240 x 2,330 um, still roughly square, and is
+       fixed from the measured partition size.
+     - Global-route congestion of the top floorplan (open)
+   * - SR-1
+     - high
+     - With ``OUT_FIFO_DEPTH`` 24 and ``BURST_WORDS`` 22, the plan's
+       ``out_burst_ready`` is registered in the strip and again at the top.
+       The merger decides the next grant from a flag that is two cycles old,
+       and in the last two cycles of a burst the flag still counts words of
+       the burst that is leaving. It grants a burst that is not complete and
+       waits on the strip in mid-burst. The other strips fill, their credits
+       stop the sequencer, the waiting strip gets no more groups, and the
+       block deadlocks.
+     - The flag is replaced by counted pulses. The strip pulses
+       ``out_burst_done`` with ``out_burst_len`` when a burst's final word
+       enters its FIFO, and the merger grants each announced burst once with
+       ``out_grant``.
+     - Bench run ``sparse_dense``
+   * - SR-2
+     - high
+     - The first-frame flag was not tied to its frame. When a clear comes
+       while frames wait behind a stalled link, the flag goes into the header
+       of the wrong frame, and the decoder rebuilds that frame against the
+       wrong occupancy.
+     - Each burst header carries the frame number, tag and first-frame flag,
+       and the framer builds the frame header from the first burst header of
+       the frame.
+     - Bench run ``commands``
+   * - SR-3
+     - high
+     - An asynchronous reset assertion reaches clock gates and configuration
+       registers that feed logic not in reset. The gates can give runt pulses,
+       and logic can run with part of its configuration reset.
+     - Each pin acts asynchronously only on the first stages of its
+       synchronisers, and every other register resets synchronously. The
+       outputs that must drop at once are gated with the first-stage output.
+     - Bench runs ``short_reset``, ``core_reset``, ``axi_reset`` and
+       ``power_on``
+   * - SR-4
+     - medium
+     - With ``BURST_WORDS`` up to ``OUT_FIFO_DEPTH - 2`` a strip's FIFO holds
+       one burst. At moderate occupancy, about 0.3 words per group in each
+       strip, a strip holding an announced burst stalls and stops the
+       sequencer, and the link is idle about a quarter of the time.
+     - ``BURST_WORDS = OUT_FIFO_DEPTH/2 - 1``, so the FIFO holds two whole
+       bursts with their headers.
+     - Bench run ``moderate``
+   * - GR-1
+     - high
+     - The merger grants ahead so that bursts follow with no idle cycle. A
+       room check that looks only at the link FIFO misses the words already
+       granted but not yet written, and with ``link_ready`` low the FIFO
+       overflows and words are lost.
+     - Each grant reserves its burst, and a frame's first grant also the
+       header and trailer. The merger grants only while the reservation
+       leaves room for the longest burst the port can announce, with a header
+       and a trailer. RTL assertion that the reservation stays within 512
+       words.
+     - Bench runs ``gate_close`` and ``commands``
+   * - GR-2
+     - high
+     - The merger spaces its grants by the announced burst lengths and does
+       not watch the strips' outputs. If one strip answered a grant later
+       than another, two bursts would overlap at the merger and words of one
+       would be lost.
+     - Every strip sends its burst a fixed two cycles after the grant, on
+       consecutive cycles, and holds further grants in a count. RTL
+       assertion that at most one strip delivers a word per cycle.
+     - Bench runs ``sparse_dense`` and ``workload``
+   * - GR-3
+     - low
+     - A strip is not picked again until its previous burst has arrived
+       whole, since only the arrival shows whether it ended with ``last``.
+       With one strip alone holding bursts, each burst waits for the one
+       before, which leaves five idle cycles per burst at the merger
+       (counted from the RTL). With the 6-word bursts of depth 12 such a
+       strip fills 6 of 11 link cycles.
+     - None in the RTL. The link FIFO hides the gaps while it holds a
+       backlog, and with two or more strips holding bursts they cost nothing.
+     - Not measured alone. The ``workload`` and ``moderate`` figures include
+       it
+
+The same readings found these parts of the plan sound: the 4-cycle frame-buffer
+round trip and the half-cycle read capture, the row layout with two-byte masks,
+read-ahead that never meets a written row across the frame wrap, the 284-bit
+record bound, the H-tree symmetry with about 4.2 to 4.8 ns of insertion, the
+port budgets at ss, the packer loop, the 64-bit CRC in one cycle, the partition
+pin pitch, lock-up latches at 20 MHz, the split of the static drop and idle
+power with gates at the root. With counted pulses a strip never stops with a
+FIFO that holds no announced burst, since a partial burst is shorter than half
+the FIFO.

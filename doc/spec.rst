@@ -1,0 +1,1218 @@
+Abidjan-ZSE design specification
+================================
+
+Abidjan-ZSE encodes the hit map of a 256 x 256 hybrid pixel matrix for the
+serializer link. The matrix is read in four strips of 64 columns. Each strip
+goes to one instance of the hardened partition ``zse_strip``, which codes the
+changes against the previous frame and the counts of the hit pixels into a
+stream of 64-bit words. The top level ``zse_top`` runs the matrix sequencer,
+holds the six SRAMs, merges the four streams into one framed 64-bit link and
+holds the AXI4-Lite register port. The kit is sky130hd and the core clock is
+75 MHz (13.333 ns).
+
+Ports, formats, registers and reset behaviour are given in the Abidjan-ZSE
+interface and are not repeated here. Names such as DR-5 or SR-1 are rows of the
+Abidjan-ZSE design review, and names such as r02 are run records of the
+project. Edges are rising edges of ``clk``, and "edge e+n" counts from the edge
+named first.
+
+Overview
+--------
+
+A frame is 1,024 group requests, sent by the sequencer to all four strips
+together. The data passes these units in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Clock branch
+     - Function
+   * - Matrix sequencer
+     - ``zse_top``
+     - always-on
+     - Triggers, frame start, credits, group requests
+   * - Input register and buffer
+     - ``zse_strip``
+     - partition
+     - Captures the beats, absorbs the matrix latency
+   * - Region units
+     - ``zse_strip``
+     - partition
+     - Eight column-pair units form the change bits against the occupancy
+   * - Run-length coder and compactor
+     - ``zse_strip``
+     - partition
+     - Skip codes, change codes, terminator and counts of one record
+   * - Packer and output FIFO
+     - ``zse_strip``
+     - partition
+     - Records into 64-bit words, burst headers, ``OUT_FIFO_DEPTH`` words
+   * - Frame-buffer SRAMs (4)
+     - ``zse_top``
+     - top datapath
+     - Occupancy of the previous frame, one SRAM per strip
+   * - Merger
+     - ``zse_top``
+     - top datapath
+     - Grants whole bursts of the strips round robin
+   * - Framer and CRC
+     - ``zse_top``
+     - top datapath
+     - Frame header, trailer with word count and CRC-32
+   * - Link FIFO (2 SRAMs) and link registers
+     - ``zse_top``
+     - top datapath
+     - 512 words of 64 bits ahead of the link pins
+   * - AXI4-Lite slave and registers
+     - ``zse_top``
+     - ``clk_axi``
+     - Register map, commands to the sequencer
+   * - Gate control and reset synchronisers
+     - ``zse_top``
+     - always-on
+     - Busy rule, gate enables, internal resets
+
+The matrix buses enter each partition from the top edge of the block, straight
+above it. The strip sends its frame-buffer requests and its stream down to the
+top logic below the partitions. The frame-buffer SRAMs stand in two stacks
+below the partitions, and the link SRAMs sit at the bottom centre next to the
+link pins.
+
+Strip pipeline
+--------------
+
+Credit loop
+~~~~~~~~~~~
+
+The sequencer holds one credit counter per strip, reset to 11. It sends a
+request when a frame is running and all four counters are above zero, and each
+request takes one credit from each counter. A strip pulses ``credit_return``
+when a group leaves its input buffer. The top registers the pulse and adds the
+credit at the next edge. We count the loop of one credit as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Sequencer request register drives the request
+     - 1
+   * - Matrix latency, worst case
+     - 4
+   * - Strip input register captures the beat
+     - 1
+   * - Write into the input buffer
+     - 1
+   * - Strip credit register (``credit_return``)
+     - 1
+   * - Top credit register, then the next request
+     - 1
+   * - Loop
+     - 9
+
+A strip sustains one group per cycle only if its credits cover the loop. We
+add two groups of margin, so the credit count and the input buffer are both 11
+groups. The buffer is as deep as the credit count, so it can never overflow.
+With the plan's 8 credits the loop would limit an empty frame to
+1,024 x 9 / 8 = 1,152 cycles (DR-5).
+
+Frames follow one another with no gap. A pending trigger, or ``CONTINUOUS``,
+starts the next frame at the edge that loads the last request of the running
+one, and the next frame's group 0 follows at the next edge.
+
+Stages
+~~~~~~
+
+All groups pass the same register stages. A group is popped from the input
+buffer only when its occupancy word is in the row ring and stage 1 can take
+it. Stages 1 to 3 and the split register hand over by a valid/ready chain. A
+group without a record (no hit, no change, not group 1023) leaves at stage 2
+without waiting for stage 3.
+
+.. list-table:: Earliest cycle of each step for a beat on the matrix ports in cycle 0, with no stall
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Cycle
+   * - Input register
+     - Beat valid, hit bits, counts
+     - 1
+   * - Input buffer
+     - 11 entries of 208 bits
+     - 2
+   * - Stage 1 (pop)
+     - Hit bits, counts, previous occupancy, group number, ``credit_return``
+       and the frame-buffer write
+     - 3
+   * - Stage 2 (region units)
+     - Change bits, counts of the hit pixels, prefix counts of the compactor
+     - 4
+   * - Stage 3 (coder)
+     - Skip code, record lengths, packed counts, packed change positions
+     - 5
+   * - Split register
+     - Assembled record (up to 288 bits) and its length
+     - 6
+   * - Word register
+     - One 64-bit word from the packer
+     - 7
+   * - Output FIFO and ``out_burst_done``
+     - ``OUT_FIFO_DEPTH`` words
+     - 8
+
+The first payload word of a frame comes one cycle later than the table shows,
+because the burst header takes the packer cycle before it.
+
+Buffers
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Size
+     - Reason
+   * - Input buffer
+     - 11 groups
+     - Credit loop of 9 cycles plus 2
+   * - Row ring
+     - 8 words (4 rows)
+     - Frame-buffer read-ahead
+   * - Frame queue
+     - 2 frames
+     - Frame information until the frame's group 0 is popped
+   * - Header queue
+     - 2 frames
+     - Frame information until the packer writes the frame's first burst header
+   * - Output FIFO
+     - ``OUT_FIFO_DEPTH`` words
+     - Two whole bursts
+
+Groups without a record pass stage 2 at one group per cycle even while the
+packer is stalled. A group 0 is therefore popped only while the header queue
+has room, which bounds the frames between the input buffer and the packer to
+two. Without that hold a run of empty frames behind a stalled packer
+overflows the header queue.
+
+The frame information (``frame_start`` with number, tag and first-frame flag)
+reaches the strip one cycle ahead of the frame's first request. The
+strip applies the first-frame flag when the frame's group 0 is popped, and the
+packer takes number, tag and flag for the frame's burst headers when it writes
+the first one.
+
+Record size and packer rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The longest record is a group with all 16 pixels changed and hit after a long
+skip: 11 bits of skip code, 16 change codes of 5 bits, one terminator bit and
+16 counts of 12 bits, 11 + 80 + 1 + 192 = 284 bits. A record of L bits takes
+ceil(L/64) packer cycles and a burst header one more, so the longest
+record takes five. An empty strip frame is one long skip code in one padded
+word.
+
+The packer emits at most one word per cycle, and the offset update, window
+shift and word flush close in one cycle. It stops, and never drops, when the
+output FIFO and the word register together hold ``OUT_FIFO_DEPTH`` words. A
+strip carries at most ``BURST_WORDS`` payload words in ``BURST_WORDS + 1``
+packer cycles. A record with h hit pixels and c changed pixels after a short
+skip takes 5 + 5c + 12h bits, so a strip becomes packer-bound once its groups
+average three or four hits that are also changes.
+
+Output FIFO and burst size
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output FIFO holds ``OUT_FIFO_DEPTH`` words of 64 bits with their ``last``
+bit, in flip-flops. The requirements accept a depth from 12 to 28, and we keep
+it even. We set ``BURST_WORDS = OUT_FIFO_DEPTH/2 - 1``, so that one burst with
+its header fills half the FIFO and the FIFO holds two whole bursts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``OUT_FIFO_DEPTH``
+     - ``BURST_WORDS``
+     - Burst with header (words)
+     - Header share of the strip's words
+     - Cells of ``zse_strip`` after synthesis
+   * - 12
+     - 5
+     - 6
+     - 17%
+     - 18,425
+   * - 16
+     - 7
+     - 8
+     - 13%
+     - 19,162
+   * - 20
+     - 9
+     - 10
+     - 10%
+     - 19,989
+   * - 24
+     - 11
+     - 12
+     - 8.3%
+     - 21,058
+   * - 28
+     - 13
+     - 14
+     - 7.1%
+     - 21,522
+
+The cell counts come from the synthesis of the partition at each depth (r02).
+No depth reaches the first estimate of 17,000 cells, since flip-flops make up
+70% of the partition's area, above all the 2,288 of the input buffer (r01). We
+set the depth to 12, the depth that comes nearest, where the plan had 24, and
+the planned size of ``zse_strip`` is 18,425 cells from here on. The cost is
+header overhead. About a sixth of each strip's words are burst headers, so the
+link carries at most about 4.0 Gb/s of payload against 4.4 Gb/s at depth 24.
+The throughput target counts headers as link words. At depth 12 the
+``workload`` and ``moderate`` bench runs gave 4,790 and 4,770 Mb/s, the same as
+at depth 24 (r02).
+
+The reason for two bursts is the throughput case at moderate occupancy. At
+about 0.3 payload words per group in each strip, the four strips offer about
+1.2 words per cycle against the link's one, so the link should run full. A
+strip announces a burst only once the whole burst sits in its FIFO. If a
+single burst filled the FIFO, a strip holding one announced burst would stall
+its packer, fill its input buffer and stop the sequencer through its credits,
+so the other strips could not complete their next bursts either. The link
+then waits while the strips refill, and working the case through with
+``BURST_WORDS`` at ``OUT_FIFO_DEPTH - 2`` left it idle about a quarter of the
+time (SR-4). With room for a second burst, a strip keeps packing while its
+announced burst waits for its grant, and some strip has a whole burst ready
+whenever the link finishes one.
+
+A partial burst holds at most ``BURST_WORDS`` words, so a full FIFO always
+holds at least one announced burst, and the merger can always free room in a
+strip that has stopped.
+
+Stream port
+~~~~~~~~~~~
+
+The strip pulses ``out_burst_done`` in the first cycle in which a burst's
+final word is in the FIFO. For each ``out_grant`` pulse it sends one whole
+burst on consecutive cycles, and a grant that comes while a burst is being
+sent is counted. The delay from grant to first word is given in the
+Abidjan-ZSE interface, section Partition ports. It is the same in all four
+strips, and the merger depends on it.
+
+Top datapath
+------------
+
+Merger
+~~~~~~
+
+The top registers all strip outputs (data, valid, last, burst done and
+length). For each strip the merger keeps the lengths of the announced bursts in
+a queue of 16 entries, enough for a FIFO of the largest depth full of two-word
+bursts. It grants a strip only for a burst that has been announced and not yet
+granted, so no strip is granted a burst that is still being written. This
+replaces the plan's ``out_burst_ready`` level flag, which was registered in the
+strip and again at the top and could still show a burst for two cycles after it
+had gone (SR-1).
+
+The merger works in two stages:
+
+- The pick stage chooses, in the round-robin order of the Abidjan-ZSE
+  interface, section Partition ports, among the strips that have an announced
+  burst, are not masked, have no burst in flight and are not already picked.
+  It loads the strip and the length at the head of its queue.
+- The grant stage pulses that strip's ``out_grant`` register when the pick is
+  valid, the slot counter is zero and the link FIFO has room, and it loads the
+  slot counter with the length less one.
+
+The next grant therefore leaves exactly one burst length after the previous
+one. All strips answer a grant after the same fixed delay, so the next
+burst's first word follows the previous burst's last word with no idle cycle.
+The pick for the next burst is made while the current one is sent.
+
+A strip is not picked again until its previous burst has arrived whole,
+because only the arrival shows whether that burst ended with ``last`` (a
+burst of full length can be the strip's last). With two or more strips holding
+bursts this costs nothing. With one strip alone, each of its bursts waits for
+the one before, and we count five idle cycles per burst at the merger from the
+RTL. At depth 12 a strip alone therefore fills only 6 of 11 link cycles, for
+example at the end of a frame in which one strip is much denser than the
+others. This has not been measured. The link FIFO hides it while it holds a
+backlog.
+
+Each grant reserves its burst length in the link FIFO, and the first grant of a
+frame also reserves the header and the trailer. The merger grants only while
+the reservation leaves room for the longest burst that the port can announce
+(31 words) with a header and a trailer, so the link FIFO cannot overflow
+(GR-1). The first grant of a frame also waits while three trailers are queued
+in the link FIFO.
+
+A strip is masked when its ``last`` word arrives and unmasked when the framer
+has written the trailer. A strip that runs ahead into the next frame therefore
+waits, and no frame carries a word of the next one (DR-2). The mask cannot
+stop the block. Every request of a frame is sent before the first request of
+the next, so a strip that is still in the old frame already holds all of its
+groups and finishes without the sequencer, even when the masked strip has
+filled up and stopped the credits.
+
+Framer and CRC
+~~~~~~~~~~~~~~
+
+The framer has three registers in line: the merged register of the merger, a
+hold register and the output register. All words pass the hold register,
+which frees the output slot in front of a frame for the header. The header is
+built from the frame's first burst header while that word is in the merged
+register, so the frame number, tag and first-frame flag are those of the
+burst and not the sequencer's current state (SR-2). Frames can queue behind
+a stalled link while the sequencer has moved on.
+
+The CRC-32 (reflected polynomial 0xEDB88320) and the word count advance from
+the output register by one 64-bit word a cycle, and the header restarts both.
+The fourth ``last`` word reaches the output register at edge u, the CRC and
+count include it at edge u+1, and the trailer enters the output register at
+edge u+2. The masking keeps the merged input empty for at least three cycles
+after the fourth ``last`` word and before a frame's first burst, which gives
+the trailer and the header their slots.
+
+Link FIFO
+~~~~~~~~~
+
+The link FIFO holds 512 words of 64 bits in the two link SRAMs side by side,
+the low half of each word in one and the high half in the other, each behind
+the wrapper ``zse_link_sram`` with the same pin drivers as the frame buffer.
+Port 0 writes the framed words and port 1 reads them.
+
+.. list-table:: Link FIFO pipeline, each column counted from its own edge 0
+   :header-rows: 1
+
+   * - Edge
+     - Write
+     - Read
+   * - 0
+     - Framer output register
+     - Read request (FIFO not empty, fewer than 5 words requested and not
+       yet in the link register)
+   * - 1
+     - Write registers and write pointer
+     - Address registers
+   * - 2
+     - SRAM latch, the word may be requested for reading
+     - SRAM latch
+   * - 3
+     -
+     - Capture register on ``dout1``
+   * - 4
+     -
+     - Read-ahead buffer (5 entries)
+   * - 5
+     -
+     - Link register, at the earliest
+
+A word can be requested for reading only from the edge at which its write is
+latched, and its read reaches the SRAM two edges later, so a read never meets a
+write of the same word. ``link_ready`` moves only the link register and the
+buffer pop, not the SRAM read address, because the input budget of
+``link_ready`` leaves no time to reach the SRAM pins. Five buffer entries cover
+the loop from a pop to the refilled entry, so the link can take a word in each
+cycle.
+
+The SRAM word has no room for the trailer flag. The address of each trailer
+is kept in a queue of four entries and compared with each read address as it
+is requested, which is why the merger holds a frame's first grant while three
+trailers are queued.
+
+Frame buffer
+------------
+
+Each strip has its own frame-buffer SRAM (``sky130_sram_2kbyte_1rw1r_32x512_8``)
+at the top, behind the wrapper ``zse_fb_sram``, holding the strip's occupancy
+of the previous frame. The row layout and masks are given in the Abidjan-ZSE
+interface, section Partition ports. Port 1 reads and port 0 writes.
+
+Read-ahead
+~~~~~~~~~~
+
+The strip reads one word at a time, in word order 0 to 511 and then again
+from 0, and keeps the words in a ring of eight. Word w holds groups 2w and
+2w+1, so the group number selects the ring slot and the half directly. A read
+is requested in each cycle in which fewer than eight words are requested and
+not yet used, and a word is used when its odd group is popped.
+
+A freed slot gets its next word seven cycles after the pop that freed it,
+while one group per cycle needs a word every two cycles. Four words would
+just keep up with the 4-cycle round trip, and eight keep up with a round trip
+of up to twelve cycles.
+
+Writes go one group at a time, in the cycle after the group's pop. All groups
+are written, with or without hits, so the SRAM always holds the previous
+frame's hits.
+
+Read and write rows
+~~~~~~~~~~~~~~~~~~~
+
+The macro does not define a read of a row that is written in the same cycle.
+A word is requested as soon as the ring has a slot for it, and at least
+fourteen pops lie between the freeing of word w-8 and the first pop of word
+w. Both words of a row are therefore requested before the row's first group
+is popped, and so before the row's first write. Requests run at most eight
+words ahead of the pop, and the written row is that of the group popped one
+cycle earlier. The read row is thus one to four rows ahead of the written row,
+modulo 256. Across the frame wrap a read of row r for frame f+1 comes at
+least 252 rows after frame f wrote row r, so it returns frame f's hits. The
+strip and the SRAM wrapper both assert that no cycle reads and writes one row.
+
+Round trip
+~~~~~~~~~~
+
+The round trip is fixed at 4 cycles, against the limit of 6. Each step is a
+one-cycle register-to-register path, and no multicycle path is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Path to the next edge
+     - Slack estimate at ss
+   * - 0
+     - Strip request register (``fb_rd_en``, ``fb_rd_addr``)
+     - Partition pin to the top's address register beside the SRAM
+     - Port budgets
+   * - 1
+     - Wrapper select and complement address registers
+     - ``clkinv_16`` to ``addr1`` within about 10 um
+     - About 12 ns (setup 0.103 ns x 1.1)
+   * - 2
+     - SRAM input latch (``clk1`` rising)
+     - Array read, ``dout1`` 0.38 to 0.53 ns (x 1.1) after the falling edge
+     - Half a cycle
+   * - 3
+     - Capture register beside ``dout1``
+     - Top to the partition pin
+     - About 5.4 ns for the half cycle, then port budgets
+   * - 4
+     - Strip input register (``fb_rd_data``)
+     -
+     -
+
+The capture register gets half a cycle (6.667 ns) less the SRAM's output delay,
+the uncertainty and its setup. It sits within a few tens of microns of the
+``dout1`` pins so that no wire eats into that half cycle. Writes follow the
+same path to the SRAM, and the array is written at the falling edge of the
+latch cycle. The macro has a typical view only, so all SRAM timing figures in
+this note is an estimate.
+
+Pin drivers
+~~~~~~~~~~~
+
+The SRAM Liberty limits the transition at ``addr0``, ``addr1`` and ``wmask0``
+to 0.04 ns, which no cell meets at ss. A register or a ``buf_16`` gives
+44 to 72 ps at ss. Each such pin of the six SRAMs is therefore driven by its
+own ``sky130_fd_sc_hd__clkinv_16``, instantiated in the SRAM wrapper and
+placed by script within about 10 um of the pin, and the register before it
+holds the complement. ``csb0``, ``csb1`` and ``din0`` are driven straight from
+registers, and ``web0`` is tied low.
+
+Even the ``clkinv_16`` gives 0.03 to 0.08 ns into 10 fF at ss, for an input
+slew of 0.1 to 0.4 ns (Liberty estimate). The project therefore holds these
+pins to 0.10 ns at ss in its own max-slew report on the placed top. The trial
+placement gave 0.167 ns at the address pins until the registers before the
+drivers were sized up and their scan outputs buffered, and 0.071 ns after
+(r03). The flow
+times against a run-time copy of the Liberty without the 0.04 ns limit, and
+sign-off lists the pins as macro pins whose limit no cell meets.
+
+First frames
+~~~~~~~~~~~~
+
+The SRAM content is undefined after power-on and of no use after a clear. A
+first frame therefore takes an occupancy of zero in place of the read data and
+writes its hits as usual, so the frame after it reads valid occupancy.
+
+Clocking
+--------
+
+The block has one clock pin, ``clk``, at the bottom centre. A root buffer near
+the pin feeds three branches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Gate
+     - Sinks
+   * - Partition
+     - ``u_partition_gate``
+     - The four partitions through the H-tree
+   * - Top datapath
+     - ``u_datapath_gate``
+     - Merger, framer, link FIFO, the six SRAM wrappers and SRAM clock pins,
+       ``FRAMES_SENT``
+   * - Always-on
+     - none
+     - Reset synchronisers and stretch, sequencer, gate control, command
+       crossing, ``FRAMES_STARTED``, ``TRIG_DROPPED``, the ``s_axi_aclk``
+       register, top lock-up latches, and ``u_axi_gate`` with the AXI slave
+       behind it
+
+Each gate is a ``sky130_fd_sc_hd__sdlclkp_4`` behind the wrapper
+``zse_clock_gate``, with ``scan_mode`` on its test enable. The two datapath
+gates share one enable register (``gate_open``).
+
+H-tree
+~~~~~~
+
+The partition branch runs from its gate as a trunk on met4 up the channel
+between ``u_strip1`` and ``u_strip2`` to the height of the partition centres.
+There it becomes a scripted H-tree on met5. The first split is in that channel
+and the second splits are in the channels between strips 0 and 1 and between
+strips 2 and 3. Each second split holds one ``clkbuf_16`` per partition,
+since a single buffer for both legs left the slew at the partition clock pins
+close to the sign-off limit for clock pins. Each leg is half a partition plus
+half a channel long and ends in a tap that drops onto the partition's clock
+pin at its centre on met4. The buffers stand in a few rows kept in the
+channels at the height of the taps, since the partitions hold no top cells.
+The layout is symmetric, so the tap arrivals differ only by placement and
+wiring detail. The met5 power straps leave a gap at the height of the
+partition centres for the tree.
+
+Matching the branches
+~~~~~~~~~~~~~~~~~~~~~
+
+Every crossing between a strip and the top is a flop-to-flop path, and hold
+falls on all of them: the frame-buffer requests and data, the streams and
+grants, the credits and frame information, and the scan chains. The sequencer
+and gate control on the always-on branch take part in these crossings as well
+as the top datapath. Both top branches are therefore balanced to the H-tree
+tap arrival plus the partition's own tree, not to the shortest path from the
+root. The port budgets rely on the mean arrival at the top's registers on a
+crossing lying within 0.4 ns of the partition's mean, half the block skew
+limit.
+
+The tap arrival and the partition's own tree share the insertion target. The
+partition's tree takes 1.61 to 1.90 ns from its clock pin at ss (r06), which
+leaves the H-tree about 4.1 ns at ss, just below the plan's estimate of 4.2
+to 4.8 ns.
+
+Half-rate clock
+~~~~~~~~~~~~~~~
+
+The AXI slave runs on ``clk_axi``, the output of ``u_axi_gate`` on the
+always-on branch. Its enable is ``axi_enable``, a register that toggles every
+cycle, ANDed with the OR of the two ``clk``-domain synchroniser outputs. The
+AXI sinks are therefore at the same tree depth as the other sinks. A
+flip-flop divider would add its clock-to-output and its own tree to them and
+put them 1.1 to 1.5 ns away from the rest (DR-7).
+
+``s_axi_aclk`` comes from a register beside its pin, loaded with
+``axi_enable``, so it rises at the edges at which ``clk_axi`` pulses. Note that
+``axi_enable`` and that register are complementary from reset on, and
+synthesis must keep them as two registers.
+
+The commands cross from ``clk_axi`` to ``clk`` by toggle flags, and the status
+and counts are read straight from ``clk`` registers. Both crossings are timed,
+since ``clk_axi`` is ``clk`` gated.
+
+Clock gating
+~~~~~~~~~~~~
+
+A cycle is idle when no frame is running, no trigger is pending, no frame
+starts, the busy register is 0 and all four credit counters are at 11. The
+busy register is the OR of the four strips' ``busy`` ports and every valid bit
+of the top datapath: SRAM wrapper select registers, merger input registers,
+announced bursts, grants and bursts in flight, an open frame, the framer
+stages, a link FIFO that is not empty, its read pipeline and read-ahead buffer,
+and the link valid register.
+
+An idle counter counts to 8, and ``gate_open`` falls at the edge that
+completes the eighth idle cycle. Any cycle that is not idle, a frame start or
+any reset sets ``gate_open`` at the next edge, so that the synchronous resets
+reach all registers. The credit condition covers the beats in flight in the
+matrix, which no busy bit can show. The strips' ``busy`` comes through a
+register in the strip and the top's busy register, so the count of 8 covers
+that lag with margin.
+
+From idle, a trigger pin that rises in cycle 0 is sampled at edge 1. The frame
+starts and ``gate_open`` rises at edge 2, the gated clocks pulse from edge 3,
+and the first request register loads at edge 3, when the strips capture
+``frame_start``. A ``COMMAND.TRIGGER`` accepted at AXI edge a starts the frame
+at edge a+1 and loads the first request at edge a+2. A clear that arrives
+while the gates are closed is held in the always-on branch. With both gates
+closed only the root, the always-on branch and the AXI branch toggle, and the
+idle-power target rests on that.
+
+Resets
+------
+
+The core reset ``rst_n`` and the AXI reset ``s_axi_aresetn`` each have their
+own synchronisers. A pin acts asynchronously only on the two flops of each of
+its synchronisers. All other registers take the reset synchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchroniser
+     - Clock
+     - Following stages
+     - Drives
+   * - ``u_core_sync``
+     - ``clk``
+     - 8 stretch flops, the last is ``core_reset_n``
+     - Sequencer, top datapath, the strips' ``rst_n`` port
+   * - ``u_axi_sync`` (AXI side)
+     - ``clk_axi``
+     - 1 flop (``axi_release``)
+     - AXI registers and handshakes
+   * - ``u_axi_sync`` (core side)
+     - ``clk``
+     - none
+     - Half-rate gate enable, forcing the datapath gates open
+
+Outputs that must go quiet at once are ANDed with a synchroniser output:
+``link_valid`` and ``mtx_read`` with the core synchroniser, and
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
+``s_axi_rvalid`` with the second AXI synchroniser flop. They drop within the
+cycle in which the pin falls, while the registers behind them reset at the
+next edges.
+
+Core reset sequence
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Top
+     - Strips
+   * - ``rst_n`` falls in cycle 0
+     - ``mtx_read`` and ``link_valid`` drop in cycle 0, ``core_reset_n`` is 0
+       from edge 1, ``gate_open`` is forced to 1 at edge 2, gated clocks
+       pulse from edge 3
+     - Registered reset low from edge 2 (edge 3 if the gates were closed),
+       control registers reset at the next edge
+   * - ``rst_n`` rises in cycle 0
+     - Synchroniser releases after edge 2, ``core_reset_n`` after edge 10,
+       registers run from edge 11
+     - Registers run from edge 12
+
+The stretch covers the matrix beats in flight. The matrix sees no request
+after the cycle in which the pin falls, so the last beat of an earlier request
+reaches a strip input register by edge 3, which is inside the strips' reset
+window even for the shortest pulse. The top's credit counters are still in
+reset when the last ``credit_return`` pulse of the strips arrives, so no
+surplus credit survives (DR-4). The plan asked for 8 cycles. The project keeps
+8 stretch flops behind the 2 synchroniser flops, so the figure seen at the
+pins is 10, and the windows above have several cycles of margin.
+
+After the reset the next frame is a first frame with frame number 0.
+Commands written during the core reset are dropped, since the ``clk`` side
+follows the toggles while it is in reset. Triggers during the reset are
+ignored.
+
+AXI reset and power-on
+~~~~~~~~~~~~~~~~~~~~~~
+
+The AXI registers take ``axi_release`` synchronously. The first transfer can
+be accepted at the fifth AXI edge after the pin rises: three for the
+synchroniser and ``axi_release``, one to raise ready and one to accept. The
+command crossing follows the toggles while the AXI registers are in reset,
+so the clearing of the toggles is not taken as a command.
+
+``clk_axi`` stops only while both ``clk``-domain synchroniser outputs are 0,
+and ``axi_enable`` is held at 1 in that state. A reset of either domain alone
+therefore leaves ``clk_axi`` and ``s_axi_aclk`` running. After power-on the
+first ``clk_axi`` pulse and the first ``s_axi_aclk`` rise come at the third
+``clk`` edge after either pin rises: edges 1 and 2 release the synchroniser,
+and the gate latch opens in the low phase before edge 3. Without this the AXI
+synchroniser, clocked by a stopped ``clk_axi``, would never release (DR-8).
+
+In scan shift ``scan_mode`` bypasses the synchronisers, so that the internal
+resets follow the pins and all registers shift on ``clk``.
+
+Scan
+----
+
+Eight chains run from ``scan_in[i]`` through the top's own segment and
+``u_strip0`` to ``u_strip3`` in order to ``scan_out[i]``. Each level's segment
+ends in a lock-up latch (``zse_lockup_latch``, a ``dlxtn`` transparent while
+its clock is low). The top's latches are on the always-on branch and the
+partitions' on their own trees, up to the block skew apart, and each latch
+gives its crossing half a cycle of hold margin. In shift each clock gate, the
+half-rate one too, is held open by its test enable.
+
+The layout flow swaps the flops for their scan twins after the floorplan and
+stitches them by location after global placement, into eight chains of
+balanced length at each level. No chain ends on the first stage of a reset
+synchroniser.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Flops per chain
+   * - Top
+     - to be filled from run RUN
+   * - Each partition
+     - to be filled from run RUN
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition's core is sized by the floorplan script from the cell area of
+its synthesized netlist at 50% utilization, with the plan's aspect of 780 to
+528 (height to width), in whole rows and sites. The matrix pins lie on the top
+edge in pixel order, all other pins on the bottom edge, and the clock pin at
+the centre on met4. The partition routes on met1 to met4 and has its power
+pins on met4 straps.
+
+The clock pin is a 1.6 um met4 square with a ring of met4 blockage 0.5 um
+wide around it, one met4 spacing (0.3 um) off the pin. The H-tree tap lands on
+it through a via4 whose met4 pad is 1.18 um square, wider than one track. A
+pin of one track width shorted against the partition's met4 obstruction at
+each tap, and a ring that touched the pin shorted against it (r05).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cell area of ``zse_strip`` after synthesis (r02)
+     - 205,184 um2
+   * - Core, width x height (r06)
+     - 527.6 x 777.9 um
+   * - Utilization at the end, taps included (r06)
+     - 64.6%
+
+At the plan's 528 um width the top edge carries 209 matrix pins and the
+bottom edge 201, about 2.5 and 2.6 um a pin.
+
+Block
+~~~~~
+
+The four partitions lie along the top edge in column order, 20 um below it
+and 30 um apart. The frame-buffer SRAMs (683.1 x 416.54 um each) form two
+stacks of two below the partitions, at the left and right edges. The left
+stack serves strips 0 and 1, the right one strips 2 and 3. The upper SRAM of a
+stack turns its read port (``dout1`` on its top edge) towards the partitions.
+The lower one is mirrored, so that the two write ports share the channel
+between them, and its capture registers sit below it. The two link SRAMs stand
+side by side at the bottom centre, mirrored so that their read ports face the
+link pins. They are 1,366 um wide together and do not fit between the stacks
+(874 um at the plan's width), so the SRAMs take three rows.
+
+The top logic fills the middle column between the stacks and the rows around
+the link SRAMs. It came to 6,440 cells after synthesis (r01), well under the
+plan's 11,000, because the link FIFO sits in the SRAMs and the merger and
+framer are narrow. The SRAMs block met1 to met4, so all signals between the
+partitions and the top logic use the channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Height (um)
+     - Use
+   * - Below the partitions
+     - 100
+     - All strip ports towards the top, the frame-buffer read paths
+   * - Between the SRAMs of a stack
+     - 60
+     - The two write ports
+   * - Between the stacks and the link row
+     - 60
+     - Capture registers of the lower SRAMs, write ports of the link SRAMs
+   * - Below the link row
+     - 60
+     - Link registers and pins
+
+The plan review found about 280 um of channel height necessary at 70% track use
+(DR-11), and the four channels add up to that. The floorplan places each
+SRAM row's top edge 0.8 um above a multiple of 6.9 um, because other offsets
+are known to overflow global routing at these macros on this kit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Derivation
+     - At the plan's partition size (um)
+   * - Width
+     - 4 partitions + 3 channels of 30 um + 2 x 20 um
+     - 2,242
+   * - Height
+     - 20 + partition + 3 x (416.54 + 6.9) + 280 + 20
+     - 2,370
+
+The trial placement at depth 24 (r03) had a die of 2,394.76 x 2,424.48 um
+around partitions of 561.66 x 829.60 um. The outline at depth 12 is
+to be filled from run RUN.
+
+Partition port budgets
+----------------------
+
+Each partition port delay counts from the mean clock arrival at the
+partition's own registers, as the top's port budgets count from the mean at
+the top's registers. A budget therefore covers only the offset between the
+two means, taken as 0.4 ns (see Matching the branches), and not the tap
+arrival. The clock at the partition pin carries the H-tree tap arrival as its
+source latency, by corner, so that the partition's latency figures count from
+the block's ``clk`` pin and it pads its own input hold (DR-9).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Tap arrival (estimate)
+   * - ss_100C_1v60
+     - 4.5 ns
+   * - tt_025C_1v80
+     - 2.7 ns
+   * - ff_n40C_1v95
+     - 1.9 ns
+
+The slow value is the middle of the plan's 4.2 to 4.8 ns, and the others scale
+it by the delay of a ``clkbuf_16`` stage at each corner. The slow value is
+likely high. Added to the partition's own tree it puts the partition's clock
+latency over the insertion target in its own sign-off, while development
+layouts of the top gave lower taps. The table must be replaced by the
+measured taps of the routed top. The tap arrival cancels out of each port
+path, since the timer adds it to the port delays as well, so the budgets below
+do not depend on it. The timing views of the partition are written without the
+tap arrival and without a driving cell on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Mode
+     - Min (ns)
+     - Max (ns)
+     - Against
+   * - ``mtx_hit``, ``mtx_count``, ``mtx_valid``
+     - in
+     - func
+     - 0.1
+     - 7.0
+     - rise
+   * - ``rst_n``, ``strip_id``, ``frame_start``, ``frame_number``,
+       ``frame_tag``, ``frame_first``, ``fb_rd_data``, ``out_grant``
+     - in
+     - func
+     - -0.3
+     - 8.0
+     - rise
+   * - ``credit_return``, ``busy``, ``fb_rd_en``, ``fb_rd_addr``,
+       ``fb_wr_en``, ``fb_wr_addr``, ``fb_wr_mask``, ``fb_wr_data``,
+       ``out_data``, ``out_valid``, ``out_last``, ``out_burst_done``,
+       ``out_burst_len``
+     - out
+     - func
+     - -0.5
+     - 8.0
+     - rise
+   * - ``scan_in``
+     - in
+     - both
+     - -0.3
+     - 4.0
+     - fall
+   * - ``scan_out``
+     - out
+     - shift
+     - -0.5
+     - 22.2
+     - rise
+   * - ``scan_out``
+     - out
+     - func
+     - not timed
+     -
+     -
+   * - ``scan_en``
+     - in
+     - both
+     - case analysis
+     -
+     -
+   * - Every other input
+     - in
+     - shift
+     - 0.5
+     - 10.0
+     - rise
+   * - Every other output
+     - out
+     - shift
+     - 0.0
+     - 10.0
+     - rise
+
+The budgets rest on these figures at ss and ff, read from the kit's Liberty
+with small loads: ``dfxtp_1`` clock-to-output 0.57 to 0.64 ns at ss and 0.19 to
+0.20 ns at ff, ``buf_4`` 0.22 to 0.27 ns at ss and 0.09 to 0.12 ns at ff, 5%
+derates and the clock uncertainties of the Targets table.
+
+- Matrix inputs come from the top's pins with 6.0 ns and 0.5 ns, through the
+  top's input buffer and about 20 um of wire (0.33 ns at ss, 0.085 ns at ff).
+  The maximum is 6.0 + 0.33 + 0.4 = 6.73 ns, budgeted at 7.0 ns, which leaves
+  the partition 5.93 ns to its input register. The minimum is
+  0.5 + 0.085 - 0.4 = 0.185 ns, budgeted at 0.1 ns, so the partition pads
+  about 0.25 ns of hold at ff on 209 bits and the top adds nothing.
+- Inputs from top registers give the top 8.0 - 0.4 = 7.6 ns for
+  clock-to-output and up to about 2 mm of repeated wire, and the partition
+  4.93 ns from its pin to its input register. The minimum is
+  -0.4 + 0.19 x 0.95 = -0.22 ns, budgeted at -0.3 ns, and the partition pads
+  about 0.35 ns at ff.
+- Outputs to top registers leave the partition 4.93 ns from its output
+  register to its pin and the top 7.6 ns from the pin to its register. The
+  top's register may be clocked 0.4 ns after the partition's mean and sit
+  next to the pin, so the minimum is -0.4 ns, budgeted at -0.5 ns, and the
+  partition holds its outputs long enough that the top needs no hold buffers.
+- ``scan_in`` comes from the lock-up latch of the level before, which opens on
+  the falling edge. The 4.0 ns are 2.4 ns for that latch and its route to its
+  pin and 1.6 ns for about 530 um of buffered top wiring and the offset.
+  ``scan_out`` in shift gives the next level its 4.0 ns after the falling edge,
+  of which 2.4 ns are this partition's: 25 - 2.4 - 0.4 = 22.2 ns.
+- ``scan_en`` is held at 0 in func and 1 in shift by case analysis in sign-off.
+  The flow leaves it free with 0.5 to 2.0 ns, so that placement and repair see
+  the shift paths and pad their hold.
+
+Each input is driven by ``sky130_fd_sc_hd__buf_4`` and each output sees
+20 fF.
+
+Power
+-----
+
+The static drop limit of 3% per rail is split as 1.5% at the top and 1.5% in
+each partition, since the drop inside a partition adds to the drop of the
+top's grid at the partition's pins. Each SRAM counts as 5 mW, all six in the
+top's share.
+
+The met5 straps run horizontally over the whole block and join the
+partitions' met4 pins and the SRAMs' met4 rails. The idle target compares
+standard-cell power with the clock running and no exposure against the
+sustained workload. With both datapath gates closed only the root, the
+always-on branch and the AXI branch toggle, and the ``idle`` bench run gives
+the activity of that state.
+
+RTL assertions
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Assertion
+   * - Sequencer
+     - A credit counter never exceeds 11 and never underflows
+   * - Gate control (``gate_idle``)
+     - With ``gate_open`` low, no strip and no datapath unit is busy
+   * - Frame-buffer wrapper (``row_conflict``) and strip
+     - No cycle reads and writes one row
+   * - Merger
+     - At most one strip delivers a word per cycle (``single_source``), no
+       word without a grant, no overflow of an announcement queue, the link
+       FIFO reservation at most 512
+   * - Framer
+     - Slots for header and trailer (``header_slot``, ``trailer_slot``), a
+       burst header first in every burst (``burst_header_first``)
+   * - Link FIFO (``word_conflict``)
+     - No read of the word written in the same cycle
+
+Changes from the plan
+---------------------
+
+The figures of the Abidjan-ZSE architecture plan were first estimates. The
+project departs from it in these points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Project
+     - Reason
+   * - Strip stream
+     - Registered ``out_burst_ready`` level flag
+     - ``out_grant`` pulses against counted ``out_burst_done`` pulses with
+       ``out_burst_len``
+     - A flag registered twice can show a burst that has gone, and the merger
+       then grants an incomplete burst and the block stops (SR-1). The lengths
+       let the merger grant ahead with no idle cycle.
+   * - ``OUT_FIFO_DEPTH``
+     - 24
+     - 12
+     - The depth nearest the planned 17,000 cells per partition
+   * - Planned size of ``zse_strip``
+     - 17,000 cells
+     - 18,425 cells
+     - No depth reaches 17,000 (r02)
+   * - ``BURST_WORDS``
+     - Up to ``OUT_FIFO_DEPTH - 2``
+     - ``OUT_FIFO_DEPTH/2 - 1``
+     - With one burst per FIFO the link idles about a quarter of the time at
+       moderate occupancy (SR-4)
+   * - Reset assertion
+     - Asynchronous
+     - Asynchronous only on the synchronisers' first stages, outputs gated
+       separately
+     - An asynchronous assertion reaching clock gates and configuration of
+       logic not in reset gives runt clock pulses and mixed configuration
+       (SR-3)
+   * - First-frame flag and tag
+     - In the frame header only
+     - In every burst header, the frame header built from the first one
+     - A clear while frames wait behind a stalled link put the flag into the
+       wrong frame (SR-2). The frame tag, which the plan did not have,
+       travels the same way.
+   * - Core reset stretch
+     - 8 cycles or more after the pin rises
+     - 10 cycles, 8 stretch flops behind the 2 synchroniser flops
+     - The synchroniser delay comes on top of the plan's count, and the
+       interface states the total
+   * - Gate close
+     - About 4 cycles after busy falls
+     - 8 idle cycles, which also need all credits back
+     - Beats in the matrix show in no busy bit, and the strips' busy comes
+       two registers late
+   * - Branches matched to the H-tree
+     - Top datapath branch
+     - Top datapath, always-on and AXI branches
+     - The sequencer and gate control also take part in crossings with the
+       strips
+   * - SRAM address and mask slew
+     - 0.04 ns by the Liberty
+     - 0.10 ns in the project's own report
+     - Even a ``clkinv_16`` beside the pin gives up to 0.08 ns at ss
+
+Targets
+-------
+
+The targets hold at ss, 1.60 V, 100 C with 5% OCV, and hold also at ff. The
+``check-*`` targets are the project's own checks, which print their figures
+and end in PASS or FAIL. A check marked open does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured by
+   * - Core clock
+     - 75 MHz (13.333 ns)
+     - Sign-off slack, functional mode, at each level
+   * - AXI4-Lite clock
+     - 37.5 MHz, synchronous at half rate
+     - Sign-off slack on ``clk_axi`` and ``s_axi_aclk``
+   * - Scan shift
+     - 20 MHz
+     - Sign-off slack in shift mode, and the scan shift simulation through
+       every chain (``make check-scan-shift``)
+   * - Asynchronous clocks
+     - none
+     - Sign-off crossings check
+   * - Uncertainty
+     - 0.4 ns setup, 50 ps hold
+     - Sign-off SDC check
+   * - Matrix inputs
+     - 6.0 ns input delay
+     - Sign-off SDC check and slack
+   * - Frame trigger
+     - 7.0 ns input delay
+     - Sign-off SDC check and slack
+   * - Link outputs
+     - 5.3 ns output delay
+     - Sign-off SDC check and slack
+   * - AXI4-Lite
+     - 12 ns each way
+     - Sign-off SDC check and slack
+   * - Modes
+     - functional and scan shift
+     - Sign-off corners check
+   * - Flat timing
+     - no negative setup or hold slack across both levels, with extracted
+       parasitics
+     - ``make check-flat-timing``
+   * - Partition utilization
+     - 50% (within 0.5 points) at the floorplan
+     - Floorplan check of the flow (``flow/check/floorplan_check.tcl``) and
+       ``make check-floorplan-figures``
+   * - Block outline
+     - rectangle, height over width 0.9 to 1.1
+     - Floorplan check of the flow
+   * - Channels between partitions
+     - 30 um at most
+     - Floorplan check of the flow and ``make check-floorplan-figures``
+   * - Insertion delay
+     - 6.0 ns at most to any flop or SRAM clock pin
+     - ``make check-clock-tree``
+   * - Skew
+     - 0.8 ns at most across the block
+     - ``make check-clock-tree``
+   * - H-tree taps
+     - within 0.15 ns of each other
+     - ``make check-clock-tree``
+   * - SRAM address and mask slew
+     - 0.10 ns at ss
+     - Max-slew report on the placed top (open)
+   * - Hold buffers
+     - under 8% of cell area at each level
+     - ``make check-hold-area``
+   * - Idle power
+     - standard cells at most 15% of the sustained workload
+     - ``make check-idle-power`` on the ``idle`` and ``workload`` runs
+   * - Static IR drop
+     - 3% per rail, split as under Power
+     - Sign-off IR check at each level
+   * - Link throughput
+     - 4,560 Mb/s (95% of 4.8 Gb/s)
+     - ``FIGURE link_mbps`` of the ``workload`` run, sign-off goals check
+   * - Throughput at moderate occupancy
+     - 4,560 Mb/s
+     - ``FIGURE moderate_mbps`` of the ``moderate`` run
+   * - Frame-buffer round trip
+     - 6 cycles at most
+     - Fixed at 4 by the RTL. The bench decodes each frame against the
+       previous one
+   * - Packer loop
+     - one cycle
+     - Sign-off slack of ``zse_strip``
+   * - Reset state
+     - no control output unknown after reset
+     - Four-state reset simulation (``make check-four-state``)
+   * - Cells
+     - 18,425 per partition (see Output FIFO and burst size) and 11,000 at
+       the top
+     - Sign-off size check against the locked ceilings
+
+The project's own checks measure as follows:
+
+- Flat timing runs one timer session per mode and corner (ss_100C_1v60 and
+  ff_n40C_1v95) on both netlists, with the extracted parasitics of each level
+  joined at the partition pins, propagated clocks and the top's SDC of the
+  mode. It passes when no setup or hold slack is negative.
+- The clock-tree check takes as sinks all register clock pins (flops and
+  lock-up latches) and the twelve SRAM clock pins, but not the clock gates.
+  Insertion is the late arrival of the rising edge of ``clk`` or ``clk_axi``
+  at a sink, and skew is the spread of those arrivals over all sinks. A tap
+  arrival is the latest arrival at the cells that a partition's clock pin
+  drives.
+- Hold-buffer area counts the cells that hold repair adds (named ``hold`` and
+  a number) and all delay cells (``dlygate4sd*``, ``clkdlybuf4s*``,
+  ``dlymetal6s*``), which no other step may use. It divides their area by the
+  level's standard-cell area without taps, fill, decap and antenna diodes.
+- Idle power is the standard-cell power (total less the six SRAMs) at tt with
+  tt parasitics, from the activity of the ``idle`` and ``workload`` bench runs
+  on the final netlists from cycle 100 to the end of each run.
+- The scan shift simulation shifts a pattern through each chain in scan mode
+  from a four-state power-up. Each chain's delay must equal its length in the
+  stitching report, and the chains together must hold every scan flop.
+- The four-state reset simulation starts with all inputs unknown until the
+  resets assert. ``link_valid``, ``link_last``, ``mtx_read``, the AXI ready
+  and valid outputs and ``s_axi_aclk`` must be known from the fourth edge after
+  assertion, and one empty frame must then run through.
