@@ -157,8 +157,11 @@ run marked open has not yet been made on the routed design.
      - Each pin acts asynchronously only on the first stages of its
        synchronisers, and every other register resets synchronously. The
        outputs that must drop at once are gated with the first-stage output.
-     - Bench runs ``short_reset``, ``core_reset``, ``axi_reset`` and
-       ``power_on``
+     - The sign-off crossings check with the reset scheme on the top's
+       netlist, which finds where each reset pin reaches (passed on the placed
+       top). The bench runs ``short_reset``, ``core_reset``, ``axi_reset`` and
+       ``power_on`` show only the function, since a simulation without delays
+       cannot show a runt pulse.
    * - SR-4
      - medium
      - With ``BURST_WORDS`` up to ``OUT_FIFO_DEPTH - 2`` a strip's FIFO holds

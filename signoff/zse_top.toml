@@ -44,3 +44,16 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 what = "latch"
 names = ["g_scan*.u_lockup.u_latch"]
 reason = "each scan chain ends in a lock-up latch at the level boundary, so that the next level's first flop holds on its own clock"
+
+# RESETS
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["shift"]
+reason = "in scan shift the synchronisers are bypassed by scan_mode and the tester holds both resets high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are synchronised in the clk domain, which clk_axi is gated from"
