@@ -208,3 +208,4 @@ ci-flow:
 FORCE:
 
 include flow/zse_strip/backend.mk
+include flow/zse_top/backend.mk

@@ -75,6 +75,9 @@ set_output_delay -clock s_axi_aclk -min 0.0 $axi_outputs
 # a delay that only marks the port, since no data path ends there.
 if {![info exists ::env(SIGNOFF_MODE)]} {
     set_output_delay {*}$outside 0.0 [get_ports s_axi_aclk]
+    # No data path ends at the forwarded clock's port, so the marker must
+    # not let hold repair delay the toggle register's output
+    set_false_path -to [get_ports s_axi_aclk]
 }
 
 # RESETS

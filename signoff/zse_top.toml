@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/zse_top/synth/zse_top.v"
-def = "build/zse_top/place/zse_top.def"
+def = "build/zse_top/final/zse_top.def"
+gds = "build/zse_top/final/zse_top.gds"
 
 [[mode]]
 name = "func"

@@ -47,9 +47,12 @@ set die_height [expr {$core_height + $core_y + $top_core_space}]
 puts [format "partition %.2f x %.2f um, SRAM %.2f x %.2f um, die %.2f x %.2f um" \
     $partition_width $partition_height $sram_width $sram_height $die_width $die_height]
 
+# The core reaches into the strip above the partitions, where rows of
+# port buffers stand under the matrix pins.
+set strip_rows [expr {int(($top_core_space - 2.0) / $row_height)}]
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+    -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height + $strip_rows * $row_height}]]
 source $platform_dir/make_tracks.tcl
 set_routing_layers -signal [join $top_layers -] -clock $clock_bottom_layer-[lindex $top_layers 1]
 set core_top [expr {$core_y + $core_height}]
@@ -191,6 +194,32 @@ foreach inst [$block getInsts] {
     }
 }
 puts "H-tree rows in the channels: [llength $channel_rows]"
+
+# PIN ROWS
+# Rows of port buffers along the top edge, above the partitions' halo and
+# under the matrix pins, with a tap every 14 um as in the other rows.
+set site_dbu [$site getWidth]
+set row_dbu [$site getHeight]
+set first [expr {round(($core_top + $partition_halo) * $dbu)}]
+set first [expr {round($core_y * $dbu) + int(ceil(($first - round($core_y * $dbu)) / double($row_dbu))) * $row_dbu}]
+set last [[$block getCoreArea] yMax]
+set x1 [expr {round($core_x * $dbu)}]
+set sites [expr {int(round($core_width * $dbu) / $site_dbu)}]
+set tap [$db findMaster $tap_master]
+set pin_rows 0
+for {set y $first} {$y + $row_dbu <= $last} {incr y $row_dbu} {
+    set orient [expr {(($y - round($core_y * $dbu)) / $row_dbu) % 2 ? "MX" : "R0"}]
+    odb::dbRow_create $block PIN_ROW_$pin_rows $site $x1 $y $orient HORIZONTAL $sites $site_dbu
+    set offset [expr {$pin_rows % 2 ? round(7.0 * $dbu / $site_dbu) * $site_dbu : 0}]
+    for {set x [expr {$x1 + $offset}]} {$x + [$tap getWidth] <= $x1 + $sites * $site_dbu} {incr x [expr {round($tap_distance * $dbu / $site_dbu) * $site_dbu}]} {
+        set inst [odb::dbInst_create $block $tap PIN_TAP_${pin_rows}_$x]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+    }
+    incr pin_rows
+}
+puts "pin rows above the partitions: $pin_rows"
 
 # The placer would fill the channels between SRAMs with logic and choke
 # their mouths, so they get soft blockages. Only the SRAM pin drivers,
