@@ -1,8 +1,9 @@
 # H-TREE TAP ARRIVAL
 # Arrival of the top's H-tree at this partition's clock pin, by corner role, in ns.
-# These are estimates from the planned trunk and tree until the top's tree is
-# built. They are replaced by the measured tap arrivals of the routed top.
-set tap_arrival {slow 4.5 typical 2.7 fast 1.9}
+# Slow and fast are the tap arrivals of the routed top (run r07). The
+# typical value is scaled from them, since the top's flow reports no typical
+# taps.
+set tap_arrival {slow 3.08 typical 1.85 fast 1.10}
 
 # Sign-off names the corner of each session. The flow loads no corner name and
 # takes the slow value.
