@@ -149,11 +149,14 @@ check-bad-input: $(BUILD)/cases/pin_on_wrong_edge.def
 	fi
 
 # PICTURES
-# doc/images holds small copies of these, made by this target.
+# doc/images holds small copies of the placed and final layouts, made by
+# this target.
 PICTURE := env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
 
-images: strip-place top-place
+images: top-final
 	@mkdir -p doc/images
+	env DESIGN=zse_strip BUILD=$(BUILD) DEF=$(STRIP)/final/zse_strip.def IMAGE=doc/images/zse_strip_routed.png IMAGE_WIDTH=300 $(PICTURE)
+	env DESIGN=zse_top BUILD=$(BUILD) DEF=$(TOP)/final/zse_top.def IMAGE=doc/images/zse_top_routed.png IMAGE_WIDTH=400 $(PICTURE)
 	env DESIGN=zse_strip BUILD=$(BUILD) DEF=$(STRIP)/place/zse_strip.def IMAGE=$(STRIP)/place/zse_strip.png IMAGE_WIDTH=2000 $(PICTURE)
 	env DESIGN=zse_strip BUILD=$(BUILD) DEF=$(STRIP)/place/zse_strip.def IMAGE=doc/images/zse_strip_placed.png IMAGE_WIDTH=300 $(PICTURE)
 	env DESIGN=zse_top BUILD=$(BUILD) DEF=$(TOP)/place/zse_top.def IMAGE=$(TOP)/place/zse_top.png IMAGE_WIDTH=2000 $(PICTURE)
