@@ -7,8 +7,9 @@ RUNS="workload idle sparse_dense back_to_back gate_close short_reset empty_frame
       commands moderate"
 PERIOD_NS=13.333
 FILES=${TB_FILES:-tb/files.f}
-BUILD=build/tb/verilator
-LOGS=build/tb/logs
+OUT=${TB_OUT:-build/tb}
+BUILD=$OUT/verilator
+LOGS=$OUT/logs
 
 selected=${1:-all}
 start=${2:-zeros}

@@ -21,6 +21,9 @@ module zse_tb;
   localparam int CASE_FRAMES = 3;
   localparam int PRINT_LIMIT = 40;
   localparam int PROGRESS_LIMIT = 4000;      // cycles without a request or a link word while frames are due
+  localparam int TURN_BURSTS = 7;            // two whole bursts of each dense strip and the short strip's one
+  localparam int TURN_SHORT = 1;             // odd, so that a wrong pick after its burst shows
+  localparam int TURN_SHORT_WORDS = 4;
 
   // REGISTER MAP
   localparam bit [11:0] REG_ID = 12'h000;
@@ -238,6 +241,7 @@ module zse_tb;
   int burst_strip;
   int burst_left;
   int burst_words;
+  int frame_bursts;
   int strip_bursts[STRIPS];
   bit strip_done[STRIPS];
   bit [63:0] payload[STRIPS][$];
@@ -245,6 +249,11 @@ module zse_tb;
   int group_previous[STRIPS];
   bit [15:0] hits_previous[STRIPS][GROUPS];
   bit [15:0] hits_current[STRIPS][GROUPS];
+
+  // MERGER ORDER
+  int turn_serial;                           // frame whose first bursts must come in turn, -1 for none
+  int turn_previous;
+  bit turn_done;
 
   // AXI MASTER AND MONITOR
   int axi_edges;
@@ -805,6 +814,7 @@ module zse_tb;
         decoder_serial = -1;
         decoder_crc = crc_word(32'hFFFFFFFF, word);
         decoder_count = 1;
+        frame_bursts = 0;
         for (int s = 0; s < STRIPS; s++) begin
           strip_bursts[s] = 0;
           strip_done[s] = 1'b0;
@@ -884,6 +894,8 @@ module zse_tb;
     end else if (int'(word[41:36]) != burst_words) begin
       fail($sformatf("burst header %h gives BURST_WORDS %0d, earlier headers %0d", word, word[41:36], burst_words));
     end
+    check_turn(strip);
+    frame_bursts++;
     strip_bursts[strip]++;
     burst_strip = strip;
     burst_left = burst_words > 0 ? burst_words : 1;
@@ -900,6 +912,15 @@ module zse_tb;
       fail($sformatf("frame %0d trailer CRC %h, computed %h", header_number, word[31:0], ~decoder_crc));
     for (int s = 0; s < STRIPS; s++)
       if (!strip_done[s]) fail($sformatf("frame %0d trailer before the last word of strip %0d", header_number, s));
+    if (decoder_serial >= 0 && decoder_serial == turn_serial) begin
+      if (frame_bursts < TURN_BURSTS)
+        fail($sformatf("frame %0d has %0d bursts, too few for the merger order check", header_number, frame_bursts));
+      if (strip_bursts[TURN_SHORT] != 1 || payload[TURN_SHORT].size() != TURN_SHORT_WORDS)
+        fail($sformatf("frame %0d strip %0d sent %0d bursts of %0d payload words, the order check needs one of %0d",
+                       header_number, TURN_SHORT, strip_bursts[TURN_SHORT], payload[TURN_SHORT].size(),
+                       TURN_SHORT_WORDS));
+      turn_done = 1'b1;
+    end
     if (decoder_serial >= 0) begin
       if (!frame_complete[decoder_serial])
         fail($sformatf("frame %0d trailer before its last matrix request", header_number));
@@ -914,6 +935,25 @@ module zse_tb;
     trailers_since_reset++;
     decoder_state = 0;
   endtask
+
+  // Each dense strip has two whole bursts waiting when the link resumes, and the short strip its only one. The first
+  // pick may be older, but each later one is made while the burst before it is sent, so bursts 1 to 6 must follow
+  // burst 0 in turn, skipping a strip once its last word has passed.
+  function automatic void check_turn(int strip);
+    int expected;
+    if (decoder_serial < 0 || decoder_serial != turn_serial || frame_bursts >= TURN_BURSTS) return;
+    if (frame_bursts > 0) begin
+      expected = turn_previous;
+      for (int k = STRIPS; k >= 1; k--)
+        if (!strip_done[(turn_previous + k) % STRIPS]) expected = (turn_previous + k) % STRIPS;
+      if (strip != expected)
+        fail($sformatf("frame %0d burst %0d comes from strip %0d, strip %0d was in turn", header_number,
+                       frame_bursts, strip, expected));
+      else if (frame_bursts == TURN_BURSTS - 1)
+        note($sformatf("frame %0d: first %0d bursts in turn", header_number, TURN_BURSTS));
+    end
+    turn_previous = strip;
+  endfunction
 
   function automatic void compare_case(int case_frame);
     int length;
@@ -1485,6 +1525,10 @@ module zse_tb;
     burst_strip = 0;
     burst_left = 0;
     burst_words = 0;
+    frame_bursts = 0;
+    turn_serial = -1;
+    turn_previous = 0;
+    turn_done = 1'b0;
 
     axi_edges = 0;
     axi_busy = 1'b0;
@@ -1561,6 +1605,7 @@ module zse_tb;
     for (int s = 0; s < STRIPS; s++)
       if (beat_due[s].size() > 0) fail($sformatf("strip %0d has matrix beats left at the end", s));
     if (link_valid === 1'b1) fail("link_valid is high at the end of the run");
+    if (turn_serial >= 0 && !turn_done) fail("the merger order check never saw its frame");
     note($sformatf("%0d frames started, %0d trailers taken, %0d link words", started_total, trailers_total,
                    words_taken));
   endtask
@@ -1653,6 +1698,29 @@ module zse_tb;
     start_up();
     run_continuous(4, 12000, "back_to_back");
     wait_trailers(4, 20000, "back_to_back");
+
+    // Merger order after a stalled link
+    // Three queued trailers hold the last frame's first grant until the link
+    // resumes, so by then each strip has its first bursts waiting. The short
+    // strip's only burst is five words long, which puts the pick after the
+    // next one off the even spacing of full bursts.
+    reg_write(REG_COMMAND, COMMAND_CLEAR);
+    ready_mode = READY_LOW;
+    plan = uniform_plan(0);
+    queue_plan(plan);
+    queue_plan(plan);
+    plan = strip_plan(plan, TURN_SHORT, 10000, 0, 100, 101);
+    queue_plan(plan);
+    for (int s = 0; s < STRIPS; s++)
+      if (s != TURN_SHORT) plan = strip_plan(plan, s, 5000, 0, GROUPS - 8, GROUPS);
+    queue_plan(plan);
+    turn_serial = serial_count + 3;
+    run_continuous(4, 6000, "back_to_back, frames behind a stalled link");
+    wait_requests_done(2000, "back_to_back, last frame behind a stalled link");
+    wait_cycles(300);
+    if (trailers_total != 4) fail("back_to_back: a trailer was taken with link_ready low");
+    ready_mode = READY_HIGH;
+    wait_trailers(8, 4000, "back_to_back, frames behind a stalled link");
     check_counters("back_to_back");
     finish_checks();
   endtask
