@@ -1,6 +1,7 @@
 BUILD ?= build
 
 include tools/tools.mk
+include flow/check/checks.mk
 
 .PHONY: ci model-test signoff-lock signoff-function-strip signoff-function-top signoff-early-strip signoff-early-top \
         strip-floorplan strip-scan strip-global strip-place strip-abstract \

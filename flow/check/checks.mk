@@ -1,0 +1,302 @@
+# OWN SIGN-OFF CHECKS
+# Each check prints FIGURE lines and a last line PASS or FAIL, and its
+# target fails with it. The inputs are make variables, so that a check can
+# be run on any stage that has them.
+BUILD ?= build
+CHECKS_DIR ?= $(BUILD)/checks
+CHECK_THREADS ?= 2
+CHECK_TIMER := sta -no_init -no_splash -exit -threads $(CHECK_THREADS)
+CHECK_LAYOUT_READER := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
+
+.PHONY: own-checks check-flat-timing check-clock-tree check-hold-area check-floorplan-figures \
+        check-idle-power check-scan-shift check-four-state own-checks-bad \
+        check-flat-timing-bad check-clock-tree-bad check-hold-area-bad check-floorplan-figures-bad \
+        check-idle-power-bad check-scan-shift-bad check-four-state-bad
+
+# LIBRARIES
+CHECK_KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+CHECK_LIBERTY_ss := $(CHECK_KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib
+CHECK_LIBERTY_tt := $(CHECK_KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib
+CHECK_LIBERTY_ff := $(CHECK_KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+CHECK_CORNER_ss := ss_100C_1v60
+CHECK_CORNER_tt := tt_025C_1v80
+CHECK_CORNER_ff := ff_n40C_1v95
+CHECK_SRAM_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+# INPUTS
+# By default each level's final netlist, layout and extracted parasitics.
+# CHECK_FROM=place takes the placed stage instead, with parasitics
+# estimated from placement and ideal clocks, which is a preview and no
+# sign-off.
+CHECK_FROM ?= final
+ifeq ($(CHECK_FROM),place)
+CHECK_TOP_NETLIST ?= $(BUILD)/zse_top/place/zse_top.v
+CHECK_STRIP_NETLIST ?= $(BUILD)/zse_strip/place/zse_strip.v
+CHECK_TOP_DEF ?= $(BUILD)/zse_top/place/zse_top.def
+CHECK_STRIP_DEF ?= $(BUILD)/zse_strip/place/zse_strip.def
+CHECK_STRIP_LEF ?= $(BUILD)/zse_strip/abstract/zse_strip.lef
+CHECK_TOP_SPEF_ss ?= $(CHECKS_DIR)/estimate/zse_top.spef
+CHECK_TOP_SPEF_ff ?= $(CHECK_TOP_SPEF_ss)
+CHECK_TOP_SPEF_tt ?= $(CHECK_TOP_SPEF_ss)
+CHECK_STRIP_SPEF_ss ?= $(CHECKS_DIR)/estimate/zse_strip.spef
+CHECK_STRIP_SPEF_ff ?= $(CHECK_STRIP_SPEF_ss)
+CHECK_STRIP_SPEF_tt ?= $(CHECK_STRIP_SPEF_ss)
+CHECK_CLOCKS ?= ideal
+else
+CHECK_TOP_NETLIST ?= $(BUILD)/zse_top/final/zse_top.v
+CHECK_STRIP_NETLIST ?= $(BUILD)/zse_strip/views/zse_strip.v
+CHECK_TOP_DEF ?= $(BUILD)/zse_top/final/zse_top.def
+CHECK_STRIP_DEF ?= $(BUILD)/zse_strip/final/zse_strip.def
+CHECK_STRIP_LEF ?= $(BUILD)/zse_strip/views/zse_strip.lef
+CHECK_TOP_SPEF_ss ?= $(BUILD)/zse_top/final/zse_top_ss.spef
+CHECK_TOP_SPEF_ff ?= $(BUILD)/zse_top/final/zse_top_ff.spef
+CHECK_TOP_SPEF_tt ?= $(BUILD)/zse_top/final/zse_top_tt.spef
+CHECK_STRIP_SPEF_ss ?= $(BUILD)/zse_strip/views/zse_strip_ss.spef
+CHECK_STRIP_SPEF_ff ?= $(BUILD)/zse_strip/views/zse_strip_ff.spef
+CHECK_STRIP_SPEF_tt ?= $(BUILD)/zse_strip/views/zse_strip_tt.spef
+CHECK_CLOCKS ?= propagated
+endif
+CHECK_FLOORPLAN_DEF ?= $(BUILD)/zse_strip/floorplan/zse_strip.def
+CHECK_TOP_CHAINS ?= $(BUILD)/zse_top/global/scan_chains.txt
+CHECK_STRIP_CHAINS ?= $(BUILD)/zse_strip/global/scan_chains.txt
+
+# Prints the figures and errors of the logs named, then one verdict from
+# the shell variable status.
+define check_verdict
+grep -h -E '^(FIGURE|ERROR)' $(1) || true; \
+if [ $$status = 0 ]; then echo PASS; else echo FAIL; exit 1; fi
+endef
+
+# A session of the timer on the flat design: script, mode, corner, log and
+# any further settings, which win over the ones before them.
+define check_flat_session
+env MODE=$(2) CORNER=$(3) CORNER_NAME=$(CHECK_CORNER_$(3)) \
+    CELL_LIBERTY=$(CHECK_LIBERTY_$(3)) SRAM_LIBERTY=$(CHECK_SRAM_LIBERTY) \
+    TOP_NETLIST=$(CHECK_TOP_NETLIST) STRIP_NETLIST=$(CHECK_STRIP_NETLIST) \
+    TOP_SPEF=$(CHECK_TOP_SPEF_$(3)) STRIP_SPEF=$(CHECK_STRIP_SPEF_$(3)) \
+    SDC_FILE=constraints/zse_top.$(2).sdc CLOCKS=$(CHECK_CLOCKS) OUTPUT_DIR=$(dir $(4)) $(5) \
+    $(CHECK_TIMER) $(1) > $(4) 2>&1
+endef
+
+# The check must fail on the bad input: command, the log that it writes,
+# and what the input is.
+define check_expect_fail
+if $(1); then cat $(2); echo "the check passed a bad input: $(3)"; exit 1; fi; \
+grep -h -E '^(FIGURE|ERROR|FAIL)' $(2); echo "the check failed on $(3), as it must"
+endef
+
+own-checks:
+	@status=0; \
+	for check in flat-timing clock-tree hold-area floorplan-figures idle-power scan-shift four-state; do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "own checks PASS"; else echo "own checks FAIL"; exit 1; fi
+
+own-checks-bad:
+	@status=0; \
+	for check in flat-timing clock-tree hold-area floorplan-figures idle-power scan-shift four-state; do \
+	    echo "== $$check on a bad input"; \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check-bad || status=1; \
+	done; \
+	[ $$status = 0 ]
+
+# ESTIMATED PARASITICS
+# For CHECK_FROM=place only. They come from the placed layout and are no
+# extraction.
+$(CHECKS_DIR)/estimate/zse_strip.spef: $(BUILD)/zse_strip/place/zse_strip.def flow/check/estimate_spef.tcl
+	@mkdir -p $(@D)
+	@echo "estimating parasitics of zse_strip from $<"
+	@env THREADS=$(CHECK_THREADS) BUILD=$(BUILD) DESIGN=zse_strip DEF=$< SPEF=$@ \
+	    $(CHECK_LAYOUT_READER) flow/check/estimate_spef.tcl > $(@D)/zse_strip.log 2>&1 || { tail -5 $(@D)/zse_strip.log; exit 1; }
+
+$(CHECKS_DIR)/estimate/zse_top.spef: $(BUILD)/zse_top/place/zse_top.def flow/check/estimate_spef.tcl
+	@mkdir -p $(@D)
+	@echo "estimating parasitics of zse_top from $<"
+	@env THREADS=$(CHECK_THREADS) BUILD=$(BUILD) DESIGN=zse_top DEF=$< SPEF=$@ STRIP_LEF=$(CHECK_STRIP_LEF) \
+	    STRIP_LIBERTY=$(BUILD)/zse_strip/abstract/zse_strip_ss.lib \
+	    $(CHECK_LAYOUT_READER) flow/check/estimate_spef.tcl > $(@D)/zse_top.log 2>&1 || { tail -5 $(@D)/zse_top.log; exit 1; }
+
+ifeq ($(CHECK_FROM),place)
+CHECK_PARASITICS_INPUTS := $(CHECKS_DIR)/estimate/zse_top.spef $(CHECKS_DIR)/estimate/zse_strip.spef
+endif
+
+# FLAT TIMING
+# Both levels at once, with each level's parasitics: setup and hold in
+# both modes at ss and ff, one session each.
+CHECK_FLAT_SESSIONS := func.ss func.ff shift.ss shift.ff
+
+check-flat-timing: $(CHECK_PARASITICS_INPUTS)
+	@mkdir -p $(CHECKS_DIR)/flat_timing
+	@status=0; \
+	$(foreach session,$(CHECK_FLAT_SESSIONS),$(call check_flat_session,flow/check/flat_timing.tcl,$(basename $(session)),$(subst .,,$(suffix $(session))),$(CHECKS_DIR)/flat_timing/$(session).log) || status=1; ) \
+	$(call check_verdict,$(foreach session,$(CHECK_FLAT_SESSIONS),$(CHECKS_DIR)/flat_timing/$(session).log))
+
+# The strip's parasitics scaled up twenty times must give negative slack.
+CHECK_BAD_DIR := $(CHECKS_DIR)/bad
+CHECK_BAD_STRIP_SPEF := $(CHECK_BAD_DIR)/zse_strip.x20.spef
+
+$(CHECK_BAD_STRIP_SPEF): $(CHECK_STRIP_SPEF_ss) tests/cases/scaled_spef.py
+	@mkdir -p $(@D)
+	python3 tests/cases/scaled_spef.py $< $@ 20
+
+check-flat-timing-bad: $(CHECK_BAD_STRIP_SPEF) $(CHECK_PARASITICS_INPUTS)
+	@mkdir -p $(CHECK_BAD_DIR)/flat_timing
+	@$(call check_expect_fail,$(call check_flat_session,flow/check/flat_timing.tcl,func,ss,$(CHECK_BAD_DIR)/flat_timing/func.ss.log,STRIP_SPEF=$(CHECK_BAD_STRIP_SPEF)),$(CHECK_BAD_DIR)/flat_timing/func.ss.log,strip parasitics scaled twenty times)
+
+# CLOCK TREE
+# Insertion delay, skew and the H-tree taps over the flat block, at ss and
+# ff in functional mode.
+CHECK_CLOCK_SESSIONS := func.ss func.ff
+
+check-clock-tree: $(CHECK_PARASITICS_INPUTS)
+	@mkdir -p $(CHECKS_DIR)/clock_tree
+	@status=0; \
+	$(foreach session,$(CHECK_CLOCK_SESSIONS),$(call check_flat_session,flow/check/clock_tree.tcl,$(basename $(session)),$(subst .,,$(suffix $(session))),$(CHECKS_DIR)/clock_tree/$(session).log) || status=1; ) \
+	$(call check_verdict,$(foreach session,$(CHECK_CLOCK_SESSIONS),$(CHECKS_DIR)/clock_tree/$(session).log))
+
+# The scaled parasitics in u_strip2 alone must move its tap and its sinks.
+check-clock-tree-bad: $(CHECK_BAD_STRIP_SPEF) $(CHECK_PARASITICS_INPUTS)
+	@mkdir -p $(CHECK_BAD_DIR)/clock_tree
+	@$(call check_expect_fail,$(call check_flat_session,flow/check/clock_tree.tcl,func,ss,$(CHECK_BAD_DIR)/clock_tree/func.ss.log,STRIP_SPEF_u_strip2=$(CHECK_BAD_STRIP_SPEF)),$(CHECK_BAD_DIR)/clock_tree/func.ss.log,u_strip2 with scaled parasitics)
+
+# HOLD-BUFFER AREA
+define check_hold_session
+env THREADS=$(CHECK_THREADS) BUILD=$(BUILD) DESIGN=$(1) DEF=$(2) STRIP_LEF=$(CHECK_STRIP_LEF) \
+    $(CHECK_LAYOUT_READER) flow/check/hold_area.tcl > $(3) 2>&1
+endef
+
+check-hold-area:
+	@mkdir -p $(CHECKS_DIR)/hold_area
+	@status=0; \
+	$(call check_hold_session,zse_strip,$(CHECK_STRIP_DEF),$(CHECKS_DIR)/hold_area/zse_strip.log) || status=1; \
+	$(call check_hold_session,zse_top,$(CHECK_TOP_DEF),$(CHECKS_DIR)/hold_area/zse_top.log) || status=1; \
+	grep -h -E '^(layout|cells|hold buffers|other delay)' $(CHECKS_DIR)/hold_area/*.log || true; \
+	$(call check_verdict,$(CHECKS_DIR)/hold_area/zse_strip.log $(CHECKS_DIR)/hold_area/zse_top.log)
+
+# 3,000 more hold buffers in the partition must pass 8%.
+$(CHECK_BAD_DIR)/zse_strip.hold_cells.def: $(CHECK_STRIP_DEF) tests/cases/extra_hold_cells_def.py
+	@mkdir -p $(@D)
+	python3 tests/cases/extra_hold_cells_def.py $< $@ 3000
+
+check-hold-area-bad: $(CHECK_BAD_DIR)/zse_strip.hold_cells.def
+	@$(call check_expect_fail,$(call check_hold_session,zse_strip,$<,$(CHECK_BAD_DIR)/hold_area.log),$(CHECK_BAD_DIR)/hold_area.log,3000 more hold buffers)
+
+# FLOORPLAN FIGURES
+define check_floorplan_session
+env THREADS=$(CHECK_THREADS) BUILD=$(BUILD) DESIGN=$(1) DEF=$(2) STRIP_LEF=$(CHECK_STRIP_LEF) \
+    $(CHECK_LAYOUT_READER) flow/check/floorplan_figures.tcl > $(3) 2>&1
+endef
+
+check-floorplan-figures:
+	@mkdir -p $(CHECKS_DIR)/floorplan
+	@status=0; \
+	$(call check_floorplan_session,zse_strip,$(CHECK_FLOORPLAN_DEF),$(CHECKS_DIR)/floorplan/zse_strip.log) || status=1; \
+	$(call check_floorplan_session,zse_top,$(CHECK_TOP_DEF),$(CHECKS_DIR)/floorplan/zse_top.log) || status=1; \
+	grep -h -E '^(layout|cells|channel)' $(CHECKS_DIR)/floorplan/*.log || true; \
+	$(call check_verdict,$(CHECKS_DIR)/floorplan/zse_strip.log $(CHECKS_DIR)/floorplan/zse_top.log)
+
+# u_strip3 moved 20 um to the right must widen its channel past 30 um.
+$(CHECK_BAD_DIR)/zse_top.wide_channel.def: $(CHECK_TOP_DEF) tests/cases/moved_partition_def.py
+	@mkdir -p $(@D)
+	python3 tests/cases/moved_partition_def.py $< $@ u_strip3 20
+
+check-floorplan-figures-bad: $(CHECK_BAD_DIR)/zse_top.wide_channel.def
+	@$(call check_expect_fail,$(call check_floorplan_session,zse_top,$<,$(CHECK_BAD_DIR)/floorplan.log),$(CHECK_BAD_DIR)/floorplan.log,u_strip3 moved right)
+
+# IDLE POWER
+# The testbench's idle and workload runs on the netlists write the activity
+# of every net from cycle 100 on, after the resets. It is put on the cell
+# pins and read with the typical library and parasitics, or with none when
+# CHECK_POWER_PARASITICS=none. A run that fails its own checks still gives
+# its figure, and the check fails with it.
+CHECK_ACTIVITY_FROM_PS ?= 1333300
+CHECK_POWER_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
+CHECK_POWER_STRIP_NETLIST ?= $(CHECK_STRIP_NETLIST)
+CHECK_POWER_PARASITICS ?= spef
+CHECK_POWER_DIR := $(CHECKS_DIR)/power
+
+$(CHECK_POWER_DIR)/%.nets.saif: $(CHECK_POWER_TOP_NETLIST) $(CHECK_POWER_STRIP_NETLIST) tb/zse_tb.sv tools/sim/own_activity.sh
+	@mkdir -p $(@D)
+	@echo "running $* on the netlists"
+	@tools/sim/own_activity.sh $* $@ $(CHECK_ACTIVITY_FROM_PS) $(@D)/$*.sim.log \
+	    $(CHECK_POWER_TOP_NETLIST) $(CHECK_POWER_STRIP_NETLIST) || true
+	@grep -h -E '^BENCH (PASS|FAIL)' $(@D)/$*.sim.log > $(@D)/$*.verdict || { tail -5 $(@D)/$*.sim.log; echo "the $* run did not finish"; exit 1; }
+	@test -s $@ || { echo "the $* run wrote no activity"; exit 1; }
+
+.SECONDARY: $(CHECK_POWER_DIR)/idle.nets.saif $(CHECK_POWER_DIR)/workload.nets.saif
+
+$(CHECK_POWER_DIR)/%.pins.saif: $(CHECK_POWER_DIR)/%.nets.saif flow/check/saif_pins.py
+	@python3 flow/check/saif_pins.py $< zse_tb/dut $(CHECK_POWER_TOP_NETLIST) $(CHECK_POWER_STRIP_NETLIST) $@
+
+define check_power_session
+env MODE=func CORNER=tt CORNER_NAME=$(CHECK_CORNER_tt) \
+    CELL_LIBERTY=$(CHECK_LIBERTY_tt) SRAM_LIBERTY=$(CHECK_SRAM_LIBERTY) \
+    TOP_NETLIST=$(CHECK_POWER_TOP_NETLIST) STRIP_NETLIST=$(CHECK_POWER_STRIP_NETLIST) \
+    TOP_SPEF=$(CHECK_TOP_SPEF_tt) STRIP_SPEF=$(CHECK_STRIP_SPEF_tt) PARASITICS=$(CHECK_POWER_PARASITICS) \
+    SDC_FILE=constraints/zse_top.func.sdc CLOCKS=$(CHECK_CLOCKS) \
+    IDLE_ACTIVITY=$(1) WORKLOAD_ACTIVITY=$(2) $(CHECK_TIMER) flow/check/idle_power.tcl > $(3) 2>&1
+endef
+
+check-idle-power: $(CHECK_POWER_DIR)/idle.pins.saif $(CHECK_POWER_DIR)/workload.pins.saif $(if $(filter spef,$(CHECK_POWER_PARASITICS)),$(CHECK_PARASITICS_INPUTS))
+	@status=0; \
+	$(call check_power_session,$(CHECK_POWER_DIR)/idle.pins.saif,$(CHECK_POWER_DIR)/workload.pins.saif,$(CHECK_POWER_DIR)/power.log) || status=1; \
+	for run in idle workload; do \
+	    grep -q '^BENCH PASS' $(CHECK_POWER_DIR)/$$run.verdict || { echo "ERROR: the $$run run failed on the netlists"; status=1; }; \
+	done; \
+	echo "netlists: $(CHECK_POWER_TOP_NETLIST) $(CHECK_POWER_STRIP_NETLIST)"; \
+	grep -h -E '^(parasitics|[a-z]+\.pins\.saif|  )' $(CHECK_POWER_DIR)/power.log || true; \
+	$(call check_verdict,$(CHECK_POWER_DIR)/power.log)
+
+# The workload's activity given as the idle run's must fail.
+check-idle-power-bad: $(CHECK_POWER_DIR)/workload.pins.saif $(if $(filter spef,$(CHECK_POWER_PARASITICS)),$(CHECK_PARASITICS_INPUTS))
+	@mkdir -p $(CHECK_BAD_DIR)
+	@$(call check_expect_fail,$(call check_power_session,$(CHECK_POWER_DIR)/workload.pins.saif,$(CHECK_POWER_DIR)/workload.pins.saif,$(CHECK_BAD_DIR)/power.log),$(CHECK_BAD_DIR)/power.log,workload activity as idle)
+
+# SCAN SHIFT
+# All eight chains through the top's segment and the four partitions, on
+# the stitched netlists, with the lengths that the stitching reported.
+CHECK_SCAN_DIR := $(CHECKS_DIR)/scan
+
+define check_scan_session
+plusargs=$$(sh flow/check/scan_plusargs.sh $(CHECK_TOP_CHAINS) $(CHECK_STRIP_CHAINS) $(1) $(2)) && \
+    tools/sim/own_scan.sh $(3) $(1) $(2) $$plusargs && grep -q '^PASS$$' $(3)
+endef
+
+check-scan-shift:
+	@mkdir -p $(CHECK_SCAN_DIR)
+	@status=0; \
+	$(call check_scan_session,$(CHECK_TOP_NETLIST),$(CHECK_STRIP_NETLIST),$(CHECK_SCAN_DIR)/scan.log) || status=1; \
+	grep -h -E 'cycles shifted' $(CHECK_SCAN_DIR)/scan.log || true; \
+	$(call check_verdict,$(CHECK_SCAN_DIR)/scan.log)
+
+# One scan input of the partition tied low cuts a chain.
+$(CHECK_BAD_DIR)/zse_strip.cut_chain.v: $(CHECK_STRIP_NETLIST) tests/cases/cut_scan_chain.py
+	@mkdir -p $(@D)
+	python3 tests/cases/cut_scan_chain.py $< $@ 100
+
+check-scan-shift-bad: $(CHECK_BAD_DIR)/zse_strip.cut_chain.v
+	@$(call check_expect_fail,$(call check_scan_session,$(CHECK_TOP_NETLIST),$<,$(CHECK_BAD_DIR)/scan.log),$(CHECK_BAD_DIR)/scan.log,a cut chain)
+
+# FOUR-STATE RESET
+# From all-x power-up on the RTL and on the netlists.
+CHECK_FOUR_STATE_DIR := $(CHECKS_DIR)/four_state
+CHECK_RTL := $(sort $(wildcard rtl/*/*.v))
+
+check-four-state:
+	@mkdir -p $(CHECK_FOUR_STATE_DIR)
+	@status=0; \
+	tools/sim/own_four_state.sh $(CHECK_FOUR_STATE_DIR)/rtl.log $(CHECK_RTL) || status=1; \
+	tools/sim/own_four_state.sh $(CHECK_FOUR_STATE_DIR)/netlist.log $(CHECK_TOP_NETLIST) $(CHECK_STRIP_NETLIST) || status=1; \
+	for log in rtl netlist; do \
+	    echo "$$log:"; grep -h '^ERROR' $(CHECK_FOUR_STATE_DIR)/$$log.log | head -5; grep -h '^FIGURE' $(CHECK_FOUR_STATE_DIR)/$$log.log; \
+	done; \
+	if [ $$status = 0 ]; then echo PASS; else echo FAIL; exit 1; fi
+
+# The RTL with the reset of link_last taken out must leave it unknown.
+$(CHECK_BAD_DIR)/rtl/zse_link_fifo.v: rtl/top/zse_link_fifo.v tests/cases/unreset_register.py
+	@mkdir -p $(@D)
+	python3 tests/cases/unreset_register.py $< $@ link_last
+
+check-four-state-bad: $(CHECK_BAD_DIR)/rtl/zse_link_fifo.v
+	@$(call check_expect_fail,tools/sim/own_four_state.sh $(CHECK_BAD_DIR)/four_state.log $(filter-out rtl/top/zse_link_fifo.v,$(CHECK_RTL)) $<,$(CHECK_BAD_DIR)/four_state.log,link_last without reset)
