@@ -3,7 +3,7 @@ BUILD ?= build
 include tools/tools.mk
 include flow/check/checks.mk
 
-.PHONY: ci model-test signoff-lock signoff-function-strip signoff-function-top signoff-early-strip signoff-early-top \
+.PHONY: ci signoff model-test signoff-lock signoff-function-strip signoff-function-top signoff-early-strip signoff-early-top \
         strip-floorplan strip-scan strip-global strip-place strip-abstract \
         top-floorplan top-scan top-global top-place \
         check-strip check-top check-bad-input images ci-flow FORCE
@@ -189,6 +189,16 @@ signoff-early-strip: strip-global
 
 signoff-early-top: synth-top
 	$(SIGNOFF_RUN) signoff/zse_top.toml --early $(TOP)/synth/zse_top.v --out $(BUILD)/signoff/early_zse_top
+
+# WHOLE SIGN-OFF
+# Every level from its RTL to GDS, the sign-off command on the partition and
+# then on the top, and the project's own checks. Outside CI.
+signoff: top-final
+	@status=0; \
+	$(SIGNOFF_RUN) signoff/zse_strip.toml --out $(BUILD)/signoff/zse_strip || status=1; \
+	$(SIGNOFF_RUN) signoff/zse_top.toml --out $(BUILD)/signoff/zse_top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # CI
 # The README's test command. Function checks of both levels, the partition's

@@ -1024,6 +1024,39 @@ RTL assertions
    * - Link FIFO (``word_conflict``)
      - No read of the word written in the same cycle
 
+Verification
+------------
+
+The top-level testbench has the twelve runs of the Abidjan-ZSE design review
+table and tests the partitions where they stand. All runs take about 4 s in
+Verilator. The sign-off command's function checks gave, at both levels
+(runs r08 and r09):
+
+- every run passing on the RTL, and on the synthesized and final netlists
+  from three random starts and from all ones;
+- coverage of 786 of 786 lines and 384 of 388 branches over all runs;
+- 28 of 30 mutants caught over all modules and 19 of 20 in control logic.
+
+Three mutants survive, and we found no input that can make them change an
+output:
+
+- The partition's frame-information queue with ``pop`` stuck at 1 in its
+  full-and-pop term. The queue is pushed at a frame start and popped when the
+  frame's group 0 leaves the input buffer. A frame starts only after the
+  1,024 requests of the one before, and 11 credits allow at most 11 groups in
+  flight, so the queue never holds two entries when it is pushed. A probe
+  over all twelve runs never saw it full at a push. This rests on reasoning
+  and the probe, not on a proof.
+- A lock-up latch stuck open. In the RTL the chain of lock-up latches has no
+  flops between them, and each latch is closed whenever the one before it is,
+  so an open latch gives the same ``scan_out`` in every mode. The scan shift
+  simulation on the stitched netlists covers the chains.
+- The packer's ``tail_pending`` without its reset. The flag clears in the
+  second cycle of any reset, and the word it then writes is dropped while the
+  reset lasts, which is 10 cycles at least. A bounded proof of the packer
+  against the mutant, for resets of two cycles or more, passed in a scratch
+  run that is not part of the project.
+
 Changes from the plan
 ---------------------
 

@@ -36,10 +36,10 @@ lib = { slow = "build/zse_strip/views/zse_strip_ss.lib", typical = "build/zse_st
 
 # Scan flops, chains and their enables are added by the layout flow
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "g_scan*.u_lockup.u_latch/D" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after the floorplan"
+reason = "scan flops are swapped in and stitched after the floorplan; stitching moves the input of each top lock-up latch, which passes the chain into u_strip0, from scan_in to the last flop of the top's segment"
 
 [[allow]]
 what = "latch"
@@ -58,3 +58,8 @@ scheme = "reset"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["func"]
 reason = "both resets assert asynchronously and are synchronised in the clk domain, which clk_axi is gated from"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot*", "s_axi_arprot*"]
+reason = "the AXI4-Lite protection inputs are part of the port but not used, as the interface states"

@@ -250,7 +250,17 @@ set strap_step [expr {$met5_strap_pitch / 2}]
 set met5_offset [expr {fmod($tree_y - $core_y - $strap_step / 2, $strap_step) + $strap_step}]
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer met4 -width $met4_strap_width -pitch $met4_strap_pitch -offset [expr {$met4_strap_pitch / 2}]
+# The met4 pitch divides the partitions' period, so that every channel gets
+# one VDD and one VSS strap a quarter pitch either side of its centre. The
+# H-tree buffers in the channel rows take their supply from them, and the
+# trunk keeps the channel centre.
+set left_box [[lindex $partitions 0] getBBox]
+set right_box [[lindex $partitions 1] getBBox]
+set period [expr {([$right_box xMin] - [$left_box xMin]) / double($dbu)}]
+set met4_pitch [expr {round($period / round($period / $met4_strap_pitch) * 100) / 100.0}]
+set channel_centre [expr {([$left_box xMax] + [$right_box xMin]) / 2.0 / $dbu}]
+set met4_offset [expr {round(fmod($channel_centre - $met4_pitch / 4 - $met4_strap_width / 2 - $core_x, $met4_pitch) * 100) / 100.0}]
+add_pdn_stripe -grid core -layer met4 -width $met4_strap_width -pitch $met4_pitch -offset $met4_offset
 add_pdn_stripe -grid core -layer met5 -width $met5_strap_width -pitch $met5_strap_pitch -offset $met5_offset
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}

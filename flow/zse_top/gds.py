@@ -68,8 +68,10 @@ for name in sorted(called):
     copy = layout.cell(name)
     if copy.bbox() != layout.cell(base).bbox():
         fail(f"{name} differs from the kit's {base}")
-    for instance in list(copy.each_parent_inst()):
-        instance.inst().cell_index = layout.cell(base).cell_index()
+    for parent in list(copy.each_parent_inst()):
+        parent.child_inst().cell_index = layout.cell(base).cell_index()
+    if not copy.is_top():
+        fail(f"{name} still has instances after the merge")
     layout.delete_cell(copy.cell_index())
     merged += 1
 print(f"copies of kit cells merged: {merged}")

@@ -87,6 +87,12 @@ detailed_route -output_drc $output_dir/route_drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
 # FILL
+# The channel rows were blocked to keep logic out of them. Their free sites
+# are filled too, since a gap between two cells there breaks the n-well
+# spacing rule.
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} { odb::dbBlockage_destroy $blockage }
+}
 filler_placement {
     sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
     sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
