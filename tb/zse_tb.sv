@@ -24,6 +24,12 @@ module zse_tb;
   localparam int TURN_BURSTS = 7;            // two whole bursts of each dense strip and the short strip's one
   localparam int TURN_SHORT = 1;             // odd, so that a wrong pick after its burst shows
   localparam int TURN_SHORT_WORDS = 4;
+  localparam int SCAN_CHAINS = 8;
+  localparam int SCAN_MAX_DELAY = 4000;      // cycles from scan_in to scan_out, above the flops of a chain
+  localparam int SCAN_CYCLES = SCAN_MAX_DELAY + 256;
+  localparam int STALL_CYCLES = 24000;       // link_ready low with empty frames running
+  localparam int STALL_STEPS = 6;
+  localparam int STALL_MIN_FRAMES = 4;       // frames that must queue behind the stall
 
   // REGISTER MAP
   localparam bit [11:0] REG_ID = 12'h000;
@@ -159,6 +165,7 @@ module zse_tb;
   int run_limit;
   bit [31:0] run_seed;
   bit [31:0] random_state;
+  bit scan_shifting;                         // functional checks off for the rest of the run
 
   // RESET TRACKING
   bit core_checks_on;
@@ -1107,7 +1114,7 @@ module zse_tb;
   // AXI MONITOR
   function automatic void axi_edge_check();
     bit in_reset;
-    if (!axi_checks_on) return;
+    if (!axi_checks_on || scan_shifting) return;
     in_reset = axi_fell || s_axi_aresetn !== 1'b1 || axi_edges_since_release <= AXI_RESET_HOLD;
     if ($isunknown({edge_awready, edge_wready, edge_arready, edge_bvalid, edge_rvalid}))
       fail("AXI handshake output unknown");
@@ -1391,6 +1398,13 @@ module zse_tb;
     if (frame_active) fail($sformatf("%s: frame requests not finished after %0d cycles", what, limit));
   endtask
 
+  // Place TAG writes and clears mid-frame. The model samples them at a frame's first request, the design earlier.
+  task automatic wait_mid_frame(int limit);
+    int deadline;
+    deadline = cycle + limit;
+    while (!(frame_active && next_group >= 1 && next_group <= GROUPS - 64) && cycle < deadline) @(cycle_done);
+  endtask
+
   task automatic pulse_trigger();
     wait_cycles(1);
     frame_trigger = 1'b1;
@@ -1436,6 +1450,7 @@ module zse_tb;
     cycle = 0;
     errors = 0;
     run_limit = 60000;
+    scan_shifting = 1'b0;
 
     core_checks_on = 1'b0;
     axi_checks_on = 1'b0;
@@ -1638,6 +1653,61 @@ module zse_tb;
     check_counters("workload");
     finish_checks();
     print_rate("link_mbps", 1'b1);
+  endtask
+
+  // SCAN SHIFT
+  // Shifting scrambles every register of a netlist, so the functional checks
+  // are turned off here and the run ends after the check.
+  function automatic bit [31:0] scan_next(bit [31:0] state);
+    return {state[30:0], state[31] ^ state[21] ^ state[1] ^ state[0]};
+  endfunction
+
+  task automatic scan_shift_check();
+    bit [31:0] state[SCAN_CHAINS];
+    bit driven[SCAN_CHAINS][SCAN_CYCLES];
+    logic sampled[SCAN_CHAINS][SCAN_CYCLES];
+    int delay;
+    bit match;
+
+    scan_shifting = 1'b1;
+    core_checks_on = 1'b0;
+    aclk_checks_on = 1'b0;
+    for (int chain = 0; chain < SCAN_CHAINS; chain++)
+      state[chain] = mix32(run_seed + 32'(chain) * 32'h9E37_79B9) | 32'h1;
+    @(cycle_done);
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+
+    // SHIFT
+    for (int shift = 0; shift < SCAN_CYCLES; shift++) begin
+      @(cycle_done);
+      for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+        state[chain] = scan_next(state[chain]);
+        driven[chain][shift] = state[chain][0];
+        scan_in[chain] = state[chain][0];
+      end
+      #(period_ns - drive_skew_ns - sample_guard_ns);
+      for (int chain = 0; chain < SCAN_CHAINS; chain++) sampled[chain][shift] = scan_out[chain];
+    end
+    @(cycle_done);
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+
+    // MATCH
+    for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+      delay = -1;
+      for (int trial = 0; trial <= SCAN_MAX_DELAY && delay < 0; trial++) begin
+        match = 1'b1;
+        for (int shift = trial; shift < SCAN_CYCLES && match; shift++)
+          if (sampled[chain][shift] !== driven[chain][shift - trial]) match = 1'b0;
+        if (match) delay = trial;
+      end
+      if (delay < 0)
+        fail($sformatf("scan chain %0d: scan_out never repeats scan_in within %0d cycles", chain, SCAN_MAX_DELAY));
+      else
+        note($sformatf("scan chain %0d repeats scan_in after %0d cycles", chain, delay));
+    end
   endtask
 
   // RUN: IDLE
@@ -1847,6 +1917,8 @@ module zse_tb;
 
   // RUN: EMPTY FRAMES AND REFERENCE CASES (DR-5, DR-10)
   task automatic test_empty_frames();
+    int first_stalled;
+    int stall_end;
     latency_min = 4;
     latency_max = 4;
     load_case("dr10");
@@ -1865,6 +1937,37 @@ module zse_tb;
       run_continuous(case_frames, 2000 * case_frames, "empty_frames, case dr10");
       wait_trailers(3 + case_frames, 4000, "empty_frames, case dr10");
     end
+
+    // Empty frames queued behind a stalled link
+    // The strips pass empty groups at one a cycle behind a full output FIFO, so
+    // several frames wait in each strip for their burst headers. TAG and a clear
+    // change during the stall, so that every queued frame carries its own
+    // number, tag and first-frame flag.
+    reg_write(REG_COMMAND, COMMAND_CLEAR);
+    ready_mode = READY_LOW;
+    first_stalled = started_total;
+    reg_write(REG_CTRL, CTRL_CONTINUOUS);
+    pulse_trigger();
+    stall_end = cycle + STALL_CYCLES;
+    for (int step = 1; step <= STALL_STEPS; step++) begin
+      wait_cycles(STALL_CYCLES / (STALL_STEPS + 1));
+      wait_mid_frame(stall_end - cycle);
+      if (!(frame_active && next_group >= 1 && next_group <= GROUPS - 64)) continue;
+      if (step % 2 == 0) reg_write(REG_COMMAND, COMMAND_CLEAR);
+      else reg_write(REG_TAG, 32'h0000_5100 + 32'(step));
+    end
+    while (cycle < stall_end) @(cycle_done);
+    reg_write(REG_CTRL, CTRL_RESET);
+    if (started_total - first_stalled < STALL_MIN_FRAMES)
+      fail($sformatf("empty_frames: %0d frames started behind the stalled link, too few to fill the strips",
+                     started_total - first_stalled));
+    note($sformatf("%0d frames started behind the stalled link", started_total - first_stalled));
+    ready_mode = READY_HIGH;
+    last_progress_cycle = cycle;
+    wait_requests_done(8000, "empty_frames, stalled link");
+    wait_trailers(started_total, 8000, "empty_frames, stalled link");
+    wait_gates_closed(100, "empty_frames, stalled link");
+
     check_counters("empty_frames");
     finish_checks();
   endtask
@@ -1909,6 +2012,7 @@ module zse_tb;
     wait_gates_closed(100, "power_on");
     check_counters("power_on");
     finish_checks();
+    scan_shift_check();
   endtask
 
   // RUN: CORE RESET ALONE

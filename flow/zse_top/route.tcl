@@ -87,11 +87,17 @@ detailed_route -output_drc $output_dir/route_drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
 # FILL
-# The channel rows were blocked to keep logic out of them. Their free sites
-# are filled too, since a gap between two cells there breaks the n-well
-# spacing rule.
+# The channel rows were blocked to keep logic out of them. The row of the
+# H-tree's tap buffers is filled, since a gap between two buffers breaks the
+# n-well spacing rule. The other channel rows stay empty, because the top one
+# shares its well with no row that holds a tap.
+set buffer_rows {}
+foreach inst [$block getInsts] {
+    if {[string match htree_tap* [$inst getName]]} { lappend buffer_rows [[$inst getBBox] yMin] }
+}
 foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} { odb::dbBlockage_destroy $blockage }
+    if {[$blockage isSoft]} continue
+    if {[[$blockage getBBox] yMin] in $buffer_rows} { odb::dbBlockage_destroy $blockage }
 }
 filler_placement {
     sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6

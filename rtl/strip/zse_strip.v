@@ -50,6 +50,10 @@ module zse_strip #(
     frame_info   <= {frame_first, frame_tag, frame_number};
   end
 
+  // The checks hold once reset has reached the port, and not while the
+  // chains shift, which scrambles the registers around the partition.
+  wire check_enable = rst_n && !scan_en;
+
   always @(posedge clk) begin
     if (!reset_n) begin
       frame_valid <= 1'b0;
@@ -120,7 +124,7 @@ module zse_strip #(
   ) u_frame_queue (
     .clk       (clk),
     .rst_n     (reset_n),
-    .port_reset_n (rst_n),
+    .check_enable (check_enable),
     .push      (frame_valid),
     .push_data (frame_info),
     .pop       (pop_group_zero),
@@ -134,7 +138,7 @@ module zse_strip #(
   ) u_header_queue (
     .clk       (clk),
     .rst_n     (reset_n),
-    .port_reset_n (rst_n),
+    .check_enable (check_enable),
     .push      (pop_group_zero),
     .push_data (frame_queue_front),
     .pop       (info_pop),
@@ -159,7 +163,7 @@ module zse_strip #(
   zse_strip_input u_input (
     .clk           (clk),
     .rst_n         (reset_n),
-    .port_reset_n  (rst_n),
+    .check_enable  (check_enable),
     .mtx_valid     (mtx_valid),
     .mtx_hit       (mtx_hit),
     .mtx_count     (mtx_count),
@@ -178,7 +182,7 @@ module zse_strip #(
   zse_strip_occupancy u_occupancy (
     .clk        (clk),
     .rst_n      (reset_n),
-    .port_reset_n (rst_n),
+    .check_enable (check_enable),
     .pop        (pop),
     .group      (group_index),
     .first      (pop_first),
@@ -292,7 +296,7 @@ module zse_strip #(
   ) u_packer (
     .clk               (clk),
     .rst_n             (reset_n),
-    .port_reset_n      (rst_n),
+    .check_enable      (check_enable),
     .record_valid      (stage3_valid),
     .record            (record),
     .record_length     (record_length),
@@ -319,7 +323,7 @@ module zse_strip #(
   ) u_out_fifo (
     .clk                (clk),
     .rst_n              (reset_n),
-    .port_reset_n       (rst_n),
+    .check_enable       (check_enable),
     .write              (word_valid),
     .write_data         (word_data),
     .write_last         (word_last),
@@ -362,7 +366,7 @@ module zse_strip #(
 
   // CHECKS
   always @(posedge clk) begin
-    if (reset_n && rst_n) begin
+    if (reset_n && check_enable) begin
       frame_info_first: assert (!(pop_group_zero && !frame_queue_filled));
     end
     parameter_range: assert (OUT_FIFO_DEPTH >= 12 && OUT_FIFO_DEPTH <= 28 && OUT_FIFO_DEPTH % 2 == 0);

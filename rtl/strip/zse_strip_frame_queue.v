@@ -5,7 +5,7 @@ module zse_strip_frame_queue #(
 ) (
   input  wire             clk,
   input  wire             rst_n,
-  input  wire      port_reset_n,  // the reset port before its register, for the checks
+  input  wire      check_enable,  // reset has reached the port and scan is off
   input  wire             push,
   input  wire [WIDTH-1:0] push_data,
   input  wire             pop,
@@ -48,7 +48,7 @@ module zse_strip_frame_queue #(
 
   // CHECKS
   always @(posedge clk) begin
-    if (rst_n && port_reset_n) begin
+    if (rst_n && check_enable) begin
       no_overflow: assert (!(push && !pop && count == 2'd2));
       no_underflow: assert (!(pop && count == 2'd0));
     end

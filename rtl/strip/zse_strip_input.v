@@ -3,7 +3,7 @@
 module zse_strip_input (
   input  wire         clk,
   input  wire         rst_n,
-  input  wire  port_reset_n,  // the reset port before its register, for the checks
+  input  wire  check_enable,  // reset has reached the port and scan is off
   input  wire         mtx_valid,
   input  wire [15:0]  mtx_hit,
   input  wire [191:0] mtx_count,
@@ -81,7 +81,7 @@ module zse_strip_input (
 
   // CHECKS
   always @(posedge clk) begin
-    if (rst_n && port_reset_n) begin
+    if (rst_n && check_enable) begin
       no_overflow: assert (!(beat_valid && !pop && count == DEPTH));
       no_underflow: assert (!(pop && count == 4'd0));
     end

@@ -3,7 +3,7 @@
 module zse_strip_occupancy (
   input  wire        clk,
   input  wire        rst_n,
-  input  wire port_reset_n,  // the reset port before its register, for the checks
+  input  wire check_enable,  // reset has reached the port and scan is off
   input  wire        pop,
   input  wire [9:0]  group,
   input  wire        first,
@@ -122,7 +122,7 @@ module zse_strip_occupancy (
 
   // CHECKS
   always @(posedge clk) begin
-    if (rst_n && port_reset_n) begin
+    if (rst_n && check_enable) begin
       no_same_row: assert (!(fb_rd_en && fb_wr_en && fb_rd_addr[8:1] == fb_wr_addr[8:1]));
       no_early_pop: assert (!(pop && present == 4'd0));
     end

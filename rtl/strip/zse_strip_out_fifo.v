@@ -5,7 +5,7 @@ module zse_strip_out_fifo #(
 ) (
   input  wire        clk,
   input  wire        rst_n,
-  input  wire port_reset_n,  // the reset port before its register, for the checks
+  input  wire check_enable,  // reset has reached the port and scan is off
   input  wire        write,
   input  wire [63:0] write_data,
   input  wire        write_last,
@@ -118,7 +118,7 @@ module zse_strip_out_fifo #(
 
   // CHECKS
   always @(posedge clk) begin
-    if (rst_n && port_reset_n) begin
+    if (rst_n && check_enable) begin
       no_overflow: assert (!(write && !pop && count == DEPTH));
       no_underflow: assert (!(pop && count == 5'd0));
     end

@@ -6,7 +6,7 @@ module zse_strip_packer #(
 ) (
   input  wire         clk,
   input  wire         rst_n,
-  input  wire  port_reset_n,  // the reset port before its register, for the checks
+  input  wire  check_enable,  // reset has reached the port and scan is off
   input  wire         record_valid,
   input  wire [287:0] record,
   input  wire [8:0]   record_length,
@@ -202,7 +202,7 @@ module zse_strip_packer #(
 
   // CHECKS
   always @(posedge clk) begin
-    if (rst_n && port_reset_n) begin
+    if (rst_n && check_enable) begin
       begin_opens_frame: assert (!(begin_header && !split_begin));
     end
   end

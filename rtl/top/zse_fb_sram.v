@@ -2,7 +2,7 @@
 module zse_fb_sram (
   input  wire        clk,
   input  wire        reset_n,
-  input  wire        core_sync_n,  // low from the moment rst_n falls, for the assertions
+  input  wire        check_enable, // reset has acted and scan is off, for the assertions
   input  wire        read_enable,
   input  wire [8:0]  read_address,
   output reg  [31:0] read_data,
@@ -84,7 +84,7 @@ module zse_fb_sram (
 
   // ASSERTIONS
   always @(posedge clk) begin
-    if (reset_n && core_sync_n && !read_select_n && !write_select_n) begin
+    if (reset_n && check_enable && !read_select_n && !write_select_n) begin
       row_conflict: assert (read_address_n[8:1] != write_address_n[8:1]);
     end
   end

@@ -2,7 +2,7 @@
 module zse_framer (
   input  wire        clk,
   input  wire        reset_n,
-  input  wire        core_sync_n,  // low from the moment rst_n falls, for the assertions
+  input  wire        check_enable, // reset has acted and scan is off, for the assertions
   input  wire        merged_valid,
   input  wire [63:0] merged_data,
   input  wire        merged_last,
@@ -124,7 +124,7 @@ module zse_framer (
 
   // ASSERTIONS
   always @(posedge clk) begin
-    if (reset_n && core_sync_n) begin
+    if (reset_n && check_enable) begin
       header_slot: assert (!(insert_header && (hold_valid || trailer_next)));
       trailer_slot: assert (!(trailer_next && hold_valid));
       burst_header_first: assert (!insert_header || (merged_data[63:56] == BURST_MARKER));

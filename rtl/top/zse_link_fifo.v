@@ -2,7 +2,7 @@
 module zse_link_fifo (
   input  wire        clk,
   input  wire        reset_n,
-  input  wire        core_sync_n,  // low from the moment rst_n falls, for the assertions
+  input  wire        check_enable, // reset has acted and scan is off, for the assertions
 
   // Framed words
   input  wire        word_valid,
@@ -85,7 +85,7 @@ module zse_link_fifo (
   zse_link_sram u_link_sram0 (
     .clk           (clk),
     .reset_n       (reset_n),
-    .core_sync_n   (core_sync_n),
+    .check_enable  (check_enable),
     .read_enable   (issue),
     .read_address  (read_pointer[8:0]),
     .read_data     (read_data[31:0]),
@@ -97,7 +97,7 @@ module zse_link_fifo (
   zse_link_sram u_link_sram1 (
     .clk           (clk),
     .reset_n       (reset_n),
-    .core_sync_n   (core_sync_n),
+    .check_enable  (check_enable),
     .read_enable   (issue),
     .read_address  (read_pointer[8:0]),
     .read_data     (read_data[63:32]),
@@ -185,7 +185,7 @@ module zse_link_fifo (
 
   // ASSERTIONS
   always @(posedge clk) begin
-    if (reset_n && core_sync_n) begin
+    if (reset_n && check_enable) begin
       fifo_overflow: assert (!(word_valid && ((write_pointer - read_pointer) == 10'd512)));
       trailer_overflow: assert (!(trailer_push && (trailer_count == 3'd4)));
       buffer_overflow: assert (!(buffer_push && !buffer_pop && (buffer_count == BUFFER_DEPTH)));

@@ -2,7 +2,7 @@
 module zse_merger (
   input  wire         clk,
   input  wire         reset_n,
-  input  wire         core_sync_n,  // low from the moment rst_n falls, for the assertions
+  input  wire         check_enable, // reset has acted and scan is off, for the assertions
 
   // Strip stream ports
   input  wire [255:0] strip_data,
@@ -147,7 +147,7 @@ module zse_merger (
 
       // Queue overflow and words without a grant
       always @(posedge clk) begin
-        if (reset_n && core_sync_n) begin
+        if (reset_n && check_enable) begin
           assert (!(done_q[g] && (announced == QUEUE_DEPTH)));
           assert (!(valid_q[g] && !in_flight[g]));
         end
@@ -224,7 +224,7 @@ module zse_merger (
 
   // ASSERTIONS
   always @(posedge clk) begin
-    if (reset_n && core_sync_n) begin
+    if (reset_n && check_enable) begin
       single_source: assert ((valid_q & (valid_q - 4'd1)) == 4'd0);
       reserve_range: assert (reserved <= LINK_WORDS);
       trailer_alone: assert (!(trailer_sent && grant_now));

@@ -3,6 +3,7 @@ module zse_sequencer (
   input  wire        clk,
   input  wire        core_reset_n,
   input  wire        core_sync_n,
+  input  wire        check_enable,     // reset has acted and scan is off, for the assertions
   input  wire        axi_reset_n,
   input  wire        axi_regs_reset_n,
 
@@ -208,7 +209,7 @@ module zse_sequencer (
 
   // ASSERTIONS
   always @(posedge clk) begin
-    if (core_reset_n && core_sync_n) begin
+    if (core_reset_n && check_enable) begin
       // An underflow wraps to 31, so one bound covers both ends
       credit0_range: assert (credit0_next <= {1'b0, CREDITS});
       credit1_range: assert (credit1_next <= {1'b0, CREDITS});

@@ -76,6 +76,9 @@ module zse_top (
   // after power-on, before the stretch registers hold a known value.
   wire strip_reset_n = core_reset_n && core_sync_n;
 
+  // The assertions hold once reset has acted, and not while the chains shift
+  wire check_enable = core_sync_n && !scan_en;
+
   // CLOCK GATES
   wire gate_open;
   wire partition_clk;
@@ -164,6 +167,7 @@ module zse_top (
     .clk              (clk),
     .core_reset_n     (core_reset_n),
     .core_sync_n      (core_sync_n),
+    .check_enable     (check_enable),
     .axi_reset_n      (axi_reset_n),
     .axi_regs_reset_n (regs_reset_n),
     .frame_trigger    (frame_trigger),
@@ -352,7 +356,7 @@ module zse_top (
   zse_fb_sram u_fb_sram0 (
     .clk           (datapath_clk),
     .reset_n       (core_reset_n),
-    .core_sync_n   (core_sync_n),
+    .check_enable  (check_enable),
     .read_enable   (fb_rd_en[0]),
     .read_address  (fb_rd_addr[8:0]),
     .read_data     (fb_rd_data[31:0]),
@@ -366,7 +370,7 @@ module zse_top (
   zse_fb_sram u_fb_sram1 (
     .clk           (datapath_clk),
     .reset_n       (core_reset_n),
-    .core_sync_n   (core_sync_n),
+    .check_enable  (check_enable),
     .read_enable   (fb_rd_en[1]),
     .read_address  (fb_rd_addr[17:9]),
     .read_data     (fb_rd_data[63:32]),
@@ -380,7 +384,7 @@ module zse_top (
   zse_fb_sram u_fb_sram2 (
     .clk           (datapath_clk),
     .reset_n       (core_reset_n),
-    .core_sync_n   (core_sync_n),
+    .check_enable  (check_enable),
     .read_enable   (fb_rd_en[2]),
     .read_address  (fb_rd_addr[26:18]),
     .read_data     (fb_rd_data[95:64]),
@@ -394,7 +398,7 @@ module zse_top (
   zse_fb_sram u_fb_sram3 (
     .clk           (datapath_clk),
     .reset_n       (core_reset_n),
-    .core_sync_n   (core_sync_n),
+    .check_enable  (check_enable),
     .read_enable   (fb_rd_en[3]),
     .read_address  (fb_rd_addr[35:27]),
     .read_data     (fb_rd_data[127:96]),
@@ -417,7 +421,7 @@ module zse_top (
   zse_merger u_merger (
     .clk              (datapath_clk),
     .reset_n          (core_reset_n),
-    .core_sync_n      (core_sync_n),
+    .check_enable     (check_enable),
     .strip_data       (out_data),
     .strip_valid      (out_valid),
     .strip_last       (out_last),
@@ -442,7 +446,7 @@ module zse_top (
   zse_framer u_framer (
     .clk          (datapath_clk),
     .reset_n      (core_reset_n),
-    .core_sync_n  (core_sync_n),
+    .check_enable (check_enable),
     .merged_valid (merged_valid),
     .merged_data  (merged_data),
     .merged_last  (merged_last),
@@ -460,7 +464,7 @@ module zse_top (
   zse_link_fifo u_link_fifo (
     .clk           (datapath_clk),
     .reset_n       (core_reset_n),
-    .core_sync_n   (core_sync_n),
+    .check_enable  (check_enable),
     .word_valid    (word_valid),
     .word_data     (word_data),
     .word_last     (word_last),
