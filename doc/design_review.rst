@@ -9,7 +9,7 @@ plan, and SR-1 to SR-4 by a second reading of the plan. GR-1 to GR-3 come from
 reading the stream port of the Abidjan-ZSE interface, which replaced the plan's
 burst flag with grants, and the merger that serves it. Each row gives the
 failing case, the fix now in the design and the test or run that covers it. A
-run marked open has not yet been made on the routed design.
+run marked open has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -79,16 +79,22 @@ run marked open has not yet been made on the routed design.
        The inverter still gives 0.03 to 0.08 ns at ss by its Liberty, so
        0.04 ns is not met in every case. The project holds these pins to
        0.10 ns and lists them as macro pins in sign-off.
-     - Max-slew report at ss on the placed top (open). The trial placement
-       r03 read 0.071 ns at the address pins.
+     - Slew at the SRAM pins at ss from the sign-off timing reports of the
+       routed top (r09): at most 0.087 ns on every address and mask pin that
+       switches, and 0.166 ns on the link SRAMs' mask pins, which are tied
+       high through their inverters and never switch. The sign-off
+       electrical check holds all of them to the SDC's limit as listed macro
+       pins. The 0.10 ns rule is missed on the constant mask pins, which is
+       listed as open.
    * - DR-7
      - medium
      - A flip-flop divider puts the AXI sinks 1.1 to 1.5 ns away from every
        other sink, so the skew or the insertion limit fails.
      - ``clk_axi`` is a clock gate on ``clk`` that opens on alternate cycles,
        and ``s_axi_aclk`` comes from a toggle register at its pin.
-     - ``make check-clock-tree`` (open), flat hold at ff by
-       ``make check-flat-timing`` (open)
+     - ``make check-clock-tree`` on the final layouts (r10): insertion 5.08
+       ns and skew 0.39 ns at ss over every register and SRAM clock pin.
+       Flat hold at ff by ``make check-flat-timing`` (r10): +0.072 ns
    * - DR-8
      - medium
      - Both resets are asserted at power-on and the AXI reset is released
@@ -106,8 +112,9 @@ run marked open has not yet been made on the routed design.
        delay cells.
      - The partition's budgets take the H-tree tap arrival at each corner as
        the clock latency at its pin, so the partition pads its own inputs.
-     - Flat hold at ff by ``make check-flat-timing`` (open), hold-buffer area
-       at each level by ``make check-hold-area`` (open)
+     - Flat hold at ff by ``make check-flat-timing`` (r10): +0.072 ns.
+       Hold-buffer area by ``make check-hold-area`` (r10): 2.54% in the
+       partition, 2.52% at the top
    * - DR-10
      - medium
      - The long skip code holds 1,024 values, but the end code must reach
@@ -123,7 +130,8 @@ run marked open has not yet been made on the routed design.
        track use.
      - The outline estimate is 2,240 x 2,330 um, still roughly square, and is
        fixed from the measured partition size.
-     - Global-route congestion of the top floorplan (open)
+     - Global route of the top (r07): 58 gcell edges over their derated
+       capacity after repair, and a detailed route with no violation
    * - SR-1
      - high
      - With ``OUT_FIFO_DEPTH`` 24 and ``BURST_WORDS`` 22, the plan's

@@ -751,10 +751,16 @@ synchroniser.
 
    * - Segment
      - Flops per chain
-   * - Top
-     - to be filled from run RUN
-   * - Each partition
-     - to be filled from run RUN
+   * - Top (r07)
+     - 267 or 268
+   * - Each partition (r06)
+     - 663, and 664 in chain 7
+
+A whole chain holds 2,919 to 2,924 flops, which the scan shift simulation
+finds at ``scan_out`` after as many cycles (r10). Chain 7 of the top passes between two
+branches of the clock tree twice, with no lock-up latch there. Those links
+are timed in shift mode like every other, and the sign-off slack check found
+no hold miss on them at ff.
 
 Floorplan
 ---------
@@ -848,8 +854,9 @@ are known to overflow global routing at these macros on this kit.
      - 2,370
 
 The trial placement at depth 24 (r03) had a die of 2,394.76 x 2,424.48 um
-around partitions of 561.66 x 829.60 um. The outline at depth 12 is
-to be filled from run RUN.
+around partitions of 561.66 x 829.60 um. At depth 12 the partition is
+532.22 x 783.36 um and the die 2,258.60 x 2,372.80 um, height over width 1.05
+(r07). These are the outline and partition size fixed at RTL freeze.
 
 Partition port budgets
 ----------------------
@@ -1029,33 +1036,55 @@ Verification
 
 The top-level testbench has the twelve runs of the Abidjan-ZSE design review
 table and tests the partitions where they stand. All runs take about 4 s in
-Verilator. The sign-off command's function checks gave, at both levels
-(runs r08 and r09):
+Verilator. The end of ``power_on`` shifts a pseudo-random sequence through
+all eight chains in scan mode and finds it again at ``scan_out``, after no
+cycle on the RTL and after 2,919 to 2,924 cycles on the stitched netlists.
+The sign-off command's function checks gave, at both levels (runs r11 and
+r12):
 
 - every run passing on the RTL, and on the synthesized and final netlists
   from three random starts and from all ones;
 - coverage of 786 of 786 lines and 384 of 388 branches over all runs;
-- 28 of 30 mutants caught over all modules and 19 of 20 in control logic.
+- at the top, 28 of 30 mutants caught over all modules and 19 of 20 in
+  control logic; in the partition's own draw, 48 caught, one proved to change
+  nothing and two survivors.
 
-Three mutants survive, and we found no input that can make them change an
-output:
+We found no input that makes a surviving mutant change an output:
 
-- The partition's frame-information queue with ``pop`` stuck at 1 in its
-  full-and-pop term. The queue is pushed at a frame start and popped when the
-  frame's group 0 leaves the input buffer. A frame starts only after the
-  1,024 requests of the one before, and 11 credits allow at most 11 groups in
+- The frame-information queue with ``pop`` stuck at 1 in its full-and-pop
+  term. The queue is pushed at a frame start and popped when the frame's
+  group 0 leaves the input buffer. A frame starts only after the 1,024
+  requests of the one before, and 11 credits allow at most 11 groups in
   flight, so the queue never holds two entries when it is pushed. A probe
   over all twelve runs never saw it full at a push. This rests on reasoning
   and the probe, not on a proof.
 - A lock-up latch stuck open. In the RTL the chain of lock-up latches has no
   flops between them, and each latch is closed whenever the one before it is,
-  so an open latch gives the same ``scan_out`` in every mode. The scan shift
-  simulation on the stitched netlists covers the chains.
+  so an open latch gives the same ``scan_out`` in every mode.
+- A lock-up latch input inverted in the partition. The mutant sits in the
+  partition's module, so all four copies in a chain invert and the sequence
+  comes out unchanged. An inversion in one copy, or in the top's latch, is
+  caught by the scan check of ``power_on``.
 - The packer's ``tail_pending`` without its reset. The flag clears in the
   second cycle of any reset, and the word it then writes is dropped while the
   reset lasts, which is 10 cycles at least. A bounded proof of the packer
   against the mutant, for resets of two cycles or more, passed in a scratch
   run that is not part of the project.
+- The header hold's group-0 compare with bit 5 stuck at 0. The partition
+  then also holds group 32 while its header queue is full, which changes only
+  how many frames wait behind a stalled link. The interface does not fix
+  that number, so the bench has nothing to compare it with.
+
+The RTL assertions are checked only once reset has acted and while scan is
+off, since the netlist around the RTL holds random values before reset in
+a gate-level run and is scrambled by a scan shift.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 05cf86b. The block outline is 2,258.60 x
+2,372.80 um and the partition 532.22 x 783.36 um (r07). From here on every
+RTL change needs its reason from a report, a review or a failing test.
 
 Changes from the plan
 ---------------------

@@ -80,3 +80,53 @@ something follows the table, in the file named in the first column.
      - 2
      - 0 (router)
      - 258,390
+   * - `r07 <r07_top_final.rst>`_
+     - 59cf72d
+     - zse_top
+     - GDS and views
+     - +0.613
+     - 0
+     - +0.087
+     - 58
+     - 0 (router)
+     - 151,326
+   * - `r08 <r08_strip_signoff.rst>`_
+     - 59cf72d
+     - zse_strip
+     - whole sign-off, SIGNOFF PASS
+     - +1.195
+     - 0
+     - +0.058
+     - 
+     - 0 (kit deck)
+     - 258,640
+   * - `r09 <r09_top_signoff_first.rst>`_
+     - 59cf72d
+     - zse_top
+     - whole sign-off, SIGNOFF FAIL
+     - +0.839
+     - 0
+     - +0.073
+     - 
+     - 91,640 (kit deck)
+     - 122,560
+   * - `r10 <r10_own_checks.rst>`_
+     - 3901bc9
+     - both
+     - the project's own checks
+     - +0.845 (flat)
+     - 0
+     - +0.072 (flat)
+     - 
+     - 
+     - 
+   * - `r11 <r11_strip_signoff_final.rst>`_
+     - 05cf86b
+     - zse_strip
+     - whole sign-off, SIGNOFF PASS
+     - +1.195
+     - 0
+     - +0.058
+     - 2
+     - 0 (kit deck)
+     - 258,640
