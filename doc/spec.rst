@@ -1221,7 +1221,8 @@ and end in PASS or FAIL. A check marked open does not exist yet.
      - ``make check-clock-tree``
    * - SRAM address and mask slew
      - 0.10 ns at ss
-     - Max-slew report on the placed top (open)
+     - Sign-off timing reports of the routed top: 0.087 ns on switching
+       pins, 0.166 ns on the constant link SRAM masks (r09, open)
    * - Hold buffers
      - under 8% of cell area at each level
      - ``make check-hold-area``

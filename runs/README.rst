@@ -130,3 +130,13 @@ something follows the table, in the file named in the first column.
      - 2
      - 0 (kit deck)
      - 258,640
+   * - `r12 <r12_top_signoff_final.rst>`_
+     - 05cf86b
+     - zse_top
+     - whole sign-off, SIGNOFF PASS
+     - +1.066
+     - 0
+     - +0.037
+     - 58
+     - 0 (kit deck)
+     - 122,590
