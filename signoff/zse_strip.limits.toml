@@ -21,3 +21,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 50.0               # 20 MHz scan shift
 uncertainty_ns = [0.05, 0.4]
+
+# OUTLINE AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+max = 417000                   # 532.22 x 783.36 um: the frozen netlist at 50% utilization

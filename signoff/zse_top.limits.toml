@@ -83,3 +83,12 @@ load_ff = 20
 [[goal]]
 figure = "bench_link_mbps"     # FIGURE link_mbps of the workload run
 min = 4560                     # 95% of 64 bits at 75 MHz
+
+[[goal]]
+figure = "bench_moderate_mbps" # FIGURE moderate_mbps: about 0.3 payload words per group per strip
+min = 4560                     # the link must still run full where four strips only just saturate it
+
+# OUTLINE AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+max = 5360000                  # 2,258.60 x 2,372.80 um: partitions at 50% utilization, three SRAM rows, 30 um channels
