@@ -15,12 +15,12 @@ sdc = ["constraints/zse_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/zse_top.shift.sdc"]
 
-# SRAM address and mask pins, each driven by its own clkinv_16
+# SRAM address and mask pins, each driven by its own clkinv_16 or tie cell
 [[timing.macro_pin]]
 name = ["u_fb_sram*.u_sram/addr0*", "u_fb_sram*.u_sram/addr1*", "u_fb_sram*.u_sram/wmask0*",
         "u_link_fifo.u_link_sram*.u_sram/addr0*", "u_link_fifo.u_link_sram*.u_sram/addr1*",
         "u_link_fifo.u_link_sram*.u_sram/wmask0*"]
-reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, the edge of its characterization, which no cell meets at ss; each pin has its own clkinv_16 beside it"
+reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, the edge of its characterization, which no cell meets at ss; each switching pin has its own clkinv_16 and each constant pin its own tie cell beside it; the specification's 0.10 ns is held by an own check"
 
 [power]
 workload = "test=workload"

@@ -350,6 +350,7 @@ start_fixing $block
 place_sram_drivers $srams
 place_capture_registers $srams
 place_port_register s_axi_aclk
+global_connect
 
 # CHECKS
 check_supplies 0

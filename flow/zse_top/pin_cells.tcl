@@ -61,6 +61,7 @@ proc find_spot {target_x target_y width reach} {
 }
 
 proc start_fixing {block} {
+    set ::site_width [[[lindex [$block getRows] 0] getSite] getWidth]
     set ::row_segments [row_map $block]
     set ::used_sites [occupied_map $block]
     set ::row_height_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -88,13 +89,43 @@ proc centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# CONSTANT SRAM PINS
+# A constant address or mask pin gets a tie cell of its own beside it.
+# Synthesis shares one tie cell among all constant pins, and the buffers
+# that repair then puts on that long net gave the pins a slow edge.
+proc own_tie_cell {sram iterm} {
+    set net [$iterm getNet]
+    set tie_iterm ""
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [[$other getInst] getMaster] eq $::tie_cell} { set tie_iterm $other }
+    }
+    if {$tie_iterm eq ""} { return "" }
+    set pin [[$iterm getMTerm] getName]
+    set name [regsub -all {[^A-Za-z0-9]+} "[$sram getName]_${pin}_tie" _]
+    set tie [odb::dbInst_create $::block $::tie_cell $name]
+    set tie_net [odb::dbNet_create $::block ${name}_net]
+    $iterm disconnect
+    $iterm connect $tie_net
+    [$tie findITerm [[$tie_iterm getMTerm] getName]] connect $tie_net
+
+    # The shared tie cell goes once nothing else reads it.
+    if {[llength [$net getITerms]] == 1} {
+        set shared [$tie_iterm getInst]
+        odb::dbInst_destroy $shared
+        odb::dbNet_destroy $net
+    }
+    return $tie
+}
+
 # SRAM PIN DRIVERS
-# Each address and mask pin of an SRAM has its own clkinv_16, and the
-# register before it holds the complement, because the pins allow only
-# 0.04 ns of slew.
+# Each switching address and mask pin of an SRAM has its own clkinv_16,
+# and the register before it holds the complement, because the pins allow
+# only 0.04 ns of slew. Each constant one has its own tie cell.
 proc place_sram_drivers {srams} {
+    set ::tie_cell [$::db findMaster $::tie_master]
     set reach [expr {round(25 * $::dbu)}]
     set drivers 0
+    set ties 0
     set registers 0
     set worst 0.0
     set placed_drivers {}
@@ -104,12 +135,24 @@ proc place_sram_drivers {srams} {
             if {![regexp {^(addr0|addr1|wmask0)} $pin]} continue
             set net [$iterm getNet]
             if {$net eq "NULL"} { stage_fail "[$sram getName]/$pin is open" }
+            set tie [own_tie_cell $sram $iterm]
+            if {$tie ne ""} {
+                lassign [centre [$iterm getBBox]] pin_x pin_y
+                set width [[$tie getMaster] getWidth]
+                set spot [find_spot $pin_x $pin_y [expr {$width + 2 * $::site_width}] $reach]
+                if {$spot eq ""} { stage_fail "no room for the tie cell of [$sram getName]/$pin" }
+                lset spot 0 [expr {[lindex $spot 0] + $::site_width}]
+                fix_cell $tie $spot $width 1
+                dict lappend ::used_sites [lindex $spot 1] [list [expr {[lindex $spot 0] - $::site_width}] [expr {[lindex $spot 0] + $width + $::site_width}]]
+                incr ties
+                continue
+            }
             set driver ""
             foreach other [$net getITerms] {
                 if {[$other isOutputSignal]} { set driver [$other getInst] }
             }
             if {$driver eq "" || ![string match *clkinv_16 [[$driver getMaster] getName]]} {
-                stage_fail "[$sram getName]/$pin is not driven by its own clkinv_16"
+                stage_fail "[$sram getName]/$pin is not driven by its own clkinv_16 or a tie cell"
             }
             lassign [centre [$iterm getBBox]] pin_x pin_y
             set width [[$driver getMaster] getWidth]
@@ -148,8 +191,8 @@ proc place_sram_drivers {srams} {
         fix_cell $register $spot $width 0
         incr registers
     }
-    puts [format "SRAM pin drivers: %d inverters and %d registers fixed, farthest inverter %.1f um from its pin" \
-        $drivers $registers $worst]
+    puts [format "SRAM pin drivers: %d inverters, %d tie cells and %d registers fixed, farthest inverter %.1f um from its pin" \
+        $drivers $ties $registers $worst]
 }
 
 

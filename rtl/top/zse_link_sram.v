@@ -36,20 +36,16 @@ module zse_link_sram (
   end
 
   // PIN DRIVERS
-  // The mask pins have the same slew limit, so they are tied high through
-  // inverters of their own.
+  // Every write takes the whole word, so the mask pins are constant. The
+  // layout gives each its own tie cell beside the pin.
   wire [8:0] addr0;
   wire [8:0] addr1;
-  wire [3:0] wmask0;
 
   genvar i;
   generate
     for (i = 0; i < 9; i = i + 1) begin : g_address
       sky130_fd_sc_hd__clkinv_16 u_addr0 (.A(write_address_n[i]), .Y(addr0[i]));
       sky130_fd_sc_hd__clkinv_16 u_addr1 (.A(read_address_n[i]), .Y(addr1[i]));
-    end
-    for (i = 0; i < 4; i = i + 1) begin : g_mask
-      sky130_fd_sc_hd__clkinv_16 u_wmask0 (.A(1'b0), .Y(wmask0[i]));
     end
   endgenerate
 
@@ -60,7 +56,7 @@ module zse_link_sram (
     .clk0   (clk),
     .csb0   (write_select_n),
     .web0   (1'b0),
-    .wmask0 (wmask0),
+    .wmask0 (4'b1111),
     .addr0  (addr0),
     .din0   (write_value),
     .dout0  (),
