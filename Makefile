@@ -52,7 +52,9 @@ SRAM_VIEWS := $(BUILD)/platform/$(SRAM_MASTER)_TT_1p8V_25C.lib $(BUILD)/platform
 STRIP := $(BUILD)/zse_strip
 STRIP_NETLIST := $(STRIP)/synth/zse_strip.v
 STRIP_FLOW_SDC := constraints/zse_strip.func.sdc
-STRIP_FLOW_CONSTRAINTS := $(STRIP_FLOW_SDC) constraints/zse_strip.tap.sdc
+# The layout flow reads the tap table too, but takes nothing from it, so
+# a new tap figure changes only the partition's timing sessions.
+STRIP_FLOW_CONSTRAINTS := $(STRIP_FLOW_SDC)
 
 $(STRIP)/floorplan/inputs.md5: $(STRIP_NETLIST) $(STRIP_FLOW_CONSTRAINTS) $(FLOW_COMMON) flow/zse_strip/floorplan.tcl FORCE
 	$(stamp)
@@ -173,7 +175,7 @@ model-test:
 # Each run of the sign-off command gets its own folder, since a run empties it.
 SIGNOFF_CORES ?= 8
 SIGNOFF_RUN = signoff run -j $(SIGNOFF_CORES)
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 signoff-lock:
 	signoff lock
