@@ -23,7 +23,7 @@ CELL_LIB_SLOW = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd
 # SOURCES
 STRIP_RTL = $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/strip/*.v))
 TOP_RTL = $(sort $(wildcard rtl/common/*.v)) rtl/strip/zse_strip.v $(sort $(wildcard rtl/top/*.v))
-STRIP_SDC = constraints/zse_strip.func.sdc constraints/zse_strip.tap.sdc
+STRIP_SDC = constraints/zse_strip.func.sdc
 TOP_SDC = constraints/zse_top.func.sdc
 
 # The top takes the partition as a black box, timed by its slow view once
