@@ -5,20 +5,13 @@
 ifndef TOP_BACKEND_MK
 TOP_BACKEND_MK := $(lastword $(MAKEFILE_LIST))
 
-.PHONY: top-htree top-cts top-route top-final top-gds
+.PHONY: top-htree top-cts top-route top-eco top-final top-gds
 
 TOP_BACKEND_COMMON := flow/settings.tcl flow/checks.tcl flow/zse_top/corners.tcl
 TOP_FINAL_DIR := $(TOP)/final
 
-# The partition's final views, which its own back end brings up to date
-# when its make include is read before this one, or which its flow has
-# written. Otherwise the abstract of its placed database.
-STRIP_FINAL_VIEWS := $(STRIP)/views/zse_strip.lef $(STRIP)/views/zse_strip_ss.lib $(STRIP)/views/zse_strip_ff.lib
-ifneq ($(STRIP_VIEWS_DIR)$(wildcard $(STRIP)/views/zse_strip.lef),)
-TOP_STRIP_VIEWS := $(STRIP_FINAL_VIEWS)
-else
-TOP_STRIP_VIEWS := $(STRIP)/abstract/zse_strip.lef $(STRIP)/abstract/zse_strip_ss.lib $(STRIP)/abstract/zse_strip_ff.lib
-endif
+# The partition's final views, which its own back end brings up to date.
+TOP_STRIP_VIEWS := $(STRIP)/views/zse_strip.lef $(STRIP)/views/zse_strip_ss.lib $(STRIP)/views/zse_strip_ff.lib
 TOP_VIEW_ENV := STRIP_VIEW_LEF=$(word 1,$(TOP_STRIP_VIEWS)) STRIP_VIEW_SS=$(word 2,$(TOP_STRIP_VIEWS)) \
     STRIP_VIEW_FF=$(word 3,$(TOP_STRIP_VIEWS))
 
@@ -57,13 +50,23 @@ $(TOP)/route/zse_top.odb: $(TOP)/route/inputs.md5
 	$(call run_stage,zse_top,route,$(TOP)/cts/zse_top.odb,$(TOP_FLOW_SDC),flow/zse_top/route.tcl,$(TOP_STAGE_ENV))
 	$(call top_figures,$(@D)/route.log)
 
+# ECO
+# Repair against the extracted wires of the routed database, with the
+# partition's final views, and an incremental route of what changed. The
+# margins are the partition's.
+$(TOP)/eco/inputs.md5: $(TOP)/route/zse_top.odb $(TOP_BACKEND_INPUTS) flow/eco.tcl flow/zse_top/eco.tcl FORCE
+	$(call write_stamp,$(TOP_STRIP_VIEWS) $(PARTIAL_EXTRACT_ARGS) $(ECO_SETTINGS))
+$(TOP)/eco/zse_top.odb: $(TOP)/eco/inputs.md5
+	$(call run_stage,zse_top,eco,$(TOP)/route/zse_top.odb,$(TOP_FLOW_SDC),flow/zse_top/eco.tcl,$(TOP_STAGE_ENV) $(ECO_SETTINGS))
+	@grep -E '^(eco [a-z]+:|drc|antenna)' $(@D)/eco.log
+
 # FINAL VIEWS
 # Parasitics for each corner, the netlist, the SDC as read and the final
 # database, with the tap arrivals, insertion and skew from extracted wires.
-$(TOP_FINAL_DIR)/inputs.md5: $(TOP)/route/zse_top.odb $(TOP_BACKEND_INPUTS) flow/zse_top/finish.tcl FORCE
+$(TOP_FINAL_DIR)/inputs.md5: $(TOP)/eco/zse_top.odb $(TOP_BACKEND_INPUTS) flow/zse_top/finish.tcl FORCE
 	$(call write_stamp,$(TOP_STRIP_VIEWS) $(TOP_CTS_ARGS) $(PARTIAL_EXTRACT_ARGS))
 $(TOP_FINAL_DIR)/zse_top.odb: $(TOP_FINAL_DIR)/inputs.md5
-	$(call run_stage,zse_top,finish,$(TOP)/route/zse_top.odb,$(TOP_FLOW_SDC),flow/zse_top/finish.tcl,$(TOP_STAGE_ENV))
+	$(call run_stage,zse_top,finish,$(TOP)/eco/zse_top.odb,$(TOP_FLOW_SDC),flow/zse_top/finish.tcl,$(TOP_STAGE_ENV))
 	$(call top_figures,$(@D)/finish.log)
 
 # GDS
@@ -79,7 +82,7 @@ $(TOP_FINAL_DIR)/zse_top.gds: $(TOP_FINAL_DIR)/zse_top.odb $(STRIP)/views/zse_st
 # The placed top is made first in a make of its own, as for the earlier
 # stages, so that its synthesis sees the partition's views.
 TOP_BACKEND_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f $(TOP_BACKEND_MK)
-top-htree top-cts top-route:
+top-htree top-cts top-route top-eco:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-place
 	$(TOP_BACKEND_MAKE) $(TOP)/$(patsubst top-%,%,$@)/zse_top.odb
 top-gds top-final:

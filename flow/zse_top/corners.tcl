@@ -8,29 +8,12 @@ file mkdir $output_dir
 if {![file exists $input]} { stage_fail "input $input not found" }
 
 # PARTITION VIEWS
-# The make include names the partition's final views once its own flow has
-# written them, and the abstract of its placed database until then.
+# The partition's final views. Every stage of the top depends on their
+# content, so the placed top and these views have one outline.
 foreach name {STRIP_VIEW_LEF STRIP_VIEW_SS STRIP_VIEW_FF} {
     if {![info exists ::env($name)] || ![file exists $::env($name)]} { stage_fail "partition view $name not found" }
 }
 set strip_lef $::env(STRIP_VIEW_LEF)
-
-# The placed top was built with the abstract of the partition's placed
-# database. Its final views must be of the same outline, or the partition
-# from an older or newer run would be dropped into the top's floorplan.
-proc lef_size {file} {
-    set handle [open $file]
-    set text [read $handle]
-    close $handle
-    if {![regexp {MACRO zse_strip\s.*?SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $text -> width height]} {
-        stage_fail "no size of zse_strip in $file"
-    }
-    list $width $height
-}
-if {[lef_size $strip_lef] ne [lef_size $::env(BUILD)/zse_strip/abstract/zse_strip.lef]} {
-    stage_fail "partition views $strip_lef ([lef_size $strip_lef] um) do not match the placed abstract\
-        ([lef_size $::env(BUILD)/zse_strip/abstract/zse_strip.lef] um)"
-}
 
 # LIBRARIES
 # Both corners stay loaded, so that setup is repaired at ss and hold at ff
