@@ -9,9 +9,9 @@ CHECK_TIMER := sta -no_init -no_splash -exit -threads $(CHECK_THREADS)
 CHECK_LAYOUT_READER := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
 .PHONY: own-checks check-flat-timing check-clock-tree check-hold-area check-floorplan-figures \
-        check-idle-power check-scan-shift check-four-state own-checks-bad \
+        check-idle-power check-scan-shift check-four-state check-sram-slew own-checks-bad \
         check-flat-timing-bad check-clock-tree-bad check-hold-area-bad check-floorplan-figures-bad \
-        check-idle-power-bad check-scan-shift-bad check-four-state-bad
+        check-idle-power-bad check-scan-shift-bad check-four-state-bad check-sram-slew-bad
 
 # LIBRARIES
 CHECK_KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -87,7 +87,7 @@ endef
 
 own-checks:
 	@status=0; \
-	for check in flat-timing clock-tree hold-area floorplan-figures idle-power scan-shift four-state; do \
+	for check in flat-timing clock-tree sram-slew hold-area floorplan-figures idle-power scan-shift four-state; do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || status=1; \
 	done; \
@@ -95,7 +95,7 @@ own-checks:
 
 own-checks-bad:
 	@status=0; \
-	for check in flat-timing clock-tree hold-area floorplan-figures idle-power scan-shift four-state; do \
+	for check in flat-timing clock-tree sram-slew hold-area floorplan-figures idle-power scan-shift four-state; do \
 	    echo "== $$check on a bad input"; \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check-bad || status=1; \
 	done; \
@@ -145,20 +145,54 @@ check-flat-timing-bad: $(CHECK_BAD_STRIP_SPEF) $(CHECK_PARASITICS_INPUTS)
 	@$(call check_expect_fail,$(call check_flat_session,flow/check/flat_timing.tcl,func,ss,$(CHECK_BAD_DIR)/flat_timing/func.ss.log,STRIP_SPEF=$(CHECK_BAD_STRIP_SPEF)),$(CHECK_BAD_DIR)/flat_timing/func.ss.log,strip parasitics scaled twenty times)
 
 # CLOCK TREE
-# Insertion delay, skew and the H-tree taps over the flat block, at ss and
-# ff in functional mode.
-CHECK_CLOCK_SESSIONS := func.ss func.ff
+# Insertion delay, skew and the H-tree taps over the flat block, in
+# functional mode at each corner. Each tap is also held to the partition's
+# tap-arrival table for the corner.
+CHECK_CLOCK_SESSIONS := func.ss func.tt func.ff
+CHECK_CLOCK_LOGS := $(foreach session,$(CHECK_CLOCK_SESSIONS),$(CHECKS_DIR)/clock_tree/$(session).log)
+CHECK_TAP_SDC ?= constraints/zse_strip.tap.sdc
 
 check-clock-tree: $(CHECK_PARASITICS_INPUTS)
 	@mkdir -p $(CHECKS_DIR)/clock_tree
 	@status=0; \
-	$(foreach session,$(CHECK_CLOCK_SESSIONS),$(call check_flat_session,flow/check/clock_tree.tcl,$(basename $(session)),$(subst .,,$(suffix $(session))),$(CHECKS_DIR)/clock_tree/$(session).log) || status=1; ) \
-	$(call check_verdict,$(foreach session,$(CHECK_CLOCK_SESSIONS),$(CHECKS_DIR)/clock_tree/$(session).log))
+	$(foreach session,$(CHECK_CLOCK_SESSIONS),$(call check_flat_session,flow/check/clock_tree.tcl,$(basename $(session)),$(subst .,,$(suffix $(session))),$(CHECKS_DIR)/clock_tree/$(session).log,TAP_SDC=$(CHECK_TAP_SDC)) || status=1; ) \
+	grep -h '^tap table' $(firstword $(CHECK_CLOCK_LOGS)) || true; \
+	grep -h -E '^(tap u_strip|[0-9]+ taps differ)' $(CHECK_CLOCK_LOGS) || true; \
+	$(call check_verdict,$(CHECK_CLOCK_LOGS))
 
-# The scaled parasitics in u_strip2 alone must move its tap and its sinks.
-check-clock-tree-bad: $(CHECK_BAD_STRIP_SPEF) $(CHECK_PARASITICS_INPUTS)
+# The scaled parasitics in u_strip2 alone must move its tap and its sinks,
+# and a tap table with its slow value 0.1 ns late must fail at ss.
+CHECK_BAD_TAP_SDC := $(CHECK_BAD_DIR)/zse_strip.tap_moved.sdc
+
+$(CHECK_BAD_TAP_SDC): $(CHECK_TAP_SDC) tests/cases/moved_tap_arrival.py
+	@mkdir -p $(@D)
+	python3 tests/cases/moved_tap_arrival.py $< $@ slow 0.1
+
+check-clock-tree-bad: $(CHECK_BAD_STRIP_SPEF) $(CHECK_BAD_TAP_SDC) $(CHECK_PARASITICS_INPUTS)
 	@mkdir -p $(CHECK_BAD_DIR)/clock_tree
-	@$(call check_expect_fail,$(call check_flat_session,flow/check/clock_tree.tcl,func,ss,$(CHECK_BAD_DIR)/clock_tree/func.ss.log,STRIP_SPEF_u_strip2=$(CHECK_BAD_STRIP_SPEF)),$(CHECK_BAD_DIR)/clock_tree/func.ss.log,u_strip2 with scaled parasitics)
+	@$(call check_expect_fail,$(call check_flat_session,flow/check/clock_tree.tcl,func,ss,$(CHECK_BAD_DIR)/clock_tree/func.ss.log,STRIP_SPEF_u_strip2=$(CHECK_BAD_STRIP_SPEF) TAP_SDC=$(CHECK_TAP_SDC)),$(CHECK_BAD_DIR)/clock_tree/func.ss.log,u_strip2 with scaled parasitics); \
+	$(call check_expect_fail,$(call check_flat_session,flow/check/clock_tree.tcl,func,ss,$(CHECK_BAD_DIR)/clock_tree/tap_moved.ss.log,TAP_SDC=$(CHECK_BAD_TAP_SDC)),$(CHECK_BAD_DIR)/clock_tree/tap_moved.ss.log,a tap table with the slow value moved by 0.1 ns)
+
+# SRAM PIN SLEW
+# Worst transition at ss on the address and mask pins of the six SRAMs.
+check-sram-slew: $(CHECK_PARASITICS_INPUTS)
+	@mkdir -p $(CHECKS_DIR)/sram_slew
+	@status=0; \
+	$(call check_flat_session,flow/check/sram_slew.tcl,func,ss,$(CHECKS_DIR)/sram_slew/func.ss.log) || status=1; \
+	grep -h -E '^(slew at|  |switching|constant|[0-9]+ pins over)' $(CHECKS_DIR)/sram_slew/func.ss.log || true; \
+	$(call check_verdict,$(CHECKS_DIR)/sram_slew/func.ss.log)
+
+# The top's parasitics scaled up twenty times must slow the pin drivers.
+CHECK_BAD_TOP_SPEF := $(CHECK_BAD_DIR)/zse_top.x20.spef
+
+$(CHECK_BAD_TOP_SPEF): $(CHECK_TOP_SPEF_ss) tests/cases/scaled_spef.py
+	@mkdir -p $(@D)
+	python3 tests/cases/scaled_spef.py $< $@ 20
+
+check-sram-slew-bad: $(CHECK_BAD_TOP_SPEF) $(CHECK_PARASITICS_INPUTS)
+	@mkdir -p $(CHECK_BAD_DIR)/sram_slew
+	@$(call check_expect_fail,$(call check_flat_session,flow/check/sram_slew.tcl,func,ss,$(CHECK_BAD_DIR)/sram_slew/func.ss.log,TOP_SPEF=$(CHECK_BAD_TOP_SPEF)),$(CHECK_BAD_DIR)/sram_slew/func.ss.log,top parasitics scaled twenty times); \
+	grep -h -E '^(switching|constant|[0-9]+ pins over)' $(CHECK_BAD_DIR)/sram_slew/func.ss.log || true
 
 # HOLD-BUFFER AREA
 define check_hold_session
@@ -207,14 +241,15 @@ check-floorplan-figures-bad: $(CHECK_BAD_DIR)/zse_top.wide_channel.def
 # IDLE POWER
 # The testbench's idle and workload runs on the netlists write the activity
 # of every net from cycle 100 on, after the resets. It is put on the cell
-# pins and read with the typical library and parasitics, or with none when
-# CHECK_POWER_PARASITICS=none. A run that fails its own checks still gives
-# its figure, and the check fails with it.
+# pins and read at ss and at tt, each corner with its own library and
+# parasitics, or with none when CHECK_POWER_PARASITICS=none. A run that
+# fails its own checks still gives its figure, and the check fails with it.
 CHECK_ACTIVITY_FROM_PS ?= 1333300
 CHECK_POWER_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
 CHECK_POWER_STRIP_NETLIST ?= $(CHECK_STRIP_NETLIST)
 CHECK_POWER_PARASITICS ?= spef
 CHECK_POWER_DIR := $(CHECKS_DIR)/power
+CHECK_POWER_CORNERS := ss tt
 
 $(CHECK_POWER_DIR)/%.nets.saif: $(CHECK_POWER_TOP_NETLIST) $(CHECK_POWER_STRIP_NETLIST) tb/zse_tb.sv tools/sim/own_activity.sh
 	@mkdir -p $(@D)
@@ -229,29 +264,30 @@ $(CHECK_POWER_DIR)/%.nets.saif: $(CHECK_POWER_TOP_NETLIST) $(CHECK_POWER_STRIP_N
 $(CHECK_POWER_DIR)/%.pins.saif: $(CHECK_POWER_DIR)/%.nets.saif flow/check/saif_pins.py
 	@python3 flow/check/saif_pins.py $< zse_tb/dut $(CHECK_POWER_TOP_NETLIST) $(CHECK_POWER_STRIP_NETLIST) $@
 
+# A power session: corner, idle activity, workload activity and log
 define check_power_session
-env MODE=func CORNER=tt CORNER_NAME=$(CHECK_CORNER_tt) \
-    CELL_LIBERTY=$(CHECK_LIBERTY_tt) SRAM_LIBERTY=$(CHECK_SRAM_LIBERTY) \
+env MODE=func CORNER=$(1) CORNER_NAME=$(CHECK_CORNER_$(1)) \
+    CELL_LIBERTY=$(CHECK_LIBERTY_$(1)) SRAM_LIBERTY=$(CHECK_SRAM_LIBERTY) \
     TOP_NETLIST=$(CHECK_POWER_TOP_NETLIST) STRIP_NETLIST=$(CHECK_POWER_STRIP_NETLIST) \
-    TOP_SPEF=$(CHECK_TOP_SPEF_tt) STRIP_SPEF=$(CHECK_STRIP_SPEF_tt) PARASITICS=$(CHECK_POWER_PARASITICS) \
+    TOP_SPEF=$(CHECK_TOP_SPEF_$(1)) STRIP_SPEF=$(CHECK_STRIP_SPEF_$(1)) PARASITICS=$(CHECK_POWER_PARASITICS) \
     SDC_FILE=constraints/zse_top.func.sdc CLOCKS=$(CHECK_CLOCKS) \
-    IDLE_ACTIVITY=$(1) WORKLOAD_ACTIVITY=$(2) $(CHECK_TIMER) flow/check/idle_power.tcl > $(3) 2>&1
+    IDLE_ACTIVITY=$(2) WORKLOAD_ACTIVITY=$(3) $(CHECK_TIMER) flow/check/idle_power.tcl > $(4) 2>&1
 endef
 
 check-idle-power: $(CHECK_POWER_DIR)/idle.pins.saif $(CHECK_POWER_DIR)/workload.pins.saif $(if $(filter spef,$(CHECK_POWER_PARASITICS)),$(CHECK_PARASITICS_INPUTS))
 	@status=0; \
-	$(call check_power_session,$(CHECK_POWER_DIR)/idle.pins.saif,$(CHECK_POWER_DIR)/workload.pins.saif,$(CHECK_POWER_DIR)/power.log) || status=1; \
+	$(foreach corner,$(CHECK_POWER_CORNERS),$(call check_power_session,$(corner),$(CHECK_POWER_DIR)/idle.pins.saif,$(CHECK_POWER_DIR)/workload.pins.saif,$(CHECK_POWER_DIR)/power.$(corner).log) || status=1; ) \
 	for run in idle workload; do \
 	    grep -q '^BENCH PASS' $(CHECK_POWER_DIR)/$$run.verdict || { echo "ERROR: the $$run run failed on the netlists"; status=1; }; \
 	done; \
 	echo "netlists: $(CHECK_POWER_TOP_NETLIST) $(CHECK_POWER_STRIP_NETLIST)"; \
-	grep -h -E '^(parasitics|[a-z]+\.pins\.saif|  )' $(CHECK_POWER_DIR)/power.log || true; \
-	$(call check_verdict,$(CHECK_POWER_DIR)/power.log)
+	grep -h -E '^(parasitics|mode|[a-z]+\.pins\.saif|  )' $(foreach corner,$(CHECK_POWER_CORNERS),$(CHECK_POWER_DIR)/power.$(corner).log) || true; \
+	$(call check_verdict,$(foreach corner,$(CHECK_POWER_CORNERS),$(CHECK_POWER_DIR)/power.$(corner).log))
 
-# The workload's activity given as the idle run's must fail.
+# The workload's activity given as the idle run's must fail at each corner.
 check-idle-power-bad: $(CHECK_POWER_DIR)/workload.pins.saif $(if $(filter spef,$(CHECK_POWER_PARASITICS)),$(CHECK_PARASITICS_INPUTS))
 	@mkdir -p $(CHECK_BAD_DIR)
-	@$(call check_expect_fail,$(call check_power_session,$(CHECK_POWER_DIR)/workload.pins.saif,$(CHECK_POWER_DIR)/workload.pins.saif,$(CHECK_BAD_DIR)/power.log),$(CHECK_BAD_DIR)/power.log,workload activity as idle)
+	@$(foreach corner,$(CHECK_POWER_CORNERS),$(call check_expect_fail,$(call check_power_session,$(corner),$(CHECK_POWER_DIR)/workload.pins.saif,$(CHECK_POWER_DIR)/workload.pins.saif,$(CHECK_BAD_DIR)/power.$(corner).log),$(CHECK_BAD_DIR)/power.$(corner).log,workload activity as idle at $(corner)); )
 
 # SCAN SHIFT
 # All eight chains through the top's segment and the four partitions, on

@@ -3,6 +3,24 @@ source [file join [file dirname [info script]] flat_load.tcl]
 set insertion_limit 6.0
 set skew_limit 0.8
 set tap_limit 0.15
+set tap_table_limit 0.05
+
+# TAP TABLE
+# The partition's constraints keep the H-tree tap arrival by corner role.
+# The file is evaluated in an interpreter of its own in which every SDC
+# command is ignored, so that only its Tcl variables are set.
+set tap_file [input_file TAP_SDC]
+set reader [interp create]
+$reader eval {proc unknown {args} {}}
+if {[catch {$reader eval [list source $tap_file]} message]} { fail_check "reading $tap_file: $message" }
+if {![$reader eval {info exists tap_arrival}]} { fail_check "$tap_file sets no tap_arrival" }
+set tap_table [$reader eval {set tap_arrival}]
+interp delete $reader
+set tap_role [dict get {ss slow tt typical ff fast} $corner]
+if {[catch {dict get $tap_table $tap_role} tap_expected] || ![string is double -strict $tap_expected]} {
+    fail_check "the tap table of $tap_file has no $tap_role value: $tap_table"
+}
+puts "tap table: $tap_table ($tap_file)"
 
 # Late arrival of a clock's rising edge at a pin, in ns from the edge, or
 # an empty string where that edge does not reach the pin. An inverted pin
@@ -103,13 +121,26 @@ foreach partition $partitions {
 }
 set tap_spread [expr {[tcl::mathfunc::max {*}[dict values $taps]] - [tcl::mathfunc::min {*}[dict values $taps]]}]
 
+# Measured taps against the table
+set tap_error 0.0
+set tap_misses 0
+dict for {partition tap} $taps {
+    set difference [expr {$tap - $tap_expected}]
+    puts [format "tap %-8s %s  table %s %.3f  measured %.3f  difference %+.3f ns" \
+        $partition $corner $tap_role $tap_expected $tap $difference]
+    if {abs($difference) > $tap_error} { set tap_error [expr {abs($difference)}] }
+    if {abs($difference) > $tap_table_limit} { incr tap_misses }
+}
+
 puts [format "FIGURE clock_insertion_ns_%s %.3f" $corner $latest]
 puts [format "FIGURE clock_skew_ns_%s %.3f" $corner $skew]
 puts [format "FIGURE tap_spread_ns_%s %.3f" $corner $tap_spread]
+puts [format "FIGURE tap_table_error_ns_%s %.3f" $corner $tap_error]
 set misses 0
 if {$latest > $insertion_limit} { puts "insertion delay over $insertion_limit ns"; incr misses }
 if {$skew > $skew_limit} { puts "skew over $skew_limit ns"; incr misses }
 if {$tap_spread > $tap_limit} { puts "tap arrivals spread over $tap_limit ns"; incr misses }
+if {$tap_misses} { puts "$tap_misses taps differ from the $tap_role table value by over $tap_table_limit ns"; incr misses }
 if {$clocks_ideal} { puts "clocks are ideal, so no tree is measured"; incr misses }
 if {$misses} {
     puts "FAIL"

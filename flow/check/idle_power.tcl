@@ -57,11 +57,11 @@ if {$idle_missing || $workload_missing} {
 if {$workload <= 0} { fail_check "no workload power" }
 
 set share [expr {100.0 * $idle / $workload}]
-puts [format "FIGURE idle_cell_power_mw %.3f" $idle]
-puts [format "FIGURE workload_cell_power_mw %.3f" $workload]
-puts [format "FIGURE idle_power_pct %.2f" $share]
+puts [format "FIGURE idle_cell_power_mw_%s %.3f" $corner $idle]
+puts [format "FIGURE workload_cell_power_mw_%s %.3f" $corner $workload]
+puts [format "FIGURE idle_power_pct_%s %.2f" $corner $share]
 if {$share > $limit_pct} {
-    puts "idle power is over $limit_pct% of the workload's"
+    puts "idle power at $::env(CORNER_NAME) is over $limit_pct% of the workload's"
     puts FAIL
     exit 1
 }
