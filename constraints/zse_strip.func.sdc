@@ -20,6 +20,12 @@ if {[info exists ::env(PARTITION_VIEWS)]} {
 }
 set_load 0.020 [all_outputs]
 
+# SLEW
+# The top holds every pin of the block to 1.0 ns, below the cells' own
+# 1.5 ns. In flat timing the top's limit reaches into the partitions, where
+# 44 pins in each read up to 1.13 ns when only the cells' limit applied here.
+set_max_transition 1.0 [current_design]
+
 # Port budgets count from the mean clock arrival at this partition's registers.
 set outside [at_mean_arrival clk]
 
