@@ -6,7 +6,7 @@ include flow/check/checks.mk
 .PHONY: ci signoff model-test signoff-lock signoff-function-strip signoff-function-top signoff-early-strip signoff-early-top \
         strip-floorplan strip-scan strip-global strip-place strip-abstract \
         top-floorplan top-scan top-global top-place \
-        check-strip check-top check-bad-input images ci-flow FORCE
+        check-strip check-top check-bad-input images ci-flow views FORCE
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -171,10 +171,24 @@ model-test:
 	python3 model/test_model.py --corrupt
 	python3 model/gen_cases.py --check
 
+# HAND-OFF VIEWS
+# Both levels' GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF for each
+# extraction corner and SDC for func and shift, from the final databases,
+# in build/zse_strip/views and build/zse_top/views. The top's views are made
+# in a make of their own once its final database stands.
+views: top-final
+	@$(MAKE) --no-print-directory top-views
+	@ls $(STRIP)/views/zse_strip.gds $(STRIP)/views/zse_strip.lef $(STRIP)/views/zse_strip_*.lib $(STRIP)/views/zse_strip.v \
+	    $(STRIP)/views/zse_strip_*.spef $(STRIP)/views/zse_strip*.sdc \
+	    $(TOP)/final/zse_top.gds $(TOP)/views/zse_top.lef $(TOP)/views/zse_top_*.lib $(TOP)/final/zse_top.v \
+	    $(TOP)/final/zse_top_*.spef $(TOP)/views/zse_top*.sdc
+
 # SIGN-OFF
 # Each run of the sign-off command gets its own folder, since a run empties it.
 SIGNOFF_CORES ?= 8
 SIGNOFF_RUN = signoff run -j $(SIGNOFF_CORES)
+# A whole run writes its figures to runs/signoff.csv
+SIGNOFF_FLAGS ?= --record
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 signoff-lock:
@@ -193,13 +207,16 @@ signoff-early-top: synth-top
 	$(SIGNOFF_RUN) signoff/zse_top.toml --early $(TOP)/synth/zse_top.v --out $(BUILD)/signoff/early_zse_top
 
 # WHOLE SIGN-OFF
-# Every level from its RTL to GDS, the sign-off command on the partition and
-# then on the top, and the project's own checks. Outside CI.
-signoff: top-final
+# Every level from its RTL to GDS with its ECO stage and views, the sign-off
+# command on the partition and then on the top, the project's own checks
+# and the read-back of the top's views. Outside CI. SIGNOFF_FLAGS=--release
+# applies the release bars.
+signoff: views
 	@status=0; \
-	$(SIGNOFF_RUN) signoff/zse_strip.toml --out $(BUILD)/signoff/zse_strip || status=1; \
-	$(SIGNOFF_RUN) signoff/zse_top.toml --out $(BUILD)/signoff/zse_top || status=1; \
+	$(SIGNOFF_RUN) signoff/zse_strip.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/zse_strip || status=1; \
+	$(SIGNOFF_RUN) signoff/zse_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/zse_top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory check-top-views || status=1; \
 	exit $$status
 
 # CI
@@ -225,3 +242,4 @@ FORCE:
 
 include flow/zse_strip/backend.mk
 include flow/zse_top/backend.mk
+include flow/zse_top/views.mk
