@@ -153,13 +153,18 @@ check-bad-input: $(BUILD)/cases/pin_on_wrong_edge.def
 
 # PICTURES
 # doc/images holds small copies of the placed and final layouts, made by
-# this target.
+# this target. The top's final picture tells the partitions, the SRAMs, the
+# top's own cells and the H-tree apart by colour.
 PICTURE := env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
 
 images: top-final
 	@mkdir -p doc/images
 	env DESIGN=zse_strip BUILD=$(BUILD) DEF=$(STRIP)/final/zse_strip.def IMAGE=doc/images/zse_strip_routed.png IMAGE_WIDTH=300 $(PICTURE)
-	env DESIGN=zse_top BUILD=$(BUILD) DEF=$(TOP)/final/zse_top.def IMAGE=doc/images/zse_top_routed.png IMAGE_WIDTH=400 $(PICTURE)
+	$(KLAYOUT) -zz -rd def_file=$(TOP)/final/zse_top.def \
+	    -rd sram_lef=$(BUILD)/platform/$(SRAM_MASTER).lef -rd strip_lef=$(STRIP)/views/zse_strip.lef \
+	    -rd image=doc/images/zse_top.png,doc/images/zse_top_large.png -rd width=420,1200 \
+	    -r flow/picture.py > $(TOP)/final/picture.log 2>&1 \
+	    || { grep -v '^Warning' $(TOP)/final/picture.log | tail -20; exit 1; }
 	env DESIGN=zse_strip BUILD=$(BUILD) DEF=$(STRIP)/place/zse_strip.def IMAGE=$(STRIP)/place/zse_strip.png IMAGE_WIDTH=2000 $(PICTURE)
 	env DESIGN=zse_strip BUILD=$(BUILD) DEF=$(STRIP)/place/zse_strip.def IMAGE=doc/images/zse_strip_placed.png IMAGE_WIDTH=300 $(PICTURE)
 	env DESIGN=zse_top BUILD=$(BUILD) DEF=$(TOP)/place/zse_top.def IMAGE=$(TOP)/place/zse_top.png IMAGE_WIDTH=2000 $(PICTURE)
