@@ -508,18 +508,23 @@ Pin drivers
 
 The SRAM Liberty limits the transition at ``addr0``, ``addr1`` and ``wmask0``
 to 0.04 ns, which no cell meets at ss. A register or a ``buf_16`` gives
-44 to 72 ps at ss. Each such pin of the six SRAMs is therefore driven by its
-own ``sky130_fd_sc_hd__clkinv_16``, instantiated in the SRAM wrapper and
+44 to 72 ps at ss. Each switching pin of these groups is therefore driven by
+its own ``sky130_fd_sc_hd__clkinv_16``, instantiated in the SRAM wrapper and
 placed by script within about 10 um of the pin, and the register before it
-holds the complement. ``csb0``, ``csb1`` and ``din0`` are driven straight from
-registers, and ``web0`` is tied low.
+holds the complement. The link SRAMs always write whole words, so their
+``wmask0`` pins are tied high in the RTL, and the floorplan gives each of
+them a tie cell of its own, fixed beside the pin. ``csb0``, ``csb1`` and
+``din0`` are driven straight from registers, and ``web0`` is tied low.
 
 Even the ``clkinv_16`` gives 0.03 to 0.08 ns into 10 fF at ss, for an input
 slew of 0.1 to 0.4 ns (Liberty estimate). The project therefore holds these
-pins to 0.10 ns at ss in its own max-slew report on the placed top. The trial
-placement gave 0.167 ns at the address pins until the registers before the
-drivers were sized up and their scan outputs buffered, and 0.071 ns after
-(r03). The flow
+pins to 0.10 ns at ss with the routed parasitics, in its own check
+(``make check-sram-slew``). A pin driven by a tie cell has no timing arc and
+is reported as tied. The trial placement gave 0.167 ns at the address pins
+until the registers before the drivers were sized up and their scan outputs
+buffered, and 0.071 ns after (r03). Until the RTL tied them, the link SRAMs'
+mask pins had ``clkinv_16`` drivers whose inputs came from one tie cell shared
+across the top through a repair buffer, and read 0.166 ns (r09, r12). The flow
 times against a run-time copy of the Liberty without the 0.04 ns limit, and
 sign-off lists the pins as macro pins whose limit no cell meets.
 
@@ -865,31 +870,35 @@ Each partition port delay counts from the mean clock arrival at the
 partition's own registers, as the top's port budgets count from the mean at
 the top's registers. A budget therefore covers only the offset between the
 two means, taken as 0.4 ns (see Matching the branches), and not the tap
-arrival. The clock at the partition pin carries the H-tree tap arrival as its
-source latency, by corner, so that the partition's latency figures count from
-the block's ``clk`` pin and it pads its own input hold (DR-9).
+arrival. In the partition's own sign-off the clock at its pin carries the
+H-tree tap arrival as its source latency, by corner, so that its latency
+figures count from the block's ``clk`` pin.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Tap arrival (estimate)
+     - Tap arrival
    * - ss_100C_1v60
-     - 4.5 ns
+     - 3.00 ns
    * - tt_025C_1v80
-     - 2.7 ns
+     - 1.61 ns
    * - ff_n40C_1v95
-     - 1.9 ns
+     - 1.07 ns
 
-The slow value is the middle of the plan's 4.2 to 4.8 ns, and the others scale
-it by the delay of a ``clkbuf_16`` stage at each corner. The slow value is
-likely high. Added to the partition's own tree it puts the partition's clock
-latency over the insertion target in its own sign-off, while development
-layouts of the top gave lower taps. The table must be replaced by the
-measured taps of the routed top. The tap arrival cancels out of each port
-path, since the timer adds it to the port delays as well, so the budgets below
-do not depend on it. The timing views of the partition are written without the
-tap arrival and without a driving cell on ``clk``.
+The tap arrival follows from the top's own trees, since the H-tree is padded
+to the latency of the top's datapath branch (see Matching the branches), so
+it is known only once the top is routed. The table therefore holds the taps
+of the final top as the clock-tree check measures them, and that check fails
+where a measured tap differs from the table by more than 0.05 ns. The plan's
+estimate was 4.5 ns at ss. The views and the taps are kept apart so that this
+loop closes without a second layout. The partition's layout flow and its
+timing views never take the table: the views count from the partition's
+clock pin and are written without a driving cell on ``clk``, and the top
+reads them with its own tree in front. Only the partition's sign-off and
+timing sessions take the table. The tap arrival also cancels out of each
+port path, since the timer adds it to the port delays as well, so the
+budgets below do not depend on it.
 
 .. list-table::
    :header-rows: 1
@@ -1007,6 +1016,20 @@ sustained workload. With both datapath gates closed only the root, the
 always-on branch and the AXI branch toggle, and the ``idle`` bench run gives
 the activity of that state.
 
+Post-route ECO
+--------------
+
+Each level's flow ends in an ECO stage on its routed database. The stage
+extracts the wires at ss and ff with the kit's rules and repairs only what
+fails against them: slew, load and fanout, then setup, then hold with a
+margin of 0.01 ns. The new and resized cells are legalised with every other
+cell locked in place, and the nets whose pins changed or moved lose their
+wires and are routed again incrementally, with antenna repair and at most
+three more passes of the detailed router. The stage prints what it changed
+and the slacks and limit violations before and after, and its database is
+the level's final one, from which the views, the GDS and sign-off are made.
+A database with nothing to repair passes through unchanged.
+
 RTL assertions
 --------------
 
@@ -1085,6 +1108,17 @@ RTL freeze
 The RTL is frozen at commit 05cf86b. The block outline is 2,258.60 x
 2,372.80 um and the partition 532.22 x 783.36 um (r07). From here on every
 RTL change needs its reason from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - ``zse_link_sram`` ties ``wmask0`` high and loses its four
+       ``clkinv_16`` mask drivers
+     - The sign-off timing reports of r09 and r12 gave 0.166 ns at those
+       pins against the 0.10 ns of Pin drivers. Their drivers never
+       switched and served no function.
 
 Changes from the plan
 ---------------------
@@ -1221,13 +1255,12 @@ and end in PASS or FAIL. A check marked open does not exist yet.
      - ``make check-clock-tree``
    * - SRAM address and mask slew
      - 0.10 ns at ss
-     - Sign-off timing reports of the routed top: 0.087 ns on switching
-       pins, 0.166 ns on the constant link SRAM masks (r09, open)
+     - ``make check-sram-slew``
    * - Hold buffers
      - under 8% of cell area at each level
      - ``make check-hold-area``
    * - Idle power
-     - standard cells at most 15% of the sustained workload
+     - standard cells at most 15% of the sustained workload, at ss and at tt
      - ``make check-idle-power`` on the ``idle`` and ``workload`` runs
    * - Static IR drop
      - 3% per rail, split as under Power
@@ -1264,14 +1297,21 @@ The project's own checks measure as follows:
   Insertion is the late arrival of the rising edge of ``clk`` or ``clk_axi``
   at a sink, and skew is the spread of those arrivals over all sinks. A tap
   arrival is the latest arrival at the cells that a partition's clock pin
-  drives.
+  drives. The check runs at ss, tt and ff, and it also fails where a tap
+  differs by more than 0.05 ns from the tap-arrival table of the partition's
+  constraints for that corner.
 - Hold-buffer area counts the cells that hold repair adds (named ``hold`` and
   a number) and all delay cells (``dlygate4sd*``, ``clkdlybuf4s*``,
   ``dlymetal6s*``), which no other step may use. It divides their area by the
   level's standard-cell area without taps, fill, decap and antenna diodes.
-- Idle power is the standard-cell power (total less the six SRAMs) at tt with
-  tt parasitics, from the activity of the ``idle`` and ``workload`` bench runs
-  on the final netlists from cycle 100 to the end of each run.
+- Idle power is the standard-cell power (total less the six SRAMs) at ss with
+  ss parasitics and at tt with tt parasitics, from the activity of the
+  ``idle`` and ``workload`` bench runs on the final netlists from cycle 100 to
+  the end of each run. Both ratios must be at most 15%.
+- The SRAM pin check reads the flat design at ss with the routed parasitics
+  and propagated clocks, and takes the transition at every ``addr0``,
+  ``addr1`` and ``wmask0`` pin of the six SRAMs. A pin whose driver is a tie
+  cell passes as tied, and any other pin without a transition fails.
 - The scan shift simulation shifts a pattern through each chain in scan mode
   from a four-state power-up. Each chain's delay must equal its length in the
   stitching report, and the chains together must hold every scan flop.
