@@ -2,6 +2,7 @@ BUILD ?= build
 
 include tools/tools.mk
 include flow/check/checks.mk
+include formal/formal.mk
 
 .PHONY: ci signoff model-test signoff-lock signoff-function-strip signoff-function-top signoff-early-strip signoff-early-top \
         strip-floorplan strip-scan strip-global strip-place strip-abstract \
@@ -213,8 +214,9 @@ signoff-early-top: synth-top
 
 # WHOLE SIGN-OFF
 # Every level from its RTL to GDS with its ECO stage and views, the sign-off
-# command on the partition and then on the top, the project's own checks
-# and the read-back of the top's views. Outside CI. SIGNOFF_FLAGS=--release
+# command on the partition and then on the top, the project's own checks,
+# the read-back of the top's views and the proofs of the mutants that no
+# input can show. Outside CI. SIGNOFF_FLAGS=--release
 # applies the release bars.
 signoff: views
 	@status=0; \
@@ -222,6 +224,7 @@ signoff: views
 	$(SIGNOFF_RUN) signoff/zse_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/zse_top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory check-top-views || status=1; \
+	$(MAKE) --no-print-directory mutant-proofs || status=1; \
 	exit $$status
 
 # CI

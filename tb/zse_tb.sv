@@ -30,6 +30,10 @@ module zse_tb;
   localparam int STALL_CYCLES = 24000;       // link_ready low with empty frames running
   localparam int STALL_STEPS = 6;
   localparam int STALL_MIN_FRAMES = 4;       // frames that must queue behind the stall
+  localparam int CREDITS = 11;               // sequencer credits per strip, and input buffer entries
+  localparam bit [31:0] TAIL_SEED = 32'd3;   // hit pattern of the scan-mode reset in short_reset
+  localparam int TAIL_FRAMES = 12;
+  localparam int QUIET_CYCLES = 300;         // cycles without a request that show the sequencer has stopped
 
   // REGISTER MAP
   localparam bit [11:0] REG_ID = 12'h000;
@@ -1868,6 +1872,7 @@ module zse_tb;
 
   task automatic test_short_reset();
     int trailers;
+    plan_t plan;
     latency_min = 4;
     latency_max = 4;
     default_plan = uniform_plan(300);
@@ -1911,6 +1916,36 @@ module zse_tb;
     run_continuous(2, 4000, "short_reset");
     wait_trailers(trailers + 3, 6000, "short_reset, last frames");
     wait_gates_closed(100, "short_reset");
+
+    // One cycle in scan mode behind a stalled link
+    // Scan mode bypasses the reset stretch, so the strips see one reset edge.
+    // The sequencer has stopped before it, so no beat or credit is in flight.
+    // The fixed hit pattern leaves a frame's last word in strip 3 waiting for
+    // output FIFO room when the strips stop.
+    reg_write(REG_COMMAND, COMMAND_CLEAR);
+    ready_mode = READY_LOW;
+    plan = uniform_plan(0);
+    for (int s = 0; s < STRIPS; s++) plan = strip_plan(plan, s, 6000, 0, 100, 104);
+    plan.seed = TAIL_SEED;
+    repeat (TAIL_FRAMES) plan_queue.push_back(plan);
+    reg_write(REG_CTRL, CTRL_CONTINUOUS);
+    pulse_trigger();
+    while (cycle - last_progress_cycle < QUIET_CYCLES) @(cycle_done);
+    reg_write(REG_CTRL, CTRL_RESET);
+    if (plan_queue.size() == 0) fail("short_reset: the stalled link took every planned frame");
+    plan_queue.delete();
+    scan_mode = 1'b1;
+    wait_cycles(2);
+    rst_n = 1'b0;
+    wait_cycles(1);
+    rst_n = 1'b1;
+    wait_cycles(CORE_RESET_HOLD + 2);
+    scan_mode = 1'b0;
+    ready_mode = READY_HIGH;
+    trailers = trailers_total;
+    pulse_trigger();
+    wait_trailers(trailers + 1, 4000, "short_reset, after the scan-mode reset");
+    wait_gates_closed(100, "short_reset, after the scan-mode reset");
     check_counters("short_reset");
     finish_checks();
   endtask
@@ -1957,6 +1992,13 @@ module zse_tb;
       else reg_write(REG_TAG, 32'h0000_5100 + 32'(step));
     end
     while (cycle < stall_end) @(cycle_done);
+
+    // Only group 0 waits for header-queue room, and every other empty group
+    // passes the strip at once, so the requests stop with exactly one input
+    // buffer of the next frame out.
+    if (!frame_active || next_group != CREDITS)
+      fail($sformatf("empty_frames: requests behind the stalled link stopped at group %0d of a frame, expected %0d",
+                     frame_active ? next_group : 0, CREDITS));
     reg_write(REG_CTRL, CTRL_RESET);
     if (started_total - first_stalled < STALL_MIN_FRAMES)
       fail($sformatf("empty_frames: %0d frames started behind the stalled link, too few to fill the strips",
