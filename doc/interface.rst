@@ -463,6 +463,13 @@ In scan shift (``scan_mode`` and ``scan_en`` high) every register shifts on
 and ``u_strip0`` to ``u_strip3`` to ``scan_out[i]``. In functional mode
 ``scan_en`` and ``scan_mode`` must be 0 and ``scan_out`` is not defined.
 
+With ``scan_mode`` high the reset synchronisers and the core reset stretch
+are bypassed, so every internal reset is its pin, and a ``rst_n`` held low
+across one ``clk`` edge resets the core logic at that edge.
+Such a reset leaves the block in its reset state, as a functional reset
+does: the next frame after ``scan_mode`` returns to 0 is frame 0 and carries
+the first-frame flag.
+
 Partition ports
 ---------------
 

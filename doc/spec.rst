@@ -1072,31 +1072,52 @@ r12):
   control logic; in the partition's own draw, 48 caught, one proved to change
   nothing and two survivors.
 
-We found no input that makes a surviving mutant change an output:
+Two survivors of earlier runs are now caught by checks that follow from this
+specification and the interface:
+
+- The packer's ``tail_pending`` without its reset (top mutant 108). The
+  ``short_reset`` run stalls the link, lets the sequencer stop with a frame's
+  last word waiting for output FIFO room in strip 3, and then resets the core
+  for one cycle with ``scan_mode`` high, which bypasses the reset stretch
+  (see Resets). The next frame must decode as frame 0 with the first-frame
+  flag. The check rests on a fixed hit pattern that leaves that word waiting,
+  and it covers strip 3 only.
+- The header hold's group-0 compare with bit 5 stuck at 0 (partition
+  mutant 15). Only group 0 waits for header-queue room, so behind a stalled
+  link the requests stop with one input buffer of the next frame out, at
+  group 11. The ``empty_frames`` run checks that position.
+
+For the other three we found no input that changes an output, and
+``make mutant-proofs`` proves them equivalent in the block. The sign-off
+command still lists them as survivors, since it does not read these proofs.
 
 - The frame-information queue with ``pop`` stuck at 1 in its full-and-pop
-  term. The queue is pushed at a frame start and popped when the frame's
-  group 0 leaves the input buffer. A frame starts only after the 1,024
-  requests of the one before, and 11 credits allow at most 11 groups in
-  flight, so the queue never holds two entries when it is pushed. A probe
-  over all twelve runs never saw it full at a push. This rests on reasoning
-  and the probe, not on a proof.
-- A lock-up latch stuck open. In the RTL the chain of lock-up latches has no
-  flops between them, and each latch is closed whenever the one before it is,
-  so an open latch gives the same ``scan_out`` in every mode.
-- A lock-up latch input inverted in the partition. The mutant sits in the
-  partition's module, so all four copies in a chain invert and the sequence
-  comes out unchanged. An inversion in one copy, or in the top's latch, is
-  caught by the scan check of ``power_on``.
-- The packer's ``tail_pending`` without its reset. The flag clears in the
-  second cycle of any reset, and the word it then writes is dropped while the
-  reset lasts, which is 10 cycles at least. A bounded proof of the packer
-  against the mutant, for resets of two cycles or more, passed in a scratch
-  run that is not part of the project.
-- The header hold's group-0 compare with bit 5 stuck at 0. The partition
-  then also holds group 32 while its header queue is full, which changes only
-  how many frames wait behind a stalled link. The interface does not fix
-  that number, so the bench has nothing to compare it with.
+  term (top mutant 5). The queue is pushed at a frame start and popped when
+  the frame's group 0 leaves the input buffer. A frame starts only after the
+  1,024 requests of the one before, and 11 credits allow at most 11 groups in
+  flight, so the queue never holds two entries when it is pushed. A
+  k-induction proof on the top with the sequencer, the clock gates and strip
+  3's control logic, the rest cut to free values and the matrix held to the
+  interface's protocol, shows that strip 3 never pushes into a full queue
+  without a pop. A second proof shows that the queue with the mutant then
+  matches the original in every cycle. The proof holds in functional mode
+  from the eighth cycle of the power-on reset; test mode rests on reasoning.
+- A lock-up latch stuck open (top mutant 17). In the RTL the chain of
+  lock-up latches has no flops between them, and each latch is closed
+  whenever the one before it is, so an open latch gives the same
+  ``scan_out`` in every mode. The equivalence checker proves the top's
+  netlist with the mutant equal to the original RTL.
+- A lock-up latch input inverted in the partition (partition mutant 9). The
+  mutant sits in the partition's module, so all four copies in a chain
+  invert and the sequence comes out unchanged at the top. It is visible at a
+  single partition's ``scan_out``, so the proof, by the equivalence checker,
+  holds only for the block as built. An inversion in one copy, or in the
+  top's latch, is caught by the scan check of ``power_on``.
+
+Each proof is refused on a mutant that does change an output: the top's own
+lock-up latch stuck open and an inversion in ``u_strip0`` alone give a
+difference at ``scan_out``, and a queue whose ``filled`` flag is wrong gives
+a counterexample trace.
 
 The RTL assertions are checked only once reset has acted and while scan is
 off, since the netlist around the RTL holds random values before reset in
