@@ -19,7 +19,7 @@ mutant-equiv-%: FORCE
 	    || { tail -20 $(MUTANT_EQUIV_DIR)/$*/synth.log; exit 1; }
 	sed -e 's|@THREADS@|$(THREADS)|' -e 's|@CELL_LIB@|$(CELL_LIB_SLOW)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' \
 	    tools/formal/mutant.equiv.yaml > $(MUTANT_EQUIV_DIR)/$*/job.yaml
-	cd $$(realpath $(MUTANT_EQUIV_DIR)/$*) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
+	(cd $$(realpath $(MUTANT_EQUIV_DIR)/$*) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1); \
 	    echo $$? > $(MUTANT_EQUIV_DIR)/$*/exit; tail -3 $(MUTANT_EQUIV_DIR)/$*/eqcheck.log
 	@status=$$(cat $(MUTANT_EQUIV_DIR)/$*/exit); \
 	    if [ "$$status" = 0 ]; then echo "$*: proved"; else echo "$*: not proved (exit $$status)"; exit 1; fi
