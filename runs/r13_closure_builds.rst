@@ -149,3 +149,16 @@ groups on ``s_axi_aclk``) in 25 s. ``check-top-views`` passed::
     compared 4120 figures at 1030 ports, 0 outside 1% or 5 ps
 
 and the Liberty with one link arc 0.2 ns late failed it, as it must.
+
+While the views were written, on a copy of r12's final top, the timing model
+as the router writes it missed the 1% or 5 ps tolerance on 251 of the 4,120
+ss figures. It gives no credit for clock reconvergence (14 to 40 ps
+pessimistic), its delays carry no derates, its load axes have no point near
+the 20 fF of the constraints (AXI outputs up to 80 ps short), and its
+``scan_in`` setup was 0.233 ns optimistic for a cause not found. Each table
+is therefore shifted so that at the constraints' slews and load it gives the
+session's own figure, keeping the tool's slopes. OpenSTA read the view with
+warning 1212 ("timing group from output port") 212 times, and with a
+generated clock on the instance's ``s_axi_aclk`` pin its ``report_arrival``
+did not finish within 60 s, with the raw model as with the shifted one. The
+router's own timer timed the same wrapper.
