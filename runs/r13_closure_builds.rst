@@ -1,5 +1,5 @@
 r13: development builds toward closure
-=====================================
+======================================
 
 A series of builds between commits ab534d0 and 0091f86, each in a folder of
 its own at 4 threads, while the SRAM mask pins, the ECO stage, the tap table
