@@ -7,7 +7,9 @@ budgets across the boundaries and corners, the clock and power plans, and the
 hazards of the design. Rows DR-1 to DR-11 were found by that reading of the
 plan, and SR-1 to SR-4 by a second reading of the plan. GR-1 to GR-3 come from
 reading the stream port of the Abidjan-ZSE interface, which replaced the plan's
-burst flag with grants, and the merger that serves it. Each row gives the
+burst flag with grants, and the merger that serves it. CR-1 to CR-6 are the
+findings that held when the signed-off layouts of r11 and r12 were read again
+for closure. Each row gives the
 failing case, the fix now in the design and the test or run that covers it. A
 run marked open has not been made yet.
 
@@ -213,6 +215,67 @@ run marked open has not been made yet.
        backlog, and with two or more strips holding bursts they cost nothing.
      - Not measured alone. The ``workload`` and ``moderate`` figures include
        it
+
+   * - CR-1
+     - medium
+     - The link SRAMs' ``wmask0`` pins read 0.166 ns at ss against the
+       specification's 0.10 ns (r09, r12). They never switch, yet each had a
+       ``clkinv_16`` fed from one tie cell shared across the top through a
+       repair buffer, so the inverters saw a slow edge. No own check held the
+       rule.
+     - The RTL ties the pins, and the floorplan gives each constant address or
+       mask pin a tie cell of its own beside it. ``make check-sram-slew``
+       reads every address and mask pin of the six SRAMs at ss with the
+       routed parasitics.
+     - ``make check-sram-slew`` (r13: 0.071 ns, masks tied; r15)
+   * - CR-2
+     - medium
+     - The flow repaired timing only before detailed routing. A violation
+       that showed only with the extracted wires could be mended only by
+       routing the level again.
+     - An ECO stage at both levels repairs what fails against the extracted
+       wires, legalises with the unchanged cells locked and reroutes the
+       changed nets.
+     - ECO stage logs (r13: a trial rerouted eight nets with no DRC fault;
+       r15)
+   * - CR-3
+     - medium
+     - The tap table of the partition's constraints disagreed with the routed
+       top (typical 1.70 ns against 1.525 ns measured on r12), and the taps
+       moved by up to 0.6 ns at ss between builds, since the H-tree is
+       padded to the top's datapath branch. The partition's layout read the
+       table, so a new figure meant a new partition layout and a new top.
+     - The table holds the final top's taps at ss, tt and ff. Only the
+       partition's sign-off and timing sessions read it. The clock-tree
+       check fails where a tap differs from it by more than 0.05 ns.
+     - ``make check-clock-tree`` at ss, tt and ff (r13; r15)
+   * - CR-4
+     - low
+     - Idle power was reported at tt only, while the targets are stated at
+       ss, 1.60 V, 100 C.
+     - The idle-power check reads both corners, each with its own library and
+       parasitics, and holds both to 15%.
+     - ``make check-idle-power`` (r15)
+   * - CR-5
+     - medium
+     - Flat timing applies the top's 1.0 ns slew limit to the whole block,
+       and 44 pins in each partition read up to 1.13 ns there, while the
+       partition's own constraints left the cells' 1.5 ns.
+     - The partition's constraints set the same 1.0 ns limit.
+     - Sign-off electrical check of ``zse_strip`` (r13, r15)
+   * - CR-6
+     - low
+     - Five mutants survived the sign-off mutant check with reasoning only
+       (top 5, 17 and 108, partition 9 and 15), one of them backed by a
+       bounded proof that the project did not keep.
+     - Two new checks catch 108 (a one-cycle core reset in scan mode behind
+       a stalled link) and 15 (where requests stop behind a stalled link).
+       The other three are proved equivalent in the block, by k-induction
+       for the frame queue and by the equivalence checker for the two
+       lock-up latch mutants, and each proof is refused on a mutant that
+       changes an output.
+     - Bench runs ``short_reset`` and ``empty_frames``, ``make
+       mutant-proofs`` (r15)
 
 The same readings found these parts of the plan sound: the 4-cycle frame-buffer
 round trip and the half-cycle read capture, the row layout with two-byte masks,

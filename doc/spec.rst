@@ -596,9 +596,11 @@ crossing lying within 0.4 ns of the partition's mean, half the block skew
 limit.
 
 The tap arrival and the partition's own tree share the insertion target. The
-partition's tree takes 1.61 to 1.90 ns from its clock pin at ss (r06), which
-leaves the H-tree about 4.1 ns at ss, just below the plan's estimate of 4.2
-to 4.8 ns.
+partition's tree took 1.61 to 1.90 ns from its clock pin at ss (r06), which
+left the H-tree about 4.1 ns at ss, just below the plan's estimate of 4.2 to
+4.8 ns. In the final layout the taps arrive at 2.995 ns at ss, the
+partition's registers at 5.045 ns on average, and the latest sink of the
+block at 5.181 ns (r15).
 
 Half-rate clock
 ~~~~~~~~~~~~~~~
@@ -818,8 +820,9 @@ link pins. They are 1,366 um wide together and do not fit between the stacks
 The top logic fills the middle column between the stacks and the rows around
 the link SRAMs. It came to 6,440 cells after synthesis (r01), well under the
 plan's 11,000, because the link FIFO sits in the SRAMs and the merger and
-framer are narrow. The SRAMs block met1 to met4, so all signals between the
-partitions and the top logic use the channels.
+framer are narrow. The planned size of the top is 6,474 cells from here on,
+its synthesis at RTL freeze (r12). The SRAMs block met1 to met4, so all
+signals between the partitions and the top logic use the channels.
 
 .. list-table::
    :header-rows: 1
@@ -1169,6 +1172,11 @@ project departs from it in these points:
      - 17,000 cells
      - 18,425 cells
      - No depth reaches 17,000 (r02)
+   * - Planned size of ``zse_top``
+     - 11,000 cells
+     - 6,474 cells
+     - The link FIFO sits in the SRAMs, and the merger and framer are
+       narrow (r01, r12)
    * - ``BURST_WORDS``
      - Up to ``OUT_FIFO_DEPTH - 2``
      - ``OUT_FIFO_DEPTH/2 - 1``
@@ -1303,8 +1311,8 @@ and end in PASS or FAIL. A check marked open does not exist yet.
      - no control output unknown after reset
      - Four-state reset simulation (``make check-four-state``)
    * - Cells
-     - 18,425 per partition (see Output FIFO and burst size) and 11,000 at
-       the top
+     - 18,425 per partition (see Output FIFO and burst size) and 6,474 at
+       the top (see Floorplan)
      - Sign-off size check against the locked ceilings
 
 The project's own checks measure as follows:

@@ -1,30 +1,30 @@
 name,figure,value
 zse_strip,bench_link_mbps,4790
 zse_strip,bench_moderate_mbps,4770
-zse_strip,cell_area_um2,258639
+zse_strip,cell_area_um2,264793
 zse_strip,core_area_um2,410446
 zse_strip,die_area_um2,416920
 zse_strip,excepted_endpoints,8
 zse_strip,exceptions,3
-zse_strip,hold_slack_ns,0.057775
+zse_strip,hold_slack_ns,0.065331
 zse_strip,period_ns,13.333
-zse_strip,power_mw,26.6635
-zse_strip,setup_slack_ns,1.19524
+zse_strip,power_mw,26.6101
+zse_strip,setup_slack_ns,1.36874
 zse_strip,synth_cells,18388
 zse_strip,timed_endpoints,21472
-zse_strip,wire_length_um,908204
+zse_strip,wire_length_um,912956
 zse_top,bench_link_mbps,4790
 zse_top,bench_moderate_mbps,4770
-zse_top,cell_area_um2,122585
+zse_top,cell_area_um2,123541
 zse_top,core_area_um2,5.21492e+06
 zse_top,die_area_um2,5.35921e+06
 zse_top,excepted_endpoints,38
 zse_top,exceptions,8
-zse_top,hold_slack_ns,0.037466
+zse_top,hold_slack_ns,0.054104
 zse_top,max_delays_ns,5
 zse_top,period_ns,13.333
-zse_top,power_mw,179.197
-zse_top,setup_slack_ns,1.06629
-zse_top,synth_cells,6474
+zse_top,power_mw,178.963
+zse_top,setup_slack_ns,0.767017
+zse_top,synth_cells,6419
 zse_top,timed_endpoints,11762
-zse_top,wire_length_um,1.13989e+06
+zse_top,wire_length_um,1.13196e+06
