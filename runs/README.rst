@@ -140,3 +140,44 @@ something follows the table, in the file named in the first column.
      - 58
      - 0 (kit deck)
      - 122,590
+   * - `r13 <r13_closure_builds.rst>`_
+     - ab534d0 to 0091f86
+     - both
+     - development builds to GDS, trial sign-offs
+     - +1.369 (strip), +0.767 (top)
+     - 0
+     - +0.065 (strip), +0.054 (top)
+     - 1 (strip), 66 (top), global route
+     - 0 (router)
+     - 264,793 (strip), 123,541 (top)
+   * - `r14 <r14_clean_signoff_proofs.rst>`_
+     - bf8e82c
+     - both
+     - make signoff from an empty folder, stopped at the mutant proofs
+     - +1.369 (strip), +0.767 (top)
+     - 0
+     - +0.065 (strip), +0.054 (top)
+     - 1 (strip), 66 (top), global route
+     - 0 (kit deck)
+     - 264,793 (strip), 123,541 (top)
+   * - `r15 <r15_clean_signoff.rst>`_
+     - 761cf6c
+     - both
+     - make signoff from an empty folder, SIGNOFF PASS at both levels, own
+       checks and proofs passed
+     - +1.369 (strip), +0.767 (top); flat +0.562
+     - 0
+     - +0.065 (strip), +0.054 (top); flat +0.095
+     - 1 (strip), 66 (top), global route
+     - 0 (kit deck)
+     - 264,793 (strip), 123,541 (top)
+   * - `r16 <r16_release.rst>`_
+     - 761cf6c
+     - both
+     - release bars on the build of r15, SIGNOFF PASS at both levels
+     - +1.369 (strip), +0.767 (top)
+     - 0
+     - +0.065 (strip), +0.054 (top)
+     - 
+     - 0 (kit deck)
+     - 264,793 (strip), 123,541 (top)
