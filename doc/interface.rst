@@ -470,6 +470,104 @@ Such a reset leaves the block in its reset state, as a functional reset
 does: the next frame after ``scan_mode`` returns to 0 is frame 0 and carries
 the first-frame flag.
 
+Release 1.1: strip enable
+-------------------------
+
+Release 1.1 lets software leave any strip out of the link, for example a
+strip whose sensor region is noisy and would otherwise fill its packer in
+every frame. Everything above holds for 1.1 with all strips enabled. What
+differs from 1.0:
+
+- ``STRIP_EN`` at 0x024 is new.
+- ``ID`` reads ``0x5A5E0002``.
+- ``STATUS`` bits [8:5] are new.
+- Frame header bits 36:33 carry the frame's enables. Bits 39:37 stay zero.
+- A first frame whose enables differ from those of the frame before it starts
+  only once the frames before it have left the datapath.
+
+.. list-table:: Registers added or changed in 1.1
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - ``0x5A5E0002``
+     - Block identifier and version
+   * - 0x010
+     - ``STATUS``
+     - RO
+     -
+     - [4:0] as in 1.0. [8:5] enables of the frame that started last, ``0xF`` after a core reset
+   * - 0x024
+     - ``STRIP_EN``
+     - RW
+     - ``0x0000000F``
+     - [3:0] one enable per strip, bit s for strip s
+
+``STRIP_EN`` is reset by the AXI reset, like ``CTRL`` and ``TAG``, and is
+written only when ``s_axi_wstrb[0]`` is set.
+
+Each first frame samples ``STRIP_EN`` when it starts, as it samples ``TAG``.
+Every frame after it keeps that sample until the next first frame starts, so
+a write to ``STRIP_EN`` acts at the next ``COMMAND.CLEAR`` or core reset. A
+strip's changes are coded against its previous frame, so a strip can rejoin
+only at a frame that codes every strip against zero.
+
+A strip is enabled in a frame when its bit of the frame's sample is 1. For a
+disabled strip:
+
+- Its 16 hit bits are forced to zero on their way into its partition, from
+  the first matrix beat of the first frame that disables it. The partition
+  therefore codes empty frames at full rate and never slows the sequencer,
+  whose requests serve all four strips together. The counts are passed
+  unchanged and are not read for a group without hits.
+- Its bursts are taken from the strip and dropped. None of its words reaches
+  the link, and none counts in the trailer's word count or CRC.
+
+A frame therefore carries the frame header, the bursts of its enabled strips
+only, and the trailer. With all four strips disabled a frame is its header and
+trailer, with a word count of 1. Every enabled strip still sends at least one
+burst in each frame. The frame header repeats the frame number, tag and
+first-frame flag as before, and bits 36:33 give the enables of that frame
+(bit 33 for strip 0).
+
+A first frame whose sample differs from the enables of the frame that started
+before it waits until every word of the earlier frames has left the strips,
+the merger and the framer. Until then its trigger is held as pending, and a
+start that ``CONTINUOUS`` would give at the last request of the running frame
+is held in the same way. A trigger that comes while one is held is dropped
+and counted in ``TRIG_DROPPED`` as in 1.0. A first frame whose sample equals
+the enables in force starts exactly as in 1.0.
+
+With a dense strip disabled, the frame rate is that of the enabled strips
+alone. With all strips enabled, the link carries exactly what 1.0 carries.
+A stalled link stalls the strips and the sequencer as in 1.0, also when every
+strip is disabled: each frame's header and trailer wait for room in the link
+FIFO, and no frame is lost or merged with another.
+
+.. list-table:: Where requests meet in 1.1
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``STRIP_EN`` written during a frame
+     - No effect on that frame or later ones until the next first frame starts
+   * - ``COMMAND.CLEAR`` while earlier frames still drain, with ``STRIP_EN`` changed
+     - The earlier frames are sent with their own enables. The first frame starts once they have left the datapath and carries the new enables
+   * - ``STRIP_EN`` written while the gates are closed, then ``COMMAND.CLEAR`` and ``COMMAND.TRIGGER``
+     - The frame that starts carries the new enables in its header and in ``STATUS`` [8:5]
+   * - AXI reset alone
+     - ``STRIP_EN`` returns to ``0xF``. Frames in flight and the frames after them keep their sample until the next first frame
+   * - Core reset alone
+     - Frames in flight are dropped as in 1.0. ``STATUS`` [8:5] reads ``0xF`` until a frame starts, and the next frame, a first frame, samples ``STRIP_EN``
+   * - AXI access to ``STRIP_EN`` or ``STATUS`` in the first cycle after either reset ends
+     - Answered as any access at that time: after an AXI reset no transfer is accepted for three AXI cycles, after a core reset the access is answered at once with the values above
+
 Partition ports
 ---------------
 

@@ -1144,6 +1144,80 @@ RTL change needs its reason from a report, a review or a failing test.
        pins against the 0.10 ns of Pin drivers. Their drivers never
        switched and served no function.
 
+Release 1.1: strip enable
+-------------------------
+
+Release 1.1 adds the strip enable of the Abidjan-ZSE interface, section
+Release 1.1: strip enable. The partition and its database do not change. The
+change is made as an ECO of the 1.0 top's final database, and the 1.0 RTL,
+constraints and flow stay as they are, so that ``make`` still rebuilds the
+1.0 databases of both levels.
+
+Where the enables are held
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STRIP_EN`` is a ``clk_axi`` register in the register block. The sequencer
+samples it at the start of each first frame into ``frame_enable``, beside
+``frame_tag`` on the always-on branch of ``clk``, since a frame started from
+idle has its ``start`` before the datapath gate gives its first pulse. The
+core reset sets ``frame_enable`` to ``0xF``. The hit gates of the four strips
+and ``STATUS`` [8:5] read ``frame_enable``. The merger and the framer each hold
+a copy that loads at ``frame_start``, which the gated branch sees at its first
+pulse.
+
+We chose to let a first frame with new enables wait until the earlier frames
+have drained, rather than carry the enables with each frame. The enables can
+only change at a first frame, and a first frame with the same enables starts
+as in 1.0, so the wait costs time only when software changes ``STRIP_EN``. Its
+longest case is the drain of a full link FIFO and the strips' FIFOs, about
+600 cycles with the link ready. With that rule a frame's enables never differ
+from those of any older frame still in the strips, the merger or the framer,
+so one register in each unit holds the enables of every frame in flight and
+no queue is needed. A queue carrying the enables with each frame would need
+one entry for every frame between the sequencer's start and the framer's
+trailer, which a stalled link and empty frames make large. The wait ends when
+every credit is back, no frame is running and neither the strips nor the
+datapath report busy, the terms that let the clock gates close. While a
+start is held, its trigger is kept as pending.
+
+Hit gates
+~~~~~~~~~
+
+Each strip's 16 hit bits pass an AND gate with its bit of ``frame_enable`` on
+their way from ``mtx_hit`` to the partition. The gate sits in the matrix input
+path, whose budget leaves about 0.27 ns, so the flat timing check must show it
+at ss and ff. Because ``frame_enable`` changes only while the datapath is
+empty, the first beat that the gate forces to zero belongs to the first frame
+that disables the strip, and the last beats of the frame before keep their
+hits.
+
+Drop in the merger
+~~~~~~~~~~~~~~~~~~
+
+A strip sends a burst only when granted, so a disabled strip that is never
+granted would fill its FIFO within a few empty frames and stop the sequencer
+for every strip. The merger therefore grants every burst that a disabled strip
+announces, in the same round-robin order, with its own count of words in
+flight. Such a grant reserves no link FIFO room and waits for no trailer
+entry, and the strip's words are kept out of the merge select,
+``merged_valid`` and ``merged_last``. The mask on a strip's last word stays,
+so no word of a strip reaches the next frame before the trailer.
+
+A frame with no enabled strip reserves its header and trailer and waits for
+link FIFO room and a free trailer entry, as a first grant does, and the drop
+of its strips' last words waits for that. The framer then writes that frame's
+header and trailer alone (word count 1). A stalled link therefore stalls the
+strips and the sequencer as in 1.0, and the trailer address queue cannot
+overflow. Dropped words count as busy, so the gates close only once every
+dropped word has gone.
+
+Framer
+~~~~~~
+
+The framer's header takes its copy of the enables in bits 36:33, and the
+final word of a frame is the last word of the last enabled strip to finish.
+Word count and CRC cover only the words sent.
+
 Changes from the plan
 ---------------------
 
