@@ -1,4 +1,4 @@
-include = "signoff/zse_top.limits.toml"
+include = ["signoff/zse_top.limits.toml", "signoff/zse_top.sources.toml"]
 design = "designs/zse_top.json"
 patience = 3
 

@@ -245,16 +245,17 @@ check-floorplan-figures-bad: $(CHECK_BAD_DIR)/zse_top.wide_channel.def
 # parasitics, or with none when CHECK_POWER_PARASITICS=none. A run that
 # fails its own checks still gives its figure, and the check fails with it.
 CHECK_ACTIVITY_FROM_PS ?= 1333300
+CHECK_BENCH ?= tb/zse_tb.sv
 CHECK_POWER_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
 CHECK_POWER_STRIP_NETLIST ?= $(CHECK_STRIP_NETLIST)
 CHECK_POWER_PARASITICS ?= spef
 CHECK_POWER_DIR := $(CHECKS_DIR)/power
 CHECK_POWER_CORNERS := ss tt
 
-$(CHECK_POWER_DIR)/%.nets.saif: $(CHECK_POWER_TOP_NETLIST) $(CHECK_POWER_STRIP_NETLIST) tb/zse_tb.sv tools/sim/own_activity.sh
+$(CHECK_POWER_DIR)/%.nets.saif: $(CHECK_POWER_TOP_NETLIST) $(CHECK_POWER_STRIP_NETLIST) $(CHECK_BENCH) tools/sim/own_activity.sh
 	@mkdir -p $(@D)
 	@echo "running $* on the netlists"
-	@tools/sim/own_activity.sh $* $@ $(CHECK_ACTIVITY_FROM_PS) $(@D)/$*.sim.log \
+	@BENCH_FILE=$(CHECK_BENCH) tools/sim/own_activity.sh $* $@ $(CHECK_ACTIVITY_FROM_PS) $(@D)/$*.sim.log \
 	    $(CHECK_POWER_TOP_NETLIST) $(CHECK_POWER_STRIP_NETLIST) || true
 	@grep -h -E '^BENCH (PASS|FAIL)' $(@D)/$*.sim.log > $(@D)/$*.verdict || { tail -5 $(@D)/$*.sim.log; echo "the $* run did not finish"; exit 1; }
 	@test -s $@ || { echo "the $* run wrote no activity"; exit 1; }
@@ -336,3 +337,41 @@ $(CHECK_BAD_DIR)/rtl/zse_link_fifo.v: rtl/top/zse_link_fifo.v tests/cases/unrese
 
 check-four-state-bad: $(CHECK_BAD_DIR)/rtl/zse_link_fifo.v
 	@$(call check_expect_fail,tools/sim/own_four_state.sh $(CHECK_BAD_DIR)/four_state.log $(filter-out rtl/top/zse_link_fifo.v,$(CHECK_RTL)) $<,$(CHECK_BAD_DIR)/four_state.log,link_last without reset)
+
+# MET5 FEED POINTS
+# The top's IR drop is signed off with the chip's supply at both ends of
+# every met5 strap that reaches the left or right edge, as listed in
+# signoff/zse_top.sources.toml. power-sources writes that file from the
+# final DEF, and the check fails when the committed file differs from what
+# the DEF gives.
+.PHONY: power-sources check-power-sources check-power-sources-bad
+POWER_SOURCES := signoff/zse_top.sources.toml
+POWER_SOURCES_DEF ?= $(BUILD)/zse_top/final/zse_top.def
+CHECK_SOURCES_DIR := $(CHECKS_DIR)/power_sources
+
+power-sources: $(POWER_SOURCES_DEF) flow/zse_top/power_sources.py
+	python3 flow/zse_top/power_sources.py $< > $(POWER_SOURCES).new
+	mv $(POWER_SOURCES).new $(POWER_SOURCES)
+
+# A session: DEF and folder. The points, their difference from the
+# committed file and the verdict go to check.log there.
+define check_sources_session
+{ if ! python3 flow/zse_top/power_sources.py $(1) > $(2)/zse_top.sources.toml; then \
+      echo "ERROR: no feed points from $(1)"; false; \
+  elif diff -u $(POWER_SOURCES) $(2)/zse_top.sources.toml; then echo PASS; \
+  else echo "FAIL: $(POWER_SOURCES) differs from the feed points of $(1)"; false; fi; } > $(2)/check.log 2>&1
+endef
+
+check-power-sources:
+	@mkdir -p $(CHECK_SOURCES_DIR)
+	@$(call check_sources_session,$(POWER_SOURCES_DEF),$(CHECK_SOURCES_DIR)) || { head -40 $(CHECK_SOURCES_DIR)/check.log; exit 1; }
+	@cat $(CHECK_SOURCES_DIR)/check.log
+
+# The straps moved 2.76 um up must give other points.
+$(CHECK_BAD_DIR)/zse_top.moved_straps.def: $(POWER_SOURCES_DEF) tests/cases/moved_straps_def.py
+	@mkdir -p $(@D)
+	python3 tests/cases/moved_straps_def.py $< $@ 2.76
+
+check-power-sources-bad: $(CHECK_BAD_DIR)/zse_top.moved_straps.def
+	@mkdir -p $(CHECK_BAD_DIR)/power_sources
+	@$(call check_expect_fail,$(call check_sources_session,$<,$(CHECK_BAD_DIR)/power_sources),$(CHECK_BAD_DIR)/power_sources/check.log,met5 straps moved 2.76 um up)
