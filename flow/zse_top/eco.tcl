@@ -2,8 +2,41 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] .. eco.tcl]
 
+# EXTRACTION
+# The wires are extracted by OpenROAD from a DEF of the database, with the
+# kit's rules and resistance per cut, as the sign-off timing extracts them.
+# The router's own extractor put the framer's worst path 0.2 ns below the
+# sign-off figure of the same layout (r15), and the repair acts on this one.
+set cut_ohms {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+proc extract_wires {tag} {
+    write_def $::output_dir/$tag.def
+    set script [open $::output_dir/${tag}_extract.tcl w]
+    foreach lef [list $::tech_lef $::cell_lef $::sram_lef $::strip_lef] {
+        puts $script [list read_lef $lef]
+    }
+    puts $script [list read_def $::output_dir/$tag.def]
+    foreach {layer ohms} $::cut_ohms {
+        puts $script "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
+    }
+    foreach {corner kind} {ss max ff min} {
+        puts $script [list define_process_corner -ext_model_index 0 $kind]
+        puts $script [list extract_parasitics -ext_model_file [extraction_rules $kind]]
+        puts $script [list write_spef $::output_dir/${tag}_$corner.spef]
+    }
+    close $script
+    file delete {*}[lmap corner {ss ff} { string cat $::output_dir/${tag}_ $corner .spef }]
+    if {[catch {exec openroad -no_init -no_splash -threads 1 -exit $::output_dir/${tag}_extract.tcl \
+                    > $::output_dir/${tag}_extract.log 2>@1} message]} {
+        stage_fail "extraction of $tag failed, see $::output_dir/${tag}_extract.log"
+    }
+    foreach corner {ss ff} {
+        if {![file exists $::output_dir/${tag}_$corner.spef]} { stage_fail "no $corner parasitics of $tag" }
+        read_spef -corner $corner $::output_dir/${tag}_$corner.spef
+    }
+}
+
 # PARASITICS AND CONSTRAINTS
-eco_extract routed
+extract_wires routed
 reread_constraints
 eco_figures before
 
@@ -24,7 +57,7 @@ if {[llength $changed]} {
     eco_fill
     set_placement_padding -masters $tie_master -left 0 -right 0
     check_placement
-    eco_extract eco
+    extract_wires eco
     reread_constraints
 } else {
     global_route -end_incremental
