@@ -9,9 +9,9 @@ CHECK_TIMER := sta -no_init -no_splash -exit -threads $(CHECK_THREADS)
 CHECK_LAYOUT_READER := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
 .PHONY: own-checks check-flat-timing check-clock-tree check-hold-area check-floorplan-figures \
-        check-idle-power check-scan-shift check-four-state check-sram-slew own-checks-bad \
+        check-idle-power check-scan-shift check-four-state check-sram-slew check-floorplan-top own-checks-bad \
         check-flat-timing-bad check-clock-tree-bad check-hold-area-bad check-floorplan-figures-bad \
-        check-idle-power-bad check-scan-shift-bad check-four-state-bad check-sram-slew-bad
+        check-idle-power-bad check-scan-shift-bad check-four-state-bad check-sram-slew-bad check-floorplan-top-bad
 
 # LIBRARIES
 CHECK_KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -87,7 +87,7 @@ endef
 
 own-checks:
 	@status=0; \
-	for check in flat-timing clock-tree sram-slew hold-area floorplan-figures idle-power scan-shift four-state; do \
+	for check in flat-timing clock-tree sram-slew hold-area floorplan-figures idle-power scan-shift four-state power-sources floorplan-top; do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || status=1; \
 	done; \
@@ -95,7 +95,7 @@ own-checks:
 
 own-checks-bad:
 	@status=0; \
-	for check in flat-timing clock-tree sram-slew hold-area floorplan-figures idle-power scan-shift four-state; do \
+	for check in flat-timing clock-tree sram-slew hold-area floorplan-figures idle-power scan-shift four-state power-sources floorplan-top; do \
 	    echo "== $$check on a bad input"; \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check-bad || status=1; \
 	done; \
@@ -337,6 +337,28 @@ $(CHECK_BAD_DIR)/rtl/zse_link_fifo.v: rtl/top/zse_link_fifo.v tests/cases/unrese
 
 check-four-state-bad: $(CHECK_BAD_DIR)/rtl/zse_link_fifo.v
 	@$(call check_expect_fail,tools/sim/own_four_state.sh $(CHECK_BAD_DIR)/four_state.log $(filter-out rtl/top/zse_link_fifo.v,$(CHECK_RTL)) $<,$(CHECK_BAD_DIR)/four_state.log,link_last without reset)
+
+# FLOORPLAN AND SCAN TARGETS OF THE FINAL TOP
+# The check that CI runs on the placed partition, here on the top's final
+# layout against its floorplan, with the chains traced in the layout.
+CHECK_TOP_FLOORPLAN_DEF ?= $(BUILD)/zse_top/floorplan/zse_top.def
+
+define check_top_targets
+env DESIGN=zse_top BUILD=$(BUILD) DEF=$(1) FLOORPLAN_DEF=$(CHECK_TOP_FLOORPLAN_DEF) \
+    $(CHECK_LAYOUT_READER) flow/check/floorplan_check.tcl > $(2) 2>&1
+endef
+
+check-floorplan-top:
+	@mkdir -p $(CHECKS_DIR)/floorplan
+	@status=0; \
+	$(call check_top_targets,$(CHECK_TOP_DEF),$(CHECKS_DIR)/floorplan/zse_top_targets.log) || status=1; \
+	grep -h -E '^(FAIL|ERROR)|scan chain|chain length|flops on' $(CHECKS_DIR)/floorplan/zse_top_targets.log || true; \
+	grep -h -E '^FAIL ' $(CHECKS_DIR)/floorplan/zse_top_targets.log || true; \
+	if [ $$status = 0 ]; then echo PASS; else echo FAIL; exit 1; fi
+
+# The top with u_strip3 moved 20 um right must fail on its channel.
+check-floorplan-top-bad: $(CHECK_BAD_DIR)/zse_top.wide_channel.def
+	@$(call check_expect_fail,$(call check_top_targets,$<,$(CHECK_BAD_DIR)/zse_top_targets.log),$(CHECK_BAD_DIR)/zse_top_targets.log,u_strip3 moved right)
 
 # MET5 FEED POINTS
 # The top's IR drop is signed off with the chip's supply at both ends of

@@ -329,7 +329,10 @@ if {$design eq "zse_strip"} {
                 set gap_y [expr {max(0, max([$cell yMin] - $pin_y, $pin_y - [$cell yMax]))}]
                 set farthest_driver [expr {max($farthest_driver, hypot($gap_x, $gap_y) / $dbu)}]
                 incr drivers
-                foreach input [[[$driver findITerm A] getNet] getITerms] {
+                # A tie cell on a constant pin has no register behind it
+                set driver_input [$driver findITerm A]
+                if {$driver_input eq "NULL"} continue
+                foreach input [[$driver_input getNet] getITerms] {
                     if {![$input isOutputSignal] || [[$input getInst] findITerm CLK] eq "NULL"} continue
                     set register [[$input getInst] getBBox]
                     set distance [expr {(abs([$register xMin] + [$register xMax] - [$cell xMin] - [$cell xMax]) / 2.0 + \
