@@ -48,8 +48,9 @@ proc eco_figures {label} {
 # REPAIR
 # Only what fails is repaired, so that a clean database passes through
 # unchanged. The margins are small, since nothing is estimated any more.
+# The limit repair is a script of the level's own, with its margins.
 proc eco_repair {repair_limits} {
-    if {$::eco_limit_violations} { {*}$repair_limits }
+    if {$::eco_limit_violations} { uplevel #0 $repair_limits }
     if {$::eco_worst(setup) < 0} { repair_timing -setup }
     if {$::eco_worst(hold) < $::env(ECO_HOLD_MARGIN)} { repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) }
 }
@@ -119,6 +120,7 @@ proc eco_changes {} {
 # locked while the placer runs and released after it. Fill goes first, so
 # that the new cells find room, and comes back at the end.
 proc eco_legalise {changed} {
+    eco_make_room $changed
     set movable [dict create]
     foreach inst $changed { dict set movable [$inst getName] 1 }
     set locked {}
@@ -140,6 +142,38 @@ proc eco_legalise {changed} {
         }
     }
     set ::eco_changed_nets [lsort -unique $::eco_changed_nets]
+}
+
+# Decap and fill take every gap of a routed layout, and only fill goes with
+# remove_fillers. Both give way in the rows beside each cell to be placed,
+# and eco_fill puts them back around the result.
+proc eco_make_room {insts} {
+    set dbu [$::block getDbUnitsPerMicron]
+    set reach_x [expr {10 * $dbu}]
+    set reach_y [expr {3 * $dbu}]
+    set rows [dict create]
+    foreach other [$::block getInsts] {
+        if {![regexp {__(fill|decap)_} [[$other getMaster] getName]]} continue
+        dict lappend rows [lindex [$other getLocation] 1] $other
+    }
+    set cleared 0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        dict for {row others} $rows {
+            if {abs($row - $y) > $reach_y} continue
+            set kept {}
+            foreach other $others {
+                if {abs([lindex [$other getLocation] 0] - $x) < $reach_x} {
+                    odb::dbInst_destroy $other
+                    incr cleared
+                } else {
+                    lappend kept $other
+                }
+            }
+            dict set rows $row $kept
+        }
+    }
+    puts "eco room: $cleared decap and fill cells give way to [llength $insts] cells"
 }
 
 # ROUTING
