@@ -7,7 +7,7 @@ RUNS="workload idle sparse_dense back_to_back gate_close short_reset empty_frame
       commands moderate"
 PERIOD_NS=13.333
 FILES=${TB_FILES:-tb/files.f}
-LOGS=build/tb/poppy
+LOGS=${BENCH_LOGS:-build/tb/poppy}
 
 selected=${1:-all}
 start=${2:-x}
