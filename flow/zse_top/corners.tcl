@@ -208,3 +208,37 @@ proc estimate_wires {source} {
         read_spef -corner $corner $::output_dir/htree_$corner.spef
     }
 }
+
+# EXTRACTION OF THE ROUTED WIRES
+# The wires are extracted by OpenROAD from a DEF of the database, with the
+# kit's rules and resistance per cut, as the sign-off timing extracts them,
+# into TAG_CORNER.spef for each corner and rule set given. The router's own
+# extractor put the framer's worst path 0.2 ns below the sign-off figure of
+# the same layout (r15). The slow and fast parasitics are then read.
+set cut_ohms {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+proc extract_wires {tag {corners {ss max ff min}}} {
+    write_def $::output_dir/$tag.def
+    set script [open $::output_dir/${tag}_extract.tcl w]
+    foreach lef [list $::tech_lef $::cell_lef $::sram_lef $::strip_lef] {
+        puts $script [list read_lef $lef]
+    }
+    puts $script [list read_def $::output_dir/$tag.def]
+    foreach {layer ohms} $::cut_ohms {
+        puts $script "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
+    }
+    foreach {corner kind} $corners {
+        puts $script [list define_process_corner -ext_model_index 0 $kind]
+        puts $script [list extract_parasitics -ext_model_file [extraction_rules $kind]]
+        puts $script [list write_spef $::output_dir/${tag}_$corner.spef]
+    }
+    close $script
+    foreach {corner kind} $corners { file delete $::output_dir/${tag}_$corner.spef }
+    if {[catch {exec openroad -no_init -no_splash -threads 1 -exit $::output_dir/${tag}_extract.tcl \
+                    > $::output_dir/${tag}_extract.log 2>@1} message]} {
+        stage_fail "extraction of $tag failed, see $::output_dir/${tag}_extract.log"
+    }
+    foreach {corner kind} $corners {
+        if {![file exists $::output_dir/${tag}_$corner.spef]} { stage_fail "no $corner parasitics of $tag" }
+    }
+    foreach corner {ss ff} { read_spef -corner $corner $::output_dir/${tag}_$corner.spef }
+}

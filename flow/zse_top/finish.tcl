@@ -2,15 +2,10 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] corners.tcl]
 
 # PARASITICS
-# One SPEF for each corner from the kit's rules: maximum wires for the
-# slow corner, nominal for the typical one and minimum for the fast one.
-foreach {corner kind} {ss max tt nom ff min} {
-    define_process_corner -ext_model_index 0 $kind
-    extract_parasitics -ext_model_file [extraction_rules $kind]
-    write_spef $output_dir/${design}_$corner.spef
-}
-read_spef -corner ss $output_dir/${design}_ss.spef
-read_spef -corner ff $output_dir/${design}_ff.spef
+# One SPEF for each corner from the kit's rules, extracted as sign-off
+# does: maximum wires for the slow corner, nominal for the typical one and
+# minimum for the fast one.
+extract_wires $design {ss max tt nom ff min}
 reread_constraints
 
 # TIMING
