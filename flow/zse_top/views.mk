@@ -4,7 +4,7 @@
 # the parasitics, netlist and GDS of the same stage lie beside it.
 .PHONY: top-views check-top-views check-top-views-bad
 
-TOP_VIEWS_DIR := $(TOP)/views
+TOP_VIEWS_DIR ?= $(TOP)/views
 TOP_VIEWS_DB ?= $(TOP_FINAL_DIR)/zse_top.odb
 TOP_VIEWS_SOURCE = $(patsubst %/,%,$(dir $(TOP_VIEWS_DB)))
 TOP_VIEW_CORNERS := ss tt ff
