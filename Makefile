@@ -213,28 +213,39 @@ signoff-early-top: synth-top
 	$(SIGNOFF_RUN) signoff/zse_top.toml --early $(TOP)/synth/zse_top.v --out $(BUILD)/signoff/early_zse_top
 
 # WHOLE SIGN-OFF
-# Every level from its RTL to GDS with its ECO stage and views, the sign-off
-# command on the partition and then on the top, the project's own checks,
-# the read-back of the top's views and the proofs of the mutants that no
-# input can show. Outside CI. SIGNOFF_FLAGS=--release
-# applies the release bars.
+# Every level from its RTL to GDS with its ECO stage and views, the release
+# 1.1 ECO of the top with its views, the sign-off command on the partition,
+# the released top and the ECO'd top, the project's own checks on both tops,
+# the released testbench's runs on the ECO's RTL and netlists, the ECO's
+# frozen table against its patch, the read-back of both tops' views and the
+# proofs of the mutants that no input can show. Outside CI.
+# SIGNOFF_FLAGS=--release applies the release bars.
 signoff: views
+	@$(MAKE) --no-print-directory eco-views
 	@status=0; \
 	$(SIGNOFF_RUN) signoff/zse_strip.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/zse_strip || status=1; \
 	$(SIGNOFF_RUN) signoff/zse_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/zse_top || status=1; \
+	$(SIGNOFF_RUN) signoff/zse_top_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/zse_top_eco || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-released-runs || status=1; \
+	$(MAKE) --no-print-directory check-eco-frozen || status=1; \
 	$(MAKE) --no-print-directory check-top-views || status=1; \
+	$(MAKE) --no-print-directory check-eco-views || status=1; \
 	$(MAKE) --no-print-directory mutant-proofs || status=1; \
 	exit $$status
 
 # CI
-# The README's test command. Function checks of both levels, the partition's
-# flow through global placement held to its targets, equivalence of that
-# netlist with the RTL, and the early constraint checks of both levels.
+# The README's test command. Function checks of both levels and of the
+# release 1.1 ECO's patched copy with its model, the partition's flow
+# through global placement held to its targets, equivalence of that netlist
+# with the RTL, and the early constraint checks of both levels.
 ci: model-test
 	$(MAKE) signoff-lock
 	$(MAKE) signoff-function-strip
 	$(MAKE) signoff-function-top
+	$(MAKE) eco-model-test
+	$(MAKE) signoff-function-eco
 	$(MAKE) ci-flow
 	$(MAKE) equiv-strip EQUIV_NETLIST=$(STRIP)/global/zse_strip.v
 	$(MAKE) signoff-early-strip
@@ -251,3 +262,4 @@ FORCE:
 include flow/zse_strip/backend.mk
 include flow/zse_top/backend.mk
 include flow/zse_top/views.mk
+include flow/zse_top_eco/eco.mk

@@ -8,7 +8,7 @@
 ifndef TOP_ECO_MK
 TOP_ECO_MK := $(lastword $(MAKEFILE_LIST))
 
-.PHONY: eco-sources eco-synth eco-final eco-views eco-own-checks check-eco-views signoff-function-eco eco-released-runs
+.PHONY: eco-sources eco-synth eco-final eco-views eco-own-checks check-eco-views signoff-function-eco eco-released-runs eco-model-test
 
 ECO_DIR := $(BUILD)/eco/strip_enable
 ECO_SRC := $(ECO_DIR)/src
@@ -89,6 +89,11 @@ eco-views: eco-final
 
 check-eco-views:
 	$(MAKE) --no-print-directory check-top-views $(ECO_VIEW_SETTINGS)
+
+# The patched model's self-test and its corruption test
+eco-model-test: eco-sources
+	python3 $(ECO_SRC)/model/test_model.py
+	python3 $(ECO_SRC)/model/test_model.py --corrupt
 
 # The ECO's function checks, on the patched copy, for CI
 signoff-function-eco: eco-sources
