@@ -9,7 +9,10 @@ plan, and SR-1 to SR-4 by a second reading of the plan. GR-1 to GR-3 come from
 reading the stream port of the Abidjan-ZSE interface, which replaced the plan's
 burst flag with grants, and the merger that serves it. CR-1 to CR-6 are the
 findings that held when the signed-off layouts of r11 and r12 were read again
-for closure. Each row gives the
+for closure. ER-1 to ER-5 come from reading the release 1.1 change, the
+strip enable, against the specification before its RTL was written, and
+FR-1 to FR-3 from reading the signed-off release 1.0 again for that release.
+Each row gives the
 failing case, the fix now in the design and the test or run that covers it. A
 run marked open has not been made yet.
 
@@ -276,6 +279,114 @@ run marked open has not been made yet.
        changes an output.
      - Bench runs ``short_reset`` and ``empty_frames``, ``make
        mutant-proofs`` (r15)
+
+.. list-table:: Release 1.1
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - ER-1
+     - high
+     - Stream ports have no ready, so a strip sends a burst only when
+       granted. With ``STRIP_EN`` at 0xE, strip 0 is never granted, its
+       last word never comes and no trailer is written. Its FIFO fills
+       within six empty frames, credits fall to 0 and the sequencer stops
+       for every strip.
+     - The merger grants every burst that a disabled strip announces, in
+       round-robin order with its own count of words in flight, reserves
+       no link FIFO room for it and keeps its words out of
+       ``merged_valid``. The last-word mask stays, and the framer counts
+       every strip's last word.
+     - Bench run ``strip_off``: each strip left out alone, fully hit, half
+       hit and empty, and all four, with a frame-completion watchdog; the
+       decoder holds the header enables, word count, CRC and the enabled
+       strips
+   * - ER-2
+     - high
+     - The sequencer serves all four strips together, so a disabled strip
+       still sets the frame rate through its packer. Strip 3 fully hit
+       takes about 4,700 cycles a frame, and the other three stay at about
+       16 kHz of frames instead of 73 kHz.
+     - The top forces a disabled strip's hit bits to zero from the first
+       beat of the first frame that disables it, so its partition codes
+       empty frames. It rejoins only at a first frame.
+     - Bench run ``strip_rate``: 1,024 cycles a frame with strip 3 fully
+       hit and left out, against 1,024.2 all sparse; flat timing of the
+       ECO'd top at ss and ff on the matrix inputs
+   * - ER-3
+     - medium
+     - With every strip disabled, ``CONTINUOUS`` set and ``link_ready``
+       low, each frame writes a header and trailer without a grant, so no
+       room or trailer check runs. Frame 7's trailer overwrites frame 3's
+       entry about 8,200 cycles after the trigger and the link is
+       misframed from then on.
+     - A frame with no enabled strip reserves its header and trailer at its
+       first grant and waits for room and a free trailer entry, and the
+       drop of its strips' last words waits for that.
+     - Bench run ``strip_off``: every strip left out, ``CONTINUOUS``,
+       ``link_ready`` low for 20,000 cycles, 15 frames started, then every
+       header and trailer counted in order; the link FIFO's trailer queue
+       assertion
+   * - ER-4
+     - high
+     - Sampled on the gated datapath branch, the enables miss a frame
+       started from idle: ``start`` is high at AXI edge a, the gate's first
+       pulse is at a+2, and the register keeps 0xF until the next first
+       frame.
+     - The sequencer samples the enables at ``start`` beside ``frame_tag``
+       on the always-on branch, and the merger's and framer's copies load
+       at ``frame_start``.
+     - Bench run ``enable_timing``: gates closed, ``STRIP_EN`` at 0x7, then
+       ``CLEAR`` with ``TRIGGER``; header bits 36:33 and ``STATUS`` [8:5]
+       read 0x7
+   * - ER-5
+     - medium
+     - Sixteen new flops in one chain make its length 283 or 284 against
+       267 or 268, which fails the floorplan and scan check (spread at most
+       1), and the scan shift check reads a stitching report that the ECO
+       does not rewrite.
+     - Each new flop goes after the nearest flop of a chain that is shortest
+       so far, so all eight chains grow, and the patch stage writes the
+       stitching report again.
+     - The floorplan and scan check and the scan shift simulation on the
+       ECO'd top
+   * - FR-1
+     - medium
+     - Release 1.0 signed off the top's static drop with every met5 strap
+       held at the supply along its whole length. Met5 is the top layer and
+       the block covers it, so a chip reaches those straps only at the
+       outline's left and right edges.
+     - Sign-off feeds each met5 strap at both ends, from points generated
+       from the final layout. The lowest VDD strap reaches neither edge and
+       is fed through the met4 grid. The partition keeps its met4 pins as
+       its feed: fed only at the via rows that the top places on them, its
+       drop rose from 0.0074% to 0.0083% (VDD) and 0.0063% to 0.0071% (VSS).
+     - ``make check-power-sources`` and the sign-off drop check of both
+       tops
+   * - FR-2
+     - medium
+     - The top's ECO stage read its worst setup at +0.396 ns where sign-off
+       read +0.767 ns (r15). The stage's worst was a scan input that
+       sign-off's functional mode leaves out, and the router's own
+       extraction put sign-off's framer path 0.206 ns lower.
+     - The ECO stage and the final views extract as sign-off does, and the
+       framer path now reads within 2 ps of sign-off. The different worst
+       path of the stage is stated in the specification.
+     - ECO stage of both tops against sign-off
+   * - FR-3
+     - low
+     - The top's setup fell from +1.066 ns (r12) to +0.767 ns (r15), the
+       worst path moving into the framer (``word_header`` to ``crc[19]``).
+     - No change of the framer: synthesis maps its CRC network anew when any
+       input of the flat top changes. The link SRAM mask tie (c9a5d27) or
+       the partition's new views alone each moved the estimate at
+       ``crc[19]`` from -1.156 ns to -2.007 or -1.831 ns. The data path grew
+       from 31 to 36 gates (0.286 ns), and the clock took 0.032 ns.
+     - Resynthesis of the r12 and r15 tops, one input changed at a time
 
 The same readings found these parts of the plan sound: the 4-cycle frame-buffer
 round trip and the half-cycle read capture, the row layout with two-byte masks,

@@ -475,15 +475,16 @@ Release 1.1: strip enable
 
 Release 1.1 lets software leave any strip out of the link, for example a
 strip whose sensor region is noisy and would otherwise fill its packer in
-every frame. Everything above holds for 1.1 with all strips enabled. What
-differs from 1.0:
+every frame. With all strips enabled, 1.1 behaves as 1.0 except for these
+items:
 
-- ``STRIP_EN`` at 0x024 is new.
+- ``STRIP_EN`` at 0x024 is new, so that address answers ``OKAY``.
 - ``ID`` reads ``0x5A5E0002``.
-- ``STATUS`` bits [8:5] are new.
-- Frame header bits 36:33 carry the frame's enables. Bits 39:37 stay zero.
+- ``STATUS`` bits [8:5] are new and read ``0xF`` with all strips enabled.
+- Frame header bits 36:33 carry the frame's enables, ``0xF`` with all strips
+  enabled. Bits 39:37 stay zero.
 - A first frame whose enables differ from those of the frame before it starts
-  only once the frames before it have left the datapath.
+  only once the frames before it have left the block.
 
 .. list-table:: Registers added or changed in 1.1
    :header-rows: 1
@@ -538,7 +539,8 @@ first-frame flag as before, and bits 36:33 give the enables of that frame
 
 A first frame whose sample differs from the enables of the frame that started
 before it waits until every word of the earlier frames has left the strips,
-the merger and the framer. Until then its trigger is held as pending, and a
+the merger, the framer and the link FIFO, so that its start follows the
+trailer of the frame before it on the link. Until then its trigger is held as pending, and a
 start that ``CONTINUOUS`` would give at the last request of the running frame
 is held in the same way. A trigger that comes while one is held is dropped
 and counted in ``TRIG_DROPPED`` as in 1.0. A first frame whose sample equals

@@ -1028,10 +1028,23 @@ fails against them: slew, load and fanout, then setup, then hold with a
 margin of 0.01 ns. The new and resized cells are legalised with every other
 cell locked in place, and the nets whose pins changed or moved lose their
 wires and are routed again incrementally, with antenna repair and at most
-three more passes of the detailed router. The stage prints what it changed
-and the slacks and limit violations before and after, and its database is
-the level's final one, from which the views, the GDS and sign-off are made.
-A database with nothing to repair passes through unchanged.
+three more passes of the detailed router. At the top, up to three such
+rounds run while anything still fails, since a new route can be longer than
+the repair assumed. The stage prints what it changed and the slacks and
+limit violations before and after, and its database is the level's final
+one, from which the views, the GDS and sign-off are made. A database with
+nothing to repair passes through unchanged.
+
+The top's stage and its final views extract the wires as sign-off does,
+from a DEF of the database with OpenROAD, the kit's rules and resistance per
+cut. The router's own extractor read the framer's worst path (``word_header``
+to ``crc[19]``) at +0.561 ns where sign-off read +0.767 ns on the same
+layout (r15). The stage's worst setup path is still not sign-off's. It is a
+scan input (``scan_in[5]`` to ``u_merger.data_q[137]/SCD``), which the flow's
+constraints time with their 10 ns input delay so that the chains get their
+hold padding, and which sign-off's functional mode leaves out because
+``scan_in`` reaches no functional register with ``scan_en`` at 0. The stage
+reads +0.308 ns there and sign-off reads the framer path.
 
 RTL assertions
 --------------
@@ -1168,17 +1181,27 @@ pulse.
 We chose to let a first frame with new enables wait until the earlier frames
 have drained, rather than carry the enables with each frame. The enables can
 only change at a first frame, and a first frame with the same enables starts
-as in 1.0, so the wait costs time only when software changes ``STRIP_EN``. Its
-longest case is the drain of a full link FIFO and the strips' FIFOs, about
-600 cycles with the link ready. With that rule a frame's enables never differ
+as in 1.0, so the wait costs time only when software changes ``STRIP_EN``.
+With the link ready, every word still in the block must cross the link
+first: up to 518 below the strips (the link FIFO with its reservations, the
+read-ahead and the link register) and up to about 96 in each strip (12 in
+the output FIFO, the word register and packer window, the records of the 15
+groups that the credits and stages hold at 284 bits each, and their burst
+headers). The longest wait is therefore about 905 cycles, or 12 us. A
+directed run with every group at its longest record waited 843 cycles. With
+that rule a frame's enables never differ
 from those of any older frame still in the strips, the merger or the framer,
 so one register in each unit holds the enables of every frame in flight and
 no queue is needed. A queue carrying the enables with each frame would need
 one entry for every frame between the sequencer's start and the framer's
 trailer, which a stalled link and empty frames make large. The wait ends when
 every credit is back, no frame is running and neither the strips nor the
-datapath report busy, the terms that let the clock gates close. While a
-start is held, its trigger is kept as pending.
+datapath report busy, the terms that let the clock gates close. The busy
+register shows the strips two cycles back and the top datapath one cycle
+back, and with every credit back and no frame running nothing can have
+entered either since, so one such cycle is enough. While a start is held,
+its trigger is kept as pending, also one that ``CONTINUOUS`` gave at the
+last request.
 
 Hit gates
 ~~~~~~~~~
@@ -1197,26 +1220,109 @@ Drop in the merger
 A strip sends a burst only when granted, so a disabled strip that is never
 granted would fill its FIFO within a few empty frames and stop the sequencer
 for every strip. The merger therefore grants every burst that a disabled strip
-announces, in the same round-robin order, with its own count of words in
-flight. Such a grant reserves no link FIFO room and waits for no trailer
-entry, and the strip's words are kept out of the merge select,
-``merged_valid`` and ``merged_last``. The mask on a strip's last word stays,
-so no word of a strip reaches the next frame before the trailer.
+announces, in the same round-robin order and slot schedule, with its own
+count of words in flight. Such a grant reserves no link FIFO room. It still
+waits for room and a free trailer entry, as every grant does, which only a
+stalled link withholds, and a stalled link stops the enabled strips in the
+same way. The grant condition thus keeps its 1.0 function, and the ECO
+changes 12 of the merger's registers instead of 87. The picked strip's enable
+is registered with the pick, which keeps its lookup out of the reservation's
+adder.
 
-A frame with no enabled strip reserves its header and trailer and waits for
-link FIFO room and a free trailer entry, as a first grant does, and the drop
-of its strips' last words waits for that. The framer then writes that frame's
-header and trailer alone (word count 1). A stalled link therefore stalls the
-strips and the sequencer as in 1.0, and the trailer address queue cannot
-overflow. Dropped words count as busy, so the gates close only once every
-dropped word has gone.
+A disabled strip's words are kept out of ``merged_valid``, so the framer never
+sends them. Drops follow the grant schedule, so the merge select needs no
+change, and ``merged_last`` still marks the last word of every strip. The mask
+on a strip's last word stays until the trailer, so no word of a strip reaches
+the next frame.
+
+A frame with no enabled strip reserves its header and trailer at its first
+grant and waits for link FIFO room and a free trailer entry, as a first grant
+does, and the drop of its strips' last words waits for that. The merger then
+passes that grant's burst header to the framer as the one word of the frame,
+so that the framer builds the frame header from it as usual. A stalled link
+therefore stalls the strips and the sequencer as in 1.0, and the trailer
+address queue cannot overflow. Dropped words count as busy, so the gates close
+only once every dropped word has gone.
 
 Framer
 ~~~~~~
 
-The framer's header takes its copy of the enables in bits 36:33, and the
-final word of a frame is the last word of the last enabled strip to finish.
-Word count and CRC cover only the words sent.
+The framer's header takes its copy of the enables in bits 36:33. The framer
+counts the last words of all four strips, dropped ones included, and the
+trailer follows the fourth. A trailer after the last enabled strip alone
+would leave a disabled strip that finishes later masked into the next frame,
+one frame behind from then on, and the next first frame that enables it
+would never end. The last word sent before the trailer is still the last
+word of the last enabled strip, and word count and CRC cover only the words
+sent. In a frame with no enabled strip the framer sends the header built from
+the merger's one word, but not the word itself, and then the trailer with a
+word count of 1.
+
+ECO of the released top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL, testbench and model changes are patches in ``eco/strip_enable``.
+``make eco-sources`` applies them to a copy under
+``build/eco/strip_enable/src``, and ``make eco-synth`` synthesizes the copied
+top with the released synthesis settings. That netlist is the ECO's
+reference, against which sign-off proves the final netlist.
+
+No tool computes a functional patch, so the patch stage
+(``flow/zse_top_eco/patch.tcl`` with ``cones.py``) compares the released and
+the new synthesized netlists itself. A root is an input pin of a register,
+latch, clock gate, SRAM or partition, or an output port, and its cone is the
+logic in front of it up to registers, macros, ports and constants, whose
+names match in both netlists. Both netlists are simulated with the same
+262,144 random values on every register output, macro output and input
+port, and a root whose value differs has a changed function. Its cone is
+copied from the new netlist into the released final database. A net of the
+copy that computes what a net of the database already computes is taken
+from the database instead, unless its value is nearly constant over the
+patterns, so that a rare function is always copied. The old cone's gates
+that drive nothing any more are removed back to the registers, and repair
+and hold buffers on them go too.
+
+New registers are made as the scan twins of their cells, take the clock
+leaf of the nearest register on their own branch (``STRIP_EN`` on
+``clk_axi``, ``frame_enable`` on the always-on branch, the merger's and
+framer's copies on the datapath branch), and are stitched by location into
+the chains. Each goes after the nearest flop of a chain that is shortest so
+far, so that the eight chain lengths stay within one flop, and the
+stitching report is written again with them. Decap and fill are taken out,
+the global placer places only the new cells among the locked cells of the
+released layout, and the detailed placer legalises them. The nets whose pins
+changed or moved are routed again incrementally, and decap and fill return
+around them. The released post-route ECO stage then repairs against the
+extracted wires in up to three rounds, since a new route can be longer than
+the repair assumed, and the released final stages write the parasitics,
+netlist, GDS and views of the changed top.
+
+Trials that placed each new cell beside the nearest cell that it connects
+to spread the copied cones over the block. One of the enable registers took a
+clock leaf 1,281 um away, and after repair up to 2.3 ns of setup was missing
+and the skew was up to 0.24 ns larger than the released top's (r17). The
+global placer with the fill taken out left no path short after repair and
+the skew within 0.03 ns of the released top's.
+
+The plan estimated about 16 new registers, 64 hit gates and 100 to 200 other
+gates. The RTL change needs 18 registers, two more than planned, for the
+all-disabled frame's header word and the enable registered with the merger's
+pick. It changes the next-state function of 92 register inputs and the 64 hit pins
+of the partitions, and a cone copied from a new synthesis is larger than the
+change itself, since synthesis restructures the whole cone. The patch stage
+counts its copy from the two netlists before any layout: 402 cells, the 64
+hit gates among them, with 68 nets taken from the database. Repair of the
+new nets may add up to one buffer for every three new cells, so the estimate
+is at most 560 cells added. Each cell added or removed touches about two
+nets that no other such cell touches, which bounds the nets routed again at
+1,600. No released cell may move. These three are the goals of
+``zse_top_eco``.
+
+The ``[frozen]`` table of ``zse_top_eco`` starts from the released top's
+final layout and keeps its pins, outline, placement and clock tree. The
+removed gates and the new registers are listed under ``except``, from the
+patch stage's own list (``make eco-frozen``, compared by
+``make check-eco-frozen``).
 
 Changes from the plan
 ---------------------
