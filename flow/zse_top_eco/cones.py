@@ -9,13 +9,21 @@ Every root whose function differs is rewired to a copy of the changed
 netlist's cone. Nets of that cone that compute what a net of the database
 already computes are taken from the database instead of copied.
 
-Functions are compared by simulating both netlists with the same random
-values on every register output, macro output and input port. A net whose
+Functions are compared by simulating both netlists and the database with
+the same random values on every register output, macro output and input
+port, the scan enables held at 0. A quarter of the values are even odds and
+the rest are biased, so that carries and wide compares switch as well. The database is simulated as it stands,
+since repair may have rebuilt a cone there under the old net names. A net whose
 value is nearly constant over the patterns is never matched, so a rare
 function is always copied. The result is proved by the sign-off equivalence
 check against the changed netlist.
 
 usage: cones.py LIBERTY OLD_NETLIST NEW_NETLIST DATABASE_DUMP OUT_TCL OUT_REPORT
+       cones.py --verify LIBERTY NEW_NETLIST DATABASE_DUMP
+The second form simulates the patched database's dump against the new
+netlist in the same way, with other values, and fails if any root of both
+differs, the scan
+enables held at 0 and the scan-in pins of the lock-up latches left out.
 """
 
 import random
@@ -23,7 +31,8 @@ import re
 import sys
 from collections import defaultdict
 
-PATTERNS = 1 << 18
+BLOCK = 1 << 16
+PATTERNS = 4 * BLOCK
 MASK = (1 << PATTERNS) - 1
 BIAS_LIMIT = 64
 CELL_PREFIX = "sky130_fd_sc_hd__"
@@ -313,18 +322,75 @@ class Design:
         return order
 
 
+def random_value(generator):
+    """One variable's values over the patterns, in four blocks: even odds,
+    then one in eight, seven in eight and fifteen in sixteen ones, so that
+    carries and wide compares, which even odds almost never reach, switch
+    too."""
+    def bits():
+        return generator.getrandbits(BLOCK)
+    blocks = [bits(), bits() & bits() & bits(), bits() | bits() | bits(), bits() | bits() | bits() | bits()]
+    value = 0
+    for index, block in enumerate(blocks):
+        value |= block << (index * BLOCK)
+    return value
+
+
 def balanced(value):
     count = bin(value).count("1")
     return BIAS_LIMIT <= count <= PATTERNS - BIAS_LIMIT
 
 
-def main():
-    liberty_path, old_path, new_path, dump_path, out_tcl, out_report = sys.argv[1:7]
+def load_library(liberty_path):
     library = {name: cell for name, cell in read_liberty(liberty_path).items() if name.startswith(CELL_PREFIX)}
     for cell in library.values():
         for pin in cell["pins"].values():
             if pin["function"]:
                 pin["code"] = compile_function(pin["function"])
+    return library
+
+
+def verify(liberty_path, new_path, dump_path):
+    library = load_library(liberty_path)
+    dump = read_dump(dump_path)
+    new = Design(read_verilog(new_path), library, dump.macro_pins)
+    database = Design(dump, library, dump.macro_pins)
+    generator = random.Random(20261222)
+    variables = {}
+
+    def values_of(key):
+        if key in ("port:scan_en", "port:scan_mode"):
+            return 0
+        if key not in variables:
+            variables[key] = random_value(generator)
+        return variables[key]
+
+    new.simulate(values_of)
+    database.simulate(values_of)
+    new_roots = new.roots()
+    database_roots = database.roots()
+    compared = 0
+    differ = []
+    for key, net in sorted(new_roots.items()):
+        if re.search(r"u_lockup\.u_latch/D$", key):
+            continue
+        if key not in database_roots:
+            differ.append(key + " (missing)")
+            continue
+        compared += 1
+        if new.value[net] != database.value[database_roots[key]]:
+            differ.append(key)
+    print("verify: %d roots compared, %d differ" % (compared, len(differ)))
+    for key in differ[:20]:
+        print("verify: differs at %s" % key)
+    return 1 if differ else 0
+
+
+def main():
+    if sys.argv[1] == "--verify":
+        sys.exit(verify(*sys.argv[2:5]))
+    liberty_path, old_path, new_path, dump_path, out_tcl, out_report = sys.argv[1:7]
+    library = load_library(liberty_path)
 
     dump = read_dump(dump_path)
     macro_directions = dump.macro_pins
@@ -332,16 +398,27 @@ def main():
     new = Design(read_verilog(new_path), library, macro_directions)
     database = Design(dump, library, macro_directions)
 
-    generator = random.Random(20261221)
-    variables = {}
+    # Two independent sets of values: a root is changed where either set
+    # tells its netlists apart, and a net is taken from the database only
+    # where both sets agree.
+    values = {design: [] for design in ("old", "new", "database")}
+    for seed in (20261221, 20261223):
+        generator = random.Random(seed)
+        variables = {}
 
-    def values_of(key):
-        if key not in variables:
-            variables[key] = generator.getrandbits(PATTERNS)
-        return variables[key]
+        def values_of(key):
+            if key in ("port:scan_en", "port:scan_mode"):
+                return 0
+            if key not in variables:
+                variables[key] = random_value(generator)
+            return variables[key]
 
-    old.simulate(values_of)
-    new.simulate(values_of)
+        for name, design in (("old", old), ("new", new), ("database", database)):
+            design.simulate(values_of)
+            values[name].append(design.value)
+    for name, design in (("old", old), ("new", new), ("database", database)):
+        first, second = values[name]
+        design.value = {net: (value, second.get(net)) for net, value in first.items()}
 
     # Changed, added and removed roots
     old_roots = old.roots()
@@ -352,14 +429,12 @@ def main():
     removed_cells = sorted({key.split("/")[0] for key in old_roots if key not in new_roots and not key.startswith("port:")}
                            - set(new.netlist.cells))
 
-    # Database nets by function: old nets that the database still has with the same driver
+    # Database nets by function, from the database's own logic, since repair
+    # may have rebuilt a cone there under the old names
     by_value = {}
-    for net, value in old.value.items():
-        if not balanced(value) or net not in old.driver:
-            continue
-        instance, pin = old.driver[net]
-        if instance in database.netlist.cells and pin in database.netlist.pins[instance]:
-            by_value.setdefault(value, database.netlist.pins[instance][pin])
+    for net, value in database.value.items():
+        if balanced(value[0]) and balanced(value[1]) and net in database.driver:
+            by_value.setdefault(value, net)
 
     def boundary_net(instance, pin):
         if instance in database.netlist.cells:
@@ -413,7 +488,7 @@ def main():
                 raise SystemExit("cones.py: %s/%s has no net in the database" % (instance, pin))
             mapped[net] = result
             return result
-        if balanced(value) and value in by_value:
+        if balanced(value[0]) and balanced(value[1]) and value in by_value:
             mapped[net] = by_value[value]
             reused.append(net)
             return mapped[net]

@@ -139,6 +139,19 @@ eco-released-runs: eco-sources
 	if [ $$status = 0 ]; then echo "released runs on the ECO PASS"; else echo "released runs on the ECO FAIL"; exit 1; fi
 
 
+# The patch stage's own check of its netlist must fail on the patched
+# database with one added AND gate made an OR gate.
+.PHONY: check-eco-patch-bad
+check-eco-patch-bad:
+	@mkdir -p $(ECO_CHECKS_DIR)/bad
+	python3 tests/cases/changed_gate_dump.py $(TOP_ECO)/patch/patched.txt $(ECO_CHECKS_DIR)/bad/patched.txt
+	@if python3 flow/zse_top_eco/cones.py --verify $(CELL_LIB_SLOW) $(ECO_DIR)/synth/zse_top.v \
+	    $(ECO_CHECKS_DIR)/bad/patched.txt > $(ECO_CHECKS_DIR)/bad/verify.log 2>&1; then \
+	    cat $(ECO_CHECKS_DIR)/bad/verify.log; echo "the check passed a bad input"; exit 1; fi
+	@head -3 $(ECO_CHECKS_DIR)/bad/verify.log
+	@echo "the check found the changed gate, as it must"
+
+
 # FROZEN TABLE
 # The cells that the patch removes and the registers that it adds are
 # listed in signoff/zse_top_eco.frozen.toml, which eco-frozen writes from

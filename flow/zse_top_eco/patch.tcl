@@ -7,34 +7,38 @@ source [file join [file dirname [info script]] .. eco.tcl]
 # directions of the macros, for the comparison of the two netlists.
 proc plain_name {name} { string map {"\\\[" "\[" "\\\]" "\]"} $name }
 
-set dump_file $output_dir/database.txt
-set dump [open $dump_file w]
-set masters_seen [dict create]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] ni {CORE BLOCK}} continue
-    if {[regexp {__(fill|decap|tapvpwrvgnd)_} [$master getName]]} continue
-    set name [plain_name [$inst getName]]
-    puts $dump "I\t$name\t[$master getName]"
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        puts $dump "C\t$name\t[plain_name [[$iterm getMTerm] getName]]\t[plain_name [$net getName]]"
-    }
-    if {[$master isBlock] && ![dict exists $masters_seen [$master getName]]} {
-        dict set masters_seen [$master getName] 1
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] in {POWER GROUND}} continue
-            puts $dump "M\t[$master getName]\t[plain_name [$mterm getName]]\t[$mterm getIoType]"
+proc write_dump {file_name} {
+    set dump [open $file_name w]
+    set masters_seen [dict create]
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ni {CORE BLOCK}} continue
+        if {[regexp {__(fill|decap|tapvpwrvgnd)_} [$master getName]]} continue
+        set name [plain_name [$inst getName]]
+        puts $dump "I\t$name\t[$master getName]"
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            puts $dump "C\t$name\t[plain_name [[$iterm getMTerm] getName]]\t[plain_name [$net getName]]"
+        }
+        if {[$master isBlock] && ![dict exists $masters_seen [$master getName]]} {
+            dict set masters_seen [$master getName] 1
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] in {POWER GROUND}} continue
+                puts $dump "M\t[$master getName]\t[plain_name [$mterm getName]]\t[$mterm getIoType]"
+            }
         }
     }
+    foreach bterm [$::block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        puts $dump "P\t[plain_name [$bterm getName]]\t[plain_name [$net getName]]\t[$bterm getIoType]"
+    }
+    close $dump
 }
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    puts $dump "P\t[plain_name [$bterm getName]]\t[plain_name [$net getName]]\t[$bterm getIoType]"
-}
-close $dump
+
+set dump_file $output_dir/database.txt
+write_dump $dump_file
 
 # EDITS
 # The comparison writes one command for each edit, which the procedures
@@ -135,33 +139,45 @@ puts [format "patch: %d cells and %d registers added, %d pins rewired" \
 # A net that lost its last load takes its driver with it, back through the
 # cone, as long as the driver is a logic cell. Antenna diodes on such a net
 # go too.
-proc dead_driver {net} {
-    set driver ""
+proc net_is_dead {net} {
+    if {[llength [$net getBTerms]]} { return 0 }
     foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } elseif {![string match *__diode_* [$master getName]]} {
-            return ""
-        }
+        if {[$iterm isOutputSignal]} continue
+        if {![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} { return 0 }
     }
-    if {[llength [$net getBTerms]]} { return "" }
-    return $driver
+    return 1
 }
 
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# A cell with two outputs, such as an adder, goes only when both are dead.
 set removed 0
 set removed_cells {}
 set pending $eco_loose_nets
 while {[llength $pending]} {
     set pending [lassign $pending name]
     set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set driver [dead_driver $net]
+    if {$net eq "NULL" || ![net_is_dead $net]} continue
+    set driver [net_driver $net]
     if {$driver eq ""} continue
     set master [[$driver getMaster] getName]
     if {[[$driver getMaster] isBlock] || [regexp {__(s?df[a-z]|edf|dlx|dlr|s?dlclkp)} $master]} continue
-    foreach iterm [$net getITerms] {
-        if {[string match *__diode_* [[[$iterm getInst] getMaster] getName]]} { odb::dbInst_destroy [$iterm getInst] }
+    set outputs {}
+    set alive 0
+    foreach iterm [$driver getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[net_is_dead [$iterm getNet]]} { lappend outputs [$iterm getNet] } else { set alive 1 }
+    }
+    if {$alive} continue
+    foreach output $outputs {
+        foreach iterm [$output getITerms] {
+            if {[string match *__diode_* [[[$iterm getInst] getMaster] getName]]} { odb::dbInst_destroy [$iterm getInst] }
+        }
     }
     foreach iterm [$driver getITerms] {
         set input [$iterm getNet]
@@ -172,7 +188,7 @@ while {[llength $pending]} {
     puts "eco removed: [$driver getName] $master"
     lappend removed_cells [list [plain_name [$driver getName]] $master]
     odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
+    foreach output $outputs { odb::dbNet_destroy $output }
     incr removed
 }
 puts "patch: $removed dead cells removed"
@@ -345,6 +361,17 @@ foreach inst [$block getInsts] {
     incr kept
 }
 puts "patch: $kept released cells kept as they are"
+
+# CHECK OF THE PATCHED NETLIST
+# The patched database, simulated as the two netlists were, must give the
+# new netlist's value at every root, before anything is routed.
+write_dump $output_dir/patched.txt
+if {[catch {exec python3 [file join [file dirname [info script]] cones.py] --verify $slow_liberty \
+                $::env(CHANGED_NETLIST) $output_dir/patched.txt} message]} {
+    puts $message
+    stage_fail "the patched database does not compute the new netlist's function"
+}
+puts $message
 
 # ROUTING
 set changed [eco_changes]
