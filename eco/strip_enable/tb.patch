@@ -119,17 +119,20 @@ diff -ruN a/tb/zse_tb.sv b/tb/zse_tb.sv
          fail($sformatf("frame %0d took %0d cycles of requests, not %0d", frame_number[current_serial],
                         cycle - frame_start_cycle + 1, GROUPS));
      end
-@@ -662,6 +688,19 @@
+@@ -662,6 +688,22 @@
      frame_tag[current_serial] = int'(tag_model[15:0]);
      frame_first[current_serial] = first_model;
      frame_complete[current_serial] = 1'b0;
-+    // The older frames' last beats must pass the strips, the merger and the framer before such a frame starts
++    // Such a frame starts only once the older frames have left the block, trailers included
 +    if (first_model && strip_enable_model != enable_model && started_total > 0) begin
 +      note($sformatf("frame %0d with new enables %h requested %0d cycles after the last beat of an earlier frame",
 +                     frame_number[current_serial], strip_enable_model, cycle - last_beat_cycle));
 +      if (cycle - last_beat_cycle < HOLD_MIN_GAP)
 +        fail($sformatf("frame %0d with new enables %h requested %0d cycles after a beat of an earlier frame",
 +                       frame_number[current_serial], strip_enable_model, cycle - last_beat_cycle));
++      if (link_queue.size() > 0 || decoder_state != 0)
++        fail($sformatf("frame %0d with new enables %h requested before the trailer of the frame before it",
++                       frame_number[current_serial], strip_enable_model));
 +    end
 +    if (first_model) enable_model = strip_enable_model;
 +    frame_enable[current_serial] = enable_model;
@@ -139,7 +142,7 @@ diff -ruN a/tb/zse_tb.sv b/tb/zse_tb.sv
      first_model = 1'b0;
      started_since_reset++;
      started_total++;
-@@ -689,6 +728,7 @@
+@@ -689,6 +731,7 @@
      started_since_reset = 0;
      trailers_since_reset = 0;
      first_model = 1'b1;
@@ -147,7 +150,7 @@ diff -ruN a/tb/zse_tb.sv b/tb/zse_tb.sv
      link_queue.delete();
      decoder_state = 0;
      link_previous_valid = 1'b0;
-@@ -728,6 +768,7 @@
+@@ -728,6 +771,7 @@
        end
        default: link_ready = 1'b0;
      endcase
@@ -155,7 +158,7 @@ diff -ruN a/tb/zse_tb.sv b/tb/zse_tb.sv
    endtask
  
    // END OF CYCLE: SAMPLES AND LINK CHECKS
-@@ -793,8 +834,26 @@
+@@ -793,8 +837,26 @@
                       PROGRESS_LIMIT, link_queue.size()));
        last_progress_cycle = cycle;
      end
@@ -182,7 +185,7 @@ diff -ruN a/tb/zse_tb.sv b/tb/zse_tb.sv
    // LINK DECODER
    function automatic bit [31:0] crc_word(bit [31:0] crc, bit [63:0] word);
      for (int i = 0; i < 64; i++) crc = (crc >> 1) ^ ((crc[0] ^ word[i]) ? 32'hEDB88320 : 32'h0);
-@@ -817,10 +876,11 @@
+@@ -817,10 +879,11 @@
            fail($sformatf("word %h where a frame header was due", word));
            return;
          end
@@ -195,7 +198,7 @@ diff -ruN a/tb/zse_tb.sv b/tb/zse_tb.sv
          decoder_resolved = 1'b0;
          decoder_serial = -1;
          decoder_crc = crc_word(32'hFFFFFFFF, word);
-@@ -880,10 +940,18 @@
+@@ -880,10 +943,18 @@
      if (header_first != frame_first[decoder_serial])
        fail($sformatf("frame %0d first-frame flag %0d, expected %0d", header_number, header_first,
                       frame_first[decoder_serial]));
@@ -214,7 +217,7 @@ diff -ruN a/tb/zse_tb.sv b/tb/zse_tb.sv
      if (word[63:56] != BURST_MARKER) begin
        fail($sformatf("frame %0d: word %h where a burst header was due", header_number, word));
        return;
-@@ -894,6 +962,9 @@
+@@ -894,6 +965,9 @@
                       header_tag, header_first));
      if (word[55:42] != '0) fail($sformatf("burst header %h has nonzero bits 55:42", word));
      if (strip_done[strip]) fail($sformatf("frame %0d: burst of strip %0d after its last word", header_number, strip));
@@ -224,7 +227,7 @@ diff -ruN a/tb/zse_tb.sv b/tb/zse_tb.sv
      if (word[35] != (strip_bursts[strip] == 0))
        fail($sformatf("frame %0d strip %0d burst %0d: first-burst bit %0d", header_number, strip,
                       strip_bursts[strip], word[35]));
-@@ -914,6 +985,7 @@
+@@ -914,6 +988,7 @@
    endtask
  
    task automatic take_trailer(bit [63:0] word);
@@ -232,7 +235,7 @@ diff -ruN a/tb/zse_tb.sv b/tb/zse_tb.sv
      resolve_frame();
      if (word[63:56] != TRAILER_MARKER) fail($sformatf("trailer %h has no marker", word));
      if (word[55:48] != '0) fail($sformatf("trailer %h has nonzero bits 55:48", word));
-@@ -921,8 +993,10 @@
+@@ -921,8 +996,10 @@
        fail($sformatf("frame %0d trailer word count %0d, counted %0d", header_number, word[47:32], decoder_count));
      if (word[31:0] != ~decoder_crc)
        fail($sformatf("frame %0d trailer CRC %h, computed %h", header_number, word[31:0], ~decoder_crc));
@@ -244,7 +247,7 @@ diff -ruN a/tb/zse_tb.sv b/tb/zse_tb.sv
      if (decoder_serial >= 0 && decoder_serial == turn_serial) begin
        if (frame_bursts < TURN_BURSTS)
          fail($sformatf("frame %0d has %0d bursts, too few for the merger order check", header_number, frame_bursts));
-@@ -1142,6 +1216,7 @@
+@@ -1142,6 +1219,7 @@
        REG_CTRL: ctrl_model = merge_bytes(ctrl_model, data, strobe) & 32'h3;
        REG_TAG: tag_model = merge_bytes(tag_model, data, strobe) & 32'hFFFF;
        REG_SCRATCH: scratch_model = merge_bytes(scratch_model, data, strobe);
@@ -252,7 +255,7 @@ diff -ruN a/tb/zse_tb.sv b/tb/zse_tb.sv
        REG_COMMAND: if (strobe[0] && data[1] && !core_held()) first_model = 1'b1;
        default: ;
      endcase
-@@ -1319,7 +1394,22 @@
+@@ -1319,7 +1397,22 @@
      reg_read(REG_STATUS, status);
      if (!status[STATUS_GATES] && link_valid === 1'b1)
        fail($sformatf("STATUS %h shows closed gates with link_valid high", status));
@@ -276,7 +279,7 @@ diff -ruN a/tb/zse_tb.sv b/tb/zse_tb.sv
    endtask
  
    task automatic check_counters(string what);
-@@ -1492,6 +1582,7 @@
+@@ -1492,6 +1585,7 @@
          hits_current[s][g] = '0;
        end
      end
@@ -284,7 +287,7 @@ diff -ruN a/tb/zse_tb.sv b/tb/zse_tb.sv
      frame_active = 1'b0;
      current_serial = -1;
      next_group = 0;
-@@ -1506,12 +1597,18 @@
+@@ -1506,12 +1600,18 @@
        frame_tag[f] = 0;
        frame_first[f] = 1'b0;
        frame_complete[f] = 1'b0;
@@ -303,7 +306,7 @@ diff -ruN a/tb/zse_tb.sv b/tb/zse_tb.sv
  
      ready_mode = READY_HIGH;
      ready_percent = 100;
-@@ -1531,12 +1628,16 @@
+@@ -1531,12 +1631,16 @@
      last_progress_cycle = 0;
      trailers_total = 0;
      trailers_since_reset = 0;
@@ -320,7 +323,7 @@ diff -ruN a/tb/zse_tb.sv b/tb/zse_tb.sv
      decoder_resolved = 1'b0;
      decoder_serial = -1;
      decoder_crc = '0;
-@@ -2201,7 +2302,7 @@
+@@ -2201,7 +2305,7 @@
      reg_check(REG_TRIG_DROPPED, 32'h0, "commands, TRIG_DROPPED reset value");
      reg_check(REG_SCRATCH, 32'h0, "commands, SCRATCH reset value");
      read_status(status);
@@ -329,7 +332,7 @@ diff -ruN a/tb/zse_tb.sv b/tb/zse_tb.sv
        fail($sformatf("commands: STATUS %h after reset", status));
  
      // Read-only registers ignore writes
-@@ -2231,13 +2332,13 @@
+@@ -2231,13 +2335,13 @@
      reg_check(REG_SCRATCH, 32'h01FF_45FF, "commands, SCRATCH byte strobes");
  
      // Unmapped addresses
@@ -347,7 +350,7 @@ diff -ruN a/tb/zse_tb.sv b/tb/zse_tb.sv
      axi_write(12'h808, 32'hFFFF_FFFF, 4'hF, write_response, done);
      if (!done || write_response !== RESP_SLVERR)
        fail($sformatf("commands: write to 808 answered %b", write_response));
-@@ -2355,6 +2456,417 @@
+@@ -2355,6 +2459,417 @@
      print_rate("moderate_mbps", 1'b1);
    endtask
  
@@ -765,7 +768,7 @@ diff -ruN a/tb/zse_tb.sv b/tb/zse_tb.sv
    // MAIN
    initial begin
      init_bench();
-@@ -2382,6 +2894,10 @@
+@@ -2382,6 +2897,10 @@
        "axi_reset": test_axi_reset();
        "commands": test_commands();
        "moderate": test_moderate();
