@@ -1258,6 +1258,49 @@ sent. In a frame with no enabled strip the framer sends the header built from
 the merger's one word, but not the word itself, and then the trailer with a
 word count of 1.
 
+Verification of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's testbench was written from the interface and this specification
+apart from the RTL change, as a patch on the released bench. Its new runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``strip_off``
+     - Each strip left out alone, fully hit, half hit and empty, and all
+       four left out, with a frame-completion watchdog (ER-1). Every strip
+       left out, ``CONTINUOUS``, ``link_ready`` low for 20,000 cycles: the
+       sequencer stops and every header and trailer follows in order (ER-3)
+   * - ``strip_rate``
+     - Strip 3 fully hit and left out while the others are sparse: the frame
+       period (``FIGURE disabled_frame_cycles``) within 8 cycles of an
+       all-sparse reference (ER-2), ``STRIP_EN`` written without a clear,
+       and a held ``CONTINUOUS`` start
+   * - ``enable_timing``
+     - The register's fields, ``STRIP_EN`` written with the gates closed and
+       then ``CLEAR`` with ``TRIGGER`` (ER-4), a write in mid-frame, and a
+       clear behind a stalled link with the same and with new enables
+   * - ``enable_resets``
+     - Core and AXI resets alone in mid-traffic with masks that leave out
+       every strip at least once, and an access to ``STRIP_EN`` and
+       ``STATUS`` in the first cycle after each reset ends
+
+Every run's decoder checks header bits 36:33 against the enables, that no
+burst of a left-out strip appears, and ``STATUS`` [8:5]. The released runs
+keep what they check, with the four expectations that 1.1 changes.
+``designs/zse_top_eco.json`` holds the four new runs, the two throughput
+runs, the four reset runs, ``commands`` and ``back_to_back``. ``make
+eco-released-runs`` runs every released run on the patched RTL, on the
+reference netlist and on the final netlists in the simulator, and ``make
+signoff`` includes it. Nineteen mutations of the patched RTL, one for each
+new check, were each caught by a bench check; none survived. The sign-off
+mutant check of ``zse_top_eco`` leaves the two survivors of release 1.0,
+5 (frame queue) and 17 (lock-up latch). Both lie in modules that the patch
+does not change, where ``make mutant-proofs`` proves them.
+
 ECO of the released top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1307,16 +1350,17 @@ the skew within 0.03 ns of the released top's.
 The plan estimated about 16 new registers, 64 hit gates and 100 to 200 other
 gates. The RTL change needs 18 registers, two more than planned, for the
 all-disabled frame's header word and the enable registered with the merger's
-pick. It changes the next-state function of 92 register inputs and the 64 hit pins
-of the partitions, and a cone copied from a new synthesis is larger than the
-change itself, since synthesis restructures the whole cone. The patch stage
-counts its copy from the two netlists before any layout: 402 cells, the 64
-hit gates among them, with 68 nets taken from the database. Repair of the
-new nets may add up to one buffer for every three new cells, so the estimate
-is at most 560 cells added. Each cell added or removed touches about two
-nets that no other such cell touches, which bounds the nets routed again at
-1,600. No released cell may move. These three are the goals of
-``zse_top_eco``.
+pick. It changes the next-state function of 94 register inputs and the 64
+hit pins of the partitions, and a cone copied from a new synthesis is larger
+than the change itself, since synthesis restructures the whole cone. The
+patch stage counts its copy from the two netlists before any layout: 450
+cells, the 64 hit gates among them, with 69 nets taken from the database,
+and 330 released gates that the change leaves without loads. Repair of the
+new nets may add up to one buffer for every three new cells, so the
+estimate is at most 624 cells added. Each cell added or removed touches
+about two nets that no other such cell touches, which bounds the nets
+routed again at 1,900. No released cell may move. These three are the goals
+of ``zse_top_eco``.
 
 The ``[frozen]`` table of ``zse_top_eco`` starts from the released top's
 final layout and keeps its pins, outline, placement and clock tree. The

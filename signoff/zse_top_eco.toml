@@ -66,19 +66,19 @@ names = ["s_axi_awprot*", "s_axi_arprot*"]
 reason = "the AXI4-Lite protection inputs are part of the port but not used, as the interface states"
 
 # ECO GOALS
-# No released cell moves. The patch stage copies 402 cells and adds 18
+# No released cell moves. The patch stage copies 450 cells and adds 18
 # registers, and repair of the new nets may add up to one buffer for every
-# three of them, so at most 560 cells are added. Each cell added or removed
-# touches about two nets that no other such cell does, so at most 1,600
-# nets are routed again.
+# three of them, so at most 624 cells are added. Each cell added or removed
+# (330 removed) touches about two nets that no other such cell does, so at
+# most 1,900 nets are routed again.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 560
+max = 624
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1600
+max = 1900

@@ -11,19 +11,22 @@ already computes are taken from the database instead of copied.
 
 Functions are compared by simulating both netlists and the database with
 the same random values on every register output, macro output and input
-port, the scan enables held at 0. A quarter of the values are even odds and
-the rest are biased, so that carries and wide compares switch as well. The database is simulated as it stands,
-since repair may have rebuilt a cone there under the old net names. A net whose
-value is nearly constant over the patterns is never matched, so a rare
-function is always copied. The result is proved by the sign-off equivalence
-check against the changed netlist.
+port but scan_en, which is held at 0. scan_mode takes random values, since
+test mode bypasses the reset synchronisers and the copied cones must keep
+that too. A quarter of the values are even odds and the rest are biased,
+so that carries and wide compares switch as well. The database is
+simulated as it stands, since repair may have rebuilt a cone there under
+the old net names. A net whose value hardly switches in one block of the
+patterns is never matched, so a rare function is always copied, and a
+database net is taken only where it depends on the same registers, macro
+outputs and ports as the new net. The result is
+proved by the sign-off equivalence check against the changed netlist.
 
 usage: cones.py LIBERTY OLD_NETLIST NEW_NETLIST DATABASE_DUMP OUT_TCL OUT_REPORT
        cones.py --verify LIBERTY NEW_NETLIST DATABASE_DUMP
 The second form simulates the patched database's dump against the new
 netlist in the same way, with other values, and fails if any root of both
-differs, the scan
-enables held at 0 and the scan-in pins of the lock-up latches left out.
+differs, the scan-in pins of the lock-up latches left out.
 """
 
 import random
@@ -34,7 +37,7 @@ from collections import defaultdict
 BLOCK = 1 << 16
 PATTERNS = 4 * BLOCK
 MASK = (1 << PATTERNS) - 1
-BIAS_LIMIT = 64
+BIAS_LIMIT = 16
 CELL_PREFIX = "sky130_fd_sc_hd__"
 TIE_MASTER = CELL_PREFIX + "conb_1"
 
@@ -287,6 +290,42 @@ class Design:
                     raise SystemExit("cones.py: %s has an undriven input" % instance)
                 self.value[pins[pin]] = eval(data["code"], {"MASK": MASK}, {"v": inputs}) & MASK
 
+    def support(self, net):
+        """The register outputs, macro outputs and ports that a net's value
+        depends on."""
+        if not hasattr(self, "supports"):
+            self.supports = {}
+        if net in self.supports:
+            return self.supports[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.supports:
+                stack.pop()
+                continue
+            if current in self.netlist.inputs:
+                self.supports[current] = frozenset(["port:" + current])
+                stack.pop()
+                continue
+            if current not in self.driver:
+                self.supports[current] = frozenset()
+                stack.pop()
+                continue
+            instance, pin = self.driver[current]
+            if self.is_boundary_cell(instance):
+                self.supports[current] = frozenset(["%s/%s" % (instance, pin)])
+                stack.pop()
+                continue
+            inputs = [input_net for input_pin, input_net in self.netlist.pins[instance].items()
+                      if self.direction(instance, input_pin) == "input"]
+            missing = [input_net for input_net in inputs if input_net not in self.supports]
+            if missing:
+                stack.extend(missing)
+                continue
+            self.supports[current] = frozenset().union(*[self.supports[input_net] for input_net in inputs])
+            stack.pop()
+        return self.supports[net]
+
     def combinational_order(self):
         pending = {}
         ready = []
@@ -337,8 +376,15 @@ def random_value(generator):
 
 
 def balanced(value):
-    count = bin(value).count("1")
-    return BIAS_LIMIT <= count <= PATTERNS - BIAS_LIMIT
+    """True where the value switches in every block of patterns, at least
+    BIAS_LIMIT times each way. A function that one block hardly ever
+    switches, such as a compare with one address, is not matched."""
+    block_mask = (1 << BLOCK) - 1
+    for index in range(PATTERNS // BLOCK):
+        count = bin((value >> (index * BLOCK)) & block_mask).count("1")
+        if count < BIAS_LIMIT or count > BLOCK - BIAS_LIMIT:
+            return False
+    return True
 
 
 def load_library(liberty_path):
@@ -359,7 +405,7 @@ def verify(liberty_path, new_path, dump_path):
     variables = {}
 
     def values_of(key):
-        if key in ("port:scan_en", "port:scan_mode"):
+        if key == "port:scan_en":
             return 0
         if key not in variables:
             variables[key] = random_value(generator)
@@ -407,7 +453,7 @@ def main():
         variables = {}
 
         def values_of(key):
-            if key in ("port:scan_en", "port:scan_mode"):
+            if key == "port:scan_en":
                 return 0
             if key not in variables:
                 variables[key] = random_value(generator)
@@ -488,7 +534,8 @@ def main():
                 raise SystemExit("cones.py: %s/%s has no net in the database" % (instance, pin))
             mapped[net] = result
             return result
-        if balanced(value[0]) and balanced(value[1]) and value in by_value:
+        if balanced(value[0]) and balanced(value[1]) and value in by_value \
+                and database.support(by_value[value]) == new.support(net):
             mapped[net] = by_value[value]
             reused.append(net)
             return mapped[net]
