@@ -28,6 +28,31 @@ contents in every bench run. The reservation adder then missed by 2.3 ns
 through the lookup of the picked strip's enable, which is now registered
 with the pick (18 registers added in all).
 
+The first patched netlists failed the released runs in the simulator
+(``make eco-released-runs``), although the RTL and the reference netlist
+passed. Three faults of the comparison came out, each found with a
+simulation of the patched database against the reference netlist, which the
+patch stage now runs itself and fails on:
+
+- The sweep removed a full adder whose sum was dead while its carry still
+  had loads (``_09200_`` was left with an undriven input). A cell now goes
+  only when all its outputs are dead.
+- Database nets were looked up by the released netlist's names, but repair
+  had rebuilt cones under those names (``_01063_`` no longer computed what
+  it computed after synthesis). The database is now simulated itself.
+- Even-odds values never switched the high bits of the frame count
+  (``frames_started[13]`` to ``[15]`` differed on 0 of 262,144 patterns),
+  and two sets of values agreed on a net that missed the write of
+  ``STRIP_EN`` (``_01325_``). Three quarters of the values are now biased,
+  a net is reused only if it depends on the same registers, macro outputs
+  and ports, and the patch stage checks the result with a third set.
+
+A fourth fault showed only in ``short_reset``, a one-cycle core reset in
+scan mode: the comparison held ``scan_mode`` at 0, so copied cones reused a
+reset net without the test-mode bypass. ``scan_mode`` now takes random
+values. With these changes every released run passes on the final netlist,
+and the patch copies 450 cells.
+
 Placement of the new cells
 --------------------------
 
@@ -51,9 +76,13 @@ Placement of the new cells
      - 0.499, 0.648
      - not checked
    * - Global placer among locked cells, clock leaf by distance to its buffer,
-       released cells kept
+       released cells kept (faulty netlist, above)
      - +0.108 (sign-off)
      - 0.608 (sign-off extraction)
+     - 0
+   * - Same, corrected netlist (b41ce27)
+     - +0.762 (sign-off)
+     - 0.615 (sign-off extraction)
      - 0
 
 Beside the nearest connected cell, an enable register took a clock leaf
@@ -74,7 +103,8 @@ three rounds; the second round cleared them. A trial that repaired the new
 nets before routing, with the released nets held, left 17 opens for the
 extractor (``RCX-0577``) and was dropped. A trial that aimed the post-route
 setup repair at 0.3 ns overlapped two cells in its third round and was
-dropped too, so the ECO's setup slack stays at +0.108 ns.
+dropped too. With the corrected netlist the sign-off setup slack is
++0.762 ns and hold +0.041 ns without either.
 
 Extraction
 ----------
