@@ -3,7 +3,7 @@
 # role, in ns: the taps of the final top as its clock-tree check measures
 # them. That check fails where a measured tap differs from this table by
 # more than 0.05 ns.
-set tap_arrival {slow 3.00 typical 1.61 fast 1.07}
+set tap_arrival {slow 2.95 typical 1.61 fast 1.07}
 
 # Only the partition's sign-off and timing sessions, which name a corner,
 # take the tap arrival. The layout flow and the timing views count from

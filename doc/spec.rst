@@ -883,7 +883,7 @@ figures count from the block's ``clk`` pin.
    * - Corner
      - Tap arrival
    * - ss_100C_1v60
-     - 3.00 ns
+     - 2.95 ns
    * - tt_025C_1v80
      - 1.61 ns
    * - ff_n40C_1v95
@@ -893,7 +893,9 @@ The tap arrival follows from the top's own trees, since the H-tree is padded
 to the latency of the top's datapath branch (see Matching the branches), so
 it is known only once the top is routed. The table therefore holds the taps
 of the final top as the clock-tree check measures them, and that check fails
-where a measured tap differs from the table by more than 0.05 ns. The plan's
+where a measured tap differs from the table by more than 0.05 ns. The slow
+value was 3.00 ns until the final parasitics were extracted as sign-off
+extracts them, which put the taps at 2.948 ns (r18). The plan's
 estimate was 4.5 ns at ss. The views and the taps are kept apart so that this
 loop closes without a second layout. The partition's layout flow and its
 timing views never take the table: the views count from the partition's
