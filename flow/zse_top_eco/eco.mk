@@ -152,6 +152,18 @@ check-eco-patch-bad:
 	@echo "the check found the changed gate, as it must"
 
 
+# PICTURE
+# The ECO'd top's final layout, drawn as the released top's in make images.
+.PHONY: eco-images
+eco-images: eco-final
+	@mkdir -p doc/images
+	$(KLAYOUT) -zz -rd def_file=$(TOP_ECO)/final/zse_top.def \
+	    -rd sram_lef=$(BUILD)/platform/$(SRAM_MASTER).lef -rd strip_lef=$(STRIP)/views/zse_strip.lef \
+	    -rd image=doc/images/zse_top_eco.png,doc/images/zse_top_eco_large.png -rd width=420,1200 \
+	    -r flow/picture.py > $(TOP_ECO)/final/picture.log 2>&1 \
+	    || { grep -v '^Warning' $(TOP_ECO)/final/picture.log | tail -20; exit 1; }
+
+
 # FROZEN TABLE
 # The cells that the patch removes and the registers that it adds are
 # listed in signoff/zse_top_eco.frozen.toml, which eco-frozen writes from
