@@ -10,7 +10,11 @@ met5 straps of the block. Ports and register behaviour are given in the
 Abidjan-ZSE interface, and the design in the Abidjan-ZSE design
 specification. These notes give what placing the block needs.
 
-Unless a figure names another run, it comes from r15, a run of ``make
+Release 1.1 adds the strip enable of the interface as an ECO of the
+released top. Pins, outline, placement and clock tree of 1.0 stay, the
+partition is the same, and the chip takes the ECO'd top's views in place of
+the released top's (see Release 1.1 below). Figures of the ECO'd top come
+from r18. Unless a figure names another run, it comes from r15, a run of ``make
 signoff`` in a clean checkout of commit 761cf6c with an empty build folder.
 The run rebuilt both levels from the RTL through the ECO stage to GDS and the
 hand-off views. The sign-off command gave SIGNOFF PASS at both levels, the
@@ -526,8 +530,17 @@ SRAMs' met4 rings join met5 by via4.
 
 The static drop limit of 3% per rail is shared as 1.5% at the top and 1.5%
 in each partition, since the drop in a partition adds to the top's drop at
-its pins. The sign-off command computes the drop of each level with ideal
-supplies on that level's own pin shapes, at 1.8 V.
+its pins. The chip can reach the block's met5 straps only at the outline's
+left and right edges, since met5 is the top layer and the block covers it.
+The sign-off command therefore feeds the top at both ends of every met5
+strap, at the 84 points of each net in ``signoff/zse_top.sources.toml``,
+which ``make power-sources`` writes from the final layout and ``make
+check-power-sources`` compares with it. The lowest VDD strap reaches neither
+edge and is fed through the met4 grid. The partition is fed at its met4 pin
+shapes, where the top's via rows join them. Fed only at those via rows, its
+drop came out at 0.0083% (VDD) and 0.0071% (VSS), so the pin shapes stand
+for its feed. Both figures are at 1.8 V with ideal supplies at those
+points.
 
 .. list-table:: Static IR drop
    :header-rows: 1
@@ -544,28 +557,30 @@ supplies on that level's own pin shapes, at 1.8 V.
      - 0.0063% (0.113 mV)
      - logic cells near the left edge, about 262 um up
      - r15
-   * - ``zse_top``
+   * - ``zse_top`` (release 1.1), fed at the straps' ends
      - 1.5%
-     - 0.0644% (1.16 mV)
-     - 0.0644% (1.16 mV)
-     - ``u_link_fifo.u_link_sram0.u_sram`` (VDD), ``u_fb_sram0.u_sram`` (VSS)
-     - r15
+     - 0.360% (6.49 mV)
+     - 0.372% (6.69 mV)
+     - ``u_strip1`` at (860.2, 1961.12) um (VDD), ``u_strip2`` at
+       (1408.52, 1961.12) um (VSS), where the straps are farthest from both
+       edges
+     - r18
    * - Both levels
      - 3%
-     - 0.0718%
-     - 0.0707%
+     - 0.368%
+     - 0.379%
      -
-     - r15
+     - r15, r18
 
-The partition's drop rests on its own workload power of 26.61 mW. The top's
-drop rests on 178.96 mW in all: 26.61 mW for each partition, 17.79 mW for
-the top's own cells and 9.12 mW for each SRAM. The SRAM figure is the
+The partition's drop rests on its own workload power of 26.61 mW. The
+ECO'd top's drop rests on 179.14 mW in all (r18): 26.61 mW for each
+partition, 17.96 mW for the top's own cells and 9.12 mW for each SRAM. The SRAM figure is the
 4.12 mW that the macro's typical Liberty gives for the workload's activity
 plus the 5 mW per SRAM of the specification, so the six SRAMs count
 54.7 mW. Because the SRAM Liberty is typical only, the top's power and drop
-are estimates.
-The figures hold the block's met5 pins at the supply along their whole
-length, so the chip's grid up to those pins is not included.
+are estimates. The chip's grid up to the straps' ends is not included. Release 1.0 (r15)
+held every met5 strap at the supply along its whole length and gave 0.0644%
+on both rails (FR-1 in the design review).
 
 Clock
 -----
@@ -588,17 +603,17 @@ partition and the top is a flop-to-flop path on which hold falls.
      - Limit
      - Run
    * - Insertion delay, ``clk`` pin to any flop, latch or SRAM clock pin
-     - 5.181 ns
-     - 2.835 ns
-     - 1.890 ns
+     - 5.306 ns
+     - 2.941 ns
+     - 1.959 ns
      - 6.0 ns
-     - r15
+     - r18
    * - Skew across the block
-     - 0.454 ns
-     - 0.296 ns
-     - 0.218 ns
+     - 0.615 ns
+     - 0.419 ns
+     - 0.297 ns
      - 0.8 ns
-     - r15
+     - r18
    * - Arrivals at the top's 2,159 sinks
      - 4.727 to 5.181 ns
      - 2.539 to 2.835 ns
@@ -613,23 +628,23 @@ partition and the top is a flop-to-flop path on which hold falls.
      - r15
    * - H-tree tap arrivals, at the cells that each partition's clock pin
        drives
-     - 2.995 to 2.996 ns
-     - 1.612 to 1.613 ns
-     - 1.066 to 1.067 ns
+     - 2.974 ns
+     - 1.623 ns
+     - 1.078 ns
      - within 0.15 ns
-     - r15
+     - r18
    * - Tap arrival in the partition's constraints
-     - 3.00 ns
+     - 2.95 ns
      - 1.61 ns
      - 1.07 ns
      - within 0.05 ns of the taps
-     - r15
+     - r18
    * - Mean arrival at the top's registers
-     - 4.940 ns
-     - 2.729 ns
-     - 1.817 ns
+     - 4.969 ns
+     - 2.746 ns
+     - 1.828 ns
      -
-     - r15
+     - r18
    * - Mean arrival at a partition's registers, with the tap arrival of its
        constraints as source latency
      - 5.045 ns
@@ -651,10 +666,10 @@ partition and the top is a flop-to-flop path on which hold falls.
      - r15
    * - Worst clock slew at a register pin, top
      -
-     - 126.1 ps
+     - 143.0 ps
      -
      - 150 ps
-     - r15
+     - r18
    * - Worst clock slew at a register pin, partition
      -
      - 106.2 ps
@@ -666,8 +681,12 @@ The first five rows come from the clock-tree check, which times both levels
 flat with their extracted wires at each corner. The means, ``s_axi_aclk`` and
 the slews come from the sign-off command, which times the top through the
 partition's Liberty views and the partition with the tap arrival of its
-constraints. The taps stand within 0.005 ns of the partition's table at every
-corner (see Partitions under Port budgets). The slew limit of 150 ps is the
+constraints. The taps stand within 0.025 ns of the partition's table at every
+corner (see Partitions under Port budgets). The ECO moved them by up to
+0.026 ns, where it routed nets again beside the H-tree; the released top's
+taps were 2.948, 1.606 and 1.066 ns (r18). Rows marked r15 are figures of
+the released top in r15, read with the router's own extraction, and were
+not measured again on the ECO'd top. The slew limit of 150 ps is the
 sign-off command's limit for clock pins.
 
 Branches and gates
@@ -1275,6 +1294,27 @@ flow's constraints and extraction, so they differ from the sign-off slacks.
      - 0, 0, 0
      - none
      - r15
+
+Release 1.1
+-----------
+
+The ECO'd top keeps every pin shape, the outline, the placement of every
+released cell and the clock tree of release 1.0, which the sign-off
+command's frozen check confirms for ``zse_top_eco`` (r18). A chip built
+around 1.0 therefore takes 1.1 without a change of floorplan or routing
+to the block. What the chip sees anew:
+
+- the registers and header bits of the interface's Release 1.1 section,
+  with ``ID`` at ``0x5A5E0002``;
+- new timing views, GDS, netlist and parasitics, from ``make eco-views`` in
+  ``build/zse_top_eco/views`` and ``build/zse_top_eco/final``, with the file
+  names of the table below;
+- no new pin, port budget or supply.
+
+The ECO added 18 registers, the 64 hit gates in the matrix input path and
+their cones, 566 cells in all, and removed 330 gates, every one on a cone
+that the change replaced (r18). The hit gates sit between each matrix pin's
+input buffer and the partition, and flat timing of both levels covers them.
 
 Hand-off views
 --------------
