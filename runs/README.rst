@@ -181,3 +181,25 @@ something follows the table, in the file named in the first column.
      - 
      - 0 (kit deck)
      - 264,793 (strip), 123,541 (top)
+   * - `r17 <r17_eco_builds.rst>`_
+     - 79f0aff to b41ce27
+     - zse_top_eco
+     - release 1.1 ECO development builds on the r15 build
+     - -2.34 to +0.762 (sign-off, last)
+     - 0 (last)
+     - +0.041 (last)
+     -
+     - 0 (router's checker)
+     - 125,532 (ECO'd top, last)
+   * - `r18 <r18_release11_signoff.rst>`_
+     - b41ce27, 533f370
+     - all three
+     - make signoff from an empty folder, SIGNOFF PASS for the partition,
+       the released top and the ECO'd top; the released top's clock-tree
+       check failed on the tap table, which 533f370 corrected
+     - +1.369 (strip), +0.767 (top), +0.762 (ECO'd top); flat +0.762
+     - 0
+     - +0.065 (strip), +0.054 (top), +0.041 (ECO'd top); flat +0.041
+     - 1 (strip), 66 (top), global route
+     - 0 (kit deck)
+     - 264,793 (strip), 123,541 (top), 125,532 (ECO'd top)

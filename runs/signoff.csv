@@ -28,3 +28,19 @@ zse_top,setup_slack_ns,0.767017
 zse_top,synth_cells,6419
 zse_top,timed_endpoints,11762
 zse_top,wire_length_um,1.13196e+06
+zse_top_eco,bench_disabled_frame_cycles,1024
+zse_top_eco,bench_link_mbps,4790
+zse_top_eco,bench_moderate_mbps,4770
+zse_top_eco,cell_area_um2,125532
+zse_top_eco,core_area_um2,5.21492e+06
+zse_top_eco,die_area_um2,5.35921e+06
+zse_top_eco,excepted_endpoints,38
+zse_top_eco,exceptions,8
+zse_top_eco,hold_slack_ns,0.040614
+zse_top_eco,max_delays_ns,5
+zse_top_eco,period_ns,13.333
+zse_top_eco,power_mw,179.136
+zse_top_eco,setup_slack_ns,0.761858
+zse_top_eco,synth_cells,6528
+zse_top_eco,timed_endpoints,11834
+zse_top_eco,wire_length_um,1.20984e+06
