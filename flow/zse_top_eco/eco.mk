@@ -171,9 +171,17 @@ eco-images: eco-final
 ECO_FROZEN := signoff/zse_top_eco.frozen.toml
 ECO_FROZEN_START := build/zse_top/final/zse_top.def
 
-.PHONY: eco-frozen check-eco-frozen
+.PHONY: eco-frozen check-eco-frozen check-eco-frozen-bad
 eco-frozen:
 	python3 flow/zse_top_eco/frozen.py $(TOP_ECO)/patch/frozen.txt $(ECO_FROZEN_START) > $(ECO_FROZEN)
+
+# The table must differ from a patch list that lacks one removed gate.
+check-eco-frozen-bad:
+	@mkdir -p $(ECO_CHECKS_DIR)/bad
+	@tail -n +2 $(TOP_ECO)/patch/frozen.txt > $(ECO_CHECKS_DIR)/bad/frozen.txt
+	@python3 flow/zse_top_eco/frozen.py $(ECO_CHECKS_DIR)/bad/frozen.txt $(ECO_FROZEN_START) > $(ECO_CHECKS_DIR)/bad/frozen.toml
+	@if cmp -s $(ECO_FROZEN) $(ECO_CHECKS_DIR)/bad/frozen.toml; then echo "the check passed a bad input"; exit 1; fi
+	@echo "the frozen table differs from a list without $$(head -1 $(TOP_ECO)/patch/frozen.txt | cut -d' ' -f2), as it must"
 
 check-eco-frozen:
 	@mkdir -p $(ECO_CHECKS_DIR)
