@@ -354,7 +354,7 @@ diff -ruN a/tb/zse_tb.sv b/tb/zse_tb.sv
      print_rate("moderate_mbps", 1'b1);
    endtask
  
-+  // STRIP ENABLE HELPERS
++  // STRIP ENABLE TASKS
 +  task automatic set_enables(bit [3:0] enables);
 +    reg_write(REG_STRIP_EN, 32'(enables));
 +    reg_write(REG_COMMAND, COMMAND_CLEAR);
