@@ -1317,30 +1317,40 @@ No tool computes a functional patch, so the patch stage
 the new synthesized netlists itself. A root is an input pin of a register,
 latch, clock gate, SRAM or partition, or an output port, and its cone is the
 logic in front of it up to registers, macros, ports and constants, whose
-names match in both netlists. Both netlists are simulated with the same
-262,144 random values on every register output, macro output and input
-port, and a root whose value differs has a changed function. Its cone is
-copied from the new netlist into the released final database. A net of the
-copy that computes what a net of the database already computes is taken
-from the database instead, unless its value is nearly constant over the
-patterns, so that a rare function is always copied. The old cone's gates
-that drive nothing any more are removed back to the registers, and repair
-and hold buffers on them go too.
+names match in both netlists. Both netlists and the released database are
+simulated with the same values on every register output, macro output and
+input port, ``scan_en`` held at 0 and ``scan_mode`` free, in two independent
+sets of 262,144 patterns. A quarter of the values are even odds and the rest
+are biased towards 0 or 1, so that carries and wide compares switch too. A
+root whose value differs in either set has a changed function, and its cone
+is copied from the new netlist into the released final database. A net of
+the copy is taken from the database instead where a database net has the
+same values in both sets, switches in every block of patterns and depends on
+the same registers, macro outputs and ports, so that a rare function is
+always copied. The old cone's gates that drive nothing any more are removed
+back to the registers, with the repair and hold buffers on them, and a cell
+with two outputs goes only when both are dead. Before routing, the stage
+simulates the patched database against the new netlist with a third set and
+fails if any root differs. The sign-off command's equivalence check then
+proves the final netlist against the new one.
 
-New registers are made as the scan twins of their cells, take the clock
-leaf of the nearest register on their own branch (``STRIP_EN`` on
-``clk_axi``, ``frame_enable`` on the always-on branch, the merger's and
-framer's copies on the datapath branch), and are stitched by location into
-the chains. Each goes after the nearest flop of a chain that is shortest so
-far, so that the eight chain lengths stay within one flop, and the
-stitching report is written again with them. Decap and fill are taken out,
-the global placer places only the new cells among the locked cells of the
-released layout, and the detailed placer legalises them. The nets whose pins
-changed or moved are routed again incrementally, and decap and fill return
-around them. The released post-route ECO stage then repairs against the
-extracted wires in up to three rounds, since a new route can be longer than
-the repair assumed, and the released final stages write the parasitics,
-netlist, GDS and views of the changed top.
+New registers are made as the scan twins of their cells and are stitched by
+location into the chains. Each goes after the nearest flop of a chain that
+is shortest so far, so that the eight chain lengths stay within one flop,
+and the stitching report is written again with them. Decap and fill are
+taken out, and the global placer places only the new cells among the locked
+cells of the released layout. Each new register then takes a clock leaf of
+its own branch (``STRIP_EN`` on ``clk_axi``, ``frame_enable`` on the
+always-on branch, the merger's and framer's copies on the datapath branch),
+the one whose buffer is nearest, counting 3 um for each sink that the leaf
+already drives, and moves beside that buffer. The detailed placer legalises
+the new cells, the nets whose pins changed or moved are routed again
+incrementally, and decap and fill return around them. The released cells
+are then marked ``dont_touch``, so that the released post-route ECO stage
+repairs the new cells and buffers nets but resizes or moves no released
+cell. That stage repairs against the extracted wires in up to three rounds,
+since a new route can be longer than the repair assumed, and the released
+final stages write the parasitics, netlist, GDS and views of the changed top.
 
 Trials that placed each new cell beside the nearest cell that it connects
 to spread the copied cones over the block. One of the enable registers took a
