@@ -1015,7 +1015,10 @@ top's grid at the partition's pins. Each SRAM counts as 5 mW, all six in the
 top's share.
 
 The met5 straps run horizontally over the whole block and join the
-partitions' met4 pins and the SRAMs' met4 rails. The idle target compares
+partitions' met4 pins and the SRAMs' met4 rails. Met5 is the top layer and
+the block covers it, so the chip can feed those straps only at the
+outline's left and right edges, and the top's drop is signed off with the
+supply at both ends of each strap alone (0.360% and 0.372%, r18). The idle target compares
 standard-cell power with the clock running and no exposure against the
 sustained workload. With both datapath gates closed only the root, the
 always-on branch and the AXI branch toggle, and the ``idle`` bench run gives
