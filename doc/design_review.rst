@@ -304,7 +304,7 @@ run marked open has not been made yet.
      - Bench run ``strip_off``: each strip left out alone, fully hit, half
        hit and empty, and all four, with a frame-completion watchdog; the
        decoder holds the header enables, word count, CRC and the enabled
-       strips
+       strips (r19)
    * - ER-2
      - high
      - The sequencer serves all four strips together, so a disabled strip
@@ -316,7 +316,7 @@ run marked open has not been made yet.
        empty frames. It rejoins only at a first frame.
      - Bench run ``strip_rate``: 1,024 cycles a frame with strip 3 fully
        hit and left out, against 1,024.2 all sparse; flat timing of the
-       ECO'd top at ss and ff on the matrix inputs
+       ECO'd top at ss and ff on the matrix inputs (r19)
    * - ER-3
      - medium
      - With every strip disabled, ``CONTINUOUS`` set and ``link_ready``
@@ -330,7 +330,7 @@ run marked open has not been made yet.
      - Bench run ``strip_off``: every strip left out, ``CONTINUOUS``,
        ``link_ready`` low for 20,000 cycles, 15 frames started, then every
        header and trailer counted in order; the link FIFO's trailer queue
-       assertion
+       assertion (r19)
    * - ER-4
      - high
      - Sampled on the gated datapath branch, the enables miss a frame
@@ -342,7 +342,7 @@ run marked open has not been made yet.
        at ``frame_start``.
      - Bench run ``enable_timing``: gates closed, ``STRIP_EN`` at 0x7, then
        ``CLEAR`` with ``TRIGGER``; header bits 36:33 and ``STATUS`` [8:5]
-       read 0x7
+       read 0x7 (r19)
    * - ER-5
      - medium
      - Sixteen new flops in one chain make its length 283 or 284 against
@@ -353,7 +353,7 @@ run marked open has not been made yet.
        so far, so all eight chains grow, and the patch stage writes the
        stitching report again.
      - The floorplan and scan check and the scan shift simulation on the
-       ECO'd top
+       ECO'd top (r19: chains of 2,921 to 2,926 flops)
    * - FR-1
      - medium
      - Release 1.0 signed off the top's static drop with every met5 strap
@@ -366,7 +366,7 @@ run marked open has not been made yet.
        its feed: fed only at the via rows that the top places on them, its
        drop rose from 0.0074% to 0.0083% (VDD) and 0.0063% to 0.0071% (VSS).
      - ``make check-power-sources`` and the sign-off drop check of both
-       tops
+       tops (r19: 0.372% at worst on each)
    * - FR-2
      - medium
      - The top's ECO stage read its worst setup at +0.396 ns where sign-off
@@ -376,7 +376,9 @@ run marked open has not been made yet.
      - The ECO stage and the final views extract as sign-off does, and the
        framer path now reads within 2 ps of sign-off. The different worst
        path of the stage is stated in the specification.
-     - ECO stage of both tops against sign-off
+     - ECO stage of both tops against sign-off (r19: the stage read +0.308
+       ns on the released top and +0.302 ns on the ECO'd top, sign-off
+       +0.767 and +0.762 ns)
    * - FR-3
      - low
      - The top's setup fell from +1.066 ns (r12) to +0.767 ns (r15), the

@@ -14,7 +14,9 @@ Release 1.1 adds the strip enable of the interface as an ECO of the
 released top. Pins, outline, placement and clock tree of 1.0 stay, the
 partition is the same, and the chip takes the ECO'd top's views in place of
 the released top's (see Release 1.1 below). Figures of the ECO'd top come
-from r18. Unless a figure names another run, it comes from r15, a run of ``make
+from r19, a run of ``make signoff`` in a clean checkout of commit feb531d
+(release 1.1) with an empty build folder, which gave the same figures as
+r18 before it. Unless a figure names another run, it comes from r15, a run of ``make
 signoff`` in a clean checkout of commit 761cf6c with an empty build folder.
 The run rebuilt both levels from the RTL through the ECO stage to GDS and the
 hand-off views. The sign-off command gave SIGNOFF PASS at both levels, the
@@ -564,16 +566,16 @@ points.
      - ``u_strip1`` at (860.2, 1961.12) um (VDD), ``u_strip2`` at
        (1408.52, 1961.12) um (VSS), where the straps are farthest from both
        edges
-     - r18
+     - r19
    * - Both levels
      - 3%
      - 0.368%
      - 0.379%
      -
-     - r15, r18
+     - r15, r19
 
 The partition's drop rests on its own workload power of 26.61 mW. The
-ECO'd top's drop rests on 179.14 mW in all (r18): 26.61 mW for each
+ECO'd top's drop rests on 179.14 mW in all (r19): 26.61 mW for each
 partition, 17.96 mW for the top's own cells and 9.12 mW for each SRAM. The SRAM figure is the
 4.12 mW that the macro's typical Liberty gives for the workload's activity
 plus the 5 mW per SRAM of the specification, so the six SRAMs count
@@ -607,13 +609,13 @@ partition and the top is a flop-to-flop path on which hold falls.
      - 2.941 ns
      - 1.959 ns
      - 6.0 ns
-     - r18
+     - r19
    * - Skew across the block
      - 0.615 ns
      - 0.419 ns
      - 0.297 ns
      - 0.8 ns
-     - r18
+     - r19
    * - Arrivals at the top's 2,159 sinks
      - 4.727 to 5.181 ns
      - 2.539 to 2.835 ns
@@ -632,19 +634,19 @@ partition and the top is a flop-to-flop path on which hold falls.
      - 1.623 ns
      - 1.078 ns
      - within 0.15 ns
-     - r18
+     - r19
    * - Tap arrival in the partition's constraints
      - 2.95 ns
      - 1.61 ns
      - 1.07 ns
      - within 0.05 ns of the taps
-     - r18
+     - r19
    * - Mean arrival at the top's registers
      - 4.969 ns
      - 2.746 ns
      - 1.828 ns
      -
-     - r18
+     - r19
    * - Mean arrival at a partition's registers, with the tap arrival of its
        constraints as source latency
      - 5.045 ns
@@ -669,7 +671,7 @@ partition and the top is a flop-to-flop path on which hold falls.
      - 143.0 ps
      -
      - 150 ps
-     - r18
+     - r19
    * - Worst clock slew at a register pin, partition
      -
      - 106.2 ps
@@ -684,7 +686,7 @@ partition's Liberty views and the partition with the tap arrival of its
 constraints. The taps stand within 0.025 ns of the partition's table at every
 corner (see Partitions under Port budgets). The ECO moved them by up to
 0.026 ns, where it routed nets again beside the H-tree; the released top's
-taps were 2.948, 1.606 and 1.066 ns (r18). Rows marked r15 are figures of
+taps were 2.948, 1.606 and 1.066 ns (r19). Rows marked r15 are figures of
 the released top in r15, read with the router's own extraction, and were
 not measured again on the ECO'd top. The slew limit of 150 ps is the
 sign-off command's limit for clock pins.
@@ -1300,7 +1302,7 @@ Release 1.1
 
 The ECO'd top keeps every pin shape, the outline, the placement of every
 released cell and the clock tree of release 1.0, which the sign-off
-command's frozen check confirms for ``zse_top_eco`` (r18). A chip built
+command's frozen check confirms for ``zse_top_eco`` (r19). A chip built
 around 1.0 therefore takes 1.1 without a change of floorplan or routing
 to the block. What the chip sees anew:
 
@@ -1313,7 +1315,7 @@ to the block. What the chip sees anew:
 
 The ECO added 18 registers, the 64 hit gates in the matrix input path and
 their cones, 566 cells in all, and removed 330 gates, every one on a cone
-that the change replaced (r18). The hit gates sit between each matrix pin's
+that the change replaced (r19). The hit gates sit between each matrix pin's
 input buffer and the partition, and flat timing of both levels covers them.
 
 Hand-off views

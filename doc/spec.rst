@@ -895,7 +895,7 @@ it is known only once the top is routed. The table therefore holds the taps
 of the final top as the clock-tree check measures them, and that check fails
 where a measured tap differs from the table by more than 0.05 ns. The slow
 value was 3.00 ns until the final parasitics were extracted as sign-off
-extracts them, which put the taps at 2.948 ns (r18). The plan's
+extracts them, which put the taps at 2.948 ns (r18, r19). The plan's
 estimate was 4.5 ns at ss. The views and the taps are kept apart so that this
 loop closes without a second layout. The partition's layout flow and its
 timing views never take the table: the views count from the partition's
@@ -1018,7 +1018,7 @@ The met5 straps run horizontally over the whole block and join the
 partitions' met4 pins and the SRAMs' met4 rails. Met5 is the top layer and
 the block covers it, so the chip can feed those straps only at the
 outline's left and right edges, and the top's drop is signed off with the
-supply at both ends of each strap alone (0.360% and 0.372%, r18). The idle target compares
+supply at both ends of each strap alone (0.360% and 0.372%, r19). The idle target compares
 standard-cell power with the clock running and no exposure against the
 sustained workload. With both datapath gates closed only the root, the
 always-on branch and the AXI branch toggle, and the ``idle`` bench run gives

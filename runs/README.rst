@@ -203,3 +203,16 @@ something follows the table, in the file named in the first column.
      - 1 (strip), 66 (top), global route
      - 0 (kit deck)
      - 264,793 (strip), 123,541 (top), 125,532 (ECO'd top)
+   * - `r19 <r19_release11_clean.rst>`_
+     - feb531d
+     - all three
+     - make signoff from an empty folder, exit 0 in 54 minutes: SIGNOFF
+       PASS for the partition, the released top and the ECO'd top, every
+       own check passing on both tops; release bars PASS for all three
+       (release 1.1)
+     - +1.369 (strip), +0.767 (top), +0.762 (ECO'd top); flat +0.762
+     - 0
+     - +0.065 (strip), +0.054 (top), +0.041 (ECO'd top); flat +0.041
+     - 1 (strip), 66 (top), global route
+     - 0 (kit deck)
+     - 264,793 (strip), 123,541 (top), 125,532 (ECO'd top)
