@@ -264,3 +264,4 @@ include flow/zse_top/backend.mk
 include flow/zse_top/views.mk
 include flow/zse_top_eco/eco.mk
 include flow/zse_top_compact/backend.mk
+include flow/zse_top_compact/checks.mk

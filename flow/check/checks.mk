@@ -217,8 +217,12 @@ check-hold-area-bad: $(CHECK_BAD_DIR)/zse_strip.hold_cells.def
 	@$(call check_expect_fail,$(call check_hold_session,zse_strip,$<,$(CHECK_BAD_DIR)/hold_area.log),$(CHECK_BAD_DIR)/hold_area.log,3000 more hold buffers)
 
 # FLOORPLAN FIGURES
+# CHECK_COMPACT=1 judges the top as the compact one, with two rows of
+# SRAMs, in this check and in the floorplan and scan check below.
+CHECK_COMPACT ?= 0
+
 define check_floorplan_session
-env THREADS=$(CHECK_THREADS) BUILD=$(BUILD) DESIGN=$(1) DEF=$(2) STRIP_LEF=$(CHECK_STRIP_LEF) \
+env THREADS=$(CHECK_THREADS) BUILD=$(BUILD) DESIGN=$(1) DEF=$(2) STRIP_LEF=$(CHECK_STRIP_LEF) COMPACT=$(CHECK_COMPACT) \
     $(CHECK_LAYOUT_READER) flow/check/floorplan_figures.tcl > $(3) 2>&1
 endef
 
@@ -344,7 +348,7 @@ check-four-state-bad: $(CHECK_BAD_DIR)/rtl/zse_link_fifo.v
 CHECK_TOP_FLOORPLAN_DEF ?= $(BUILD)/zse_top/floorplan/zse_top.def
 
 define check_top_targets
-env DESIGN=zse_top BUILD=$(BUILD) DEF=$(1) FLOORPLAN_DEF=$(CHECK_TOP_FLOORPLAN_DEF) \
+env DESIGN=zse_top BUILD=$(BUILD) DEF=$(1) FLOORPLAN_DEF=$(CHECK_TOP_FLOORPLAN_DEF) COMPACT=$(CHECK_COMPACT) \
     $(CHECK_LAYOUT_READER) flow/check/floorplan_check.tcl > $(2) 2>&1
 endef
 

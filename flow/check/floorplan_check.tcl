@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. settings.tcl]
 
 set design $::env(DESIGN)
+set compact [expr {[info exists ::env(COMPACT)] && $::env(COMPACT) eq "1"}]
 foreach file [list $::env(DEF) $::env(FLOORPLAN_DEF)] {
     if {![file exists $file]} { puts "ERROR: $file not found"; exit 1 }
 }
@@ -210,6 +211,98 @@ proc check_keepouts {} {
     figure "rows inside a macro halo" $intrusions "" "none allowed" [expr {$intrusions == 0}]
 }
 
+# SRAM ROWS OF THE COMPACT TOP
+proc by_x {insts} {
+    lmap entry [lsort -integer -index 0 [lmap inst $insts { list [[$inst getBBox] xMin] $inst }]] { lindex $entry 1 }
+}
+
+# The partition whose read-data pins an SRAM's read data reaches through
+# a few cells, or none for a link SRAM. Buffers and inverters, which repair
+# adds on the long paths, do not count, and scan inputs are not followed.
+proc served_partition {sram} {
+    set queue {}
+    foreach iterm [$sram getITerms] {
+        if {[string match dout1* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} { lappend queue [list [$iterm getNet] 0] }
+    }
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net depth
+        if {[dict exists $seen $net] && [dict get $seen $net] <= $depth} continue
+        dict set seen $net $depth
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                if {[string match fb_rd_data* [[$iterm getMTerm] getName]]} { return $inst }
+                continue
+            }
+            set next [expr {[regexp {__(buf|clkbuf|inv|clkinv)_} [$master getName]] ? $depth : $depth + 1}]
+            if {$next > 3} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [list [$output getNet] $next] }
+            }
+        }
+    }
+    return ""
+}
+
+# Gaps of a row of SRAMs from the left core edge to the right one, each
+# with the width that it needs: the halo and a clkinv_16 for every SRAM
+# side that faces it.
+proc row_gaps {row} {
+    set driver [[[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16] getWidth]
+    set x [$::core xMin]
+    set need 0
+    set gaps {}
+    foreach sram $row {
+        set box [$sram getBBox]
+        set halo [$sram getHalo]
+        set need [expr {$need + $driver + ($halo eq "NULL" ? 0 : [$halo xMin])}]
+        lappend gaps [list $x [$box xMin] $need]
+        set x [$box xMax]
+        set need [expr {$driver + ($halo eq "NULL" ? 0 : [$halo xMax])}]
+    }
+    lappend gaps [list $x [$::core xMax] $need]
+}
+
+# Signal pins on the left and right edges of an SRAM
+proc side_pins {sram} {
+    set box [$sram getBBox]
+    set pins {}
+    foreach iterm [$sram getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        if {[$pin xMin] <= [$box xMin] || [$pin xMax] >= [$box xMax]} { lappend pins $iterm }
+    }
+    return $pins
+}
+
+# Whether the union of boxes covers the target box
+proc covered {target boxes} {
+    lassign $target x1 y1 x2 y2
+    set xs [list $x1 $x2]
+    foreach box $boxes {
+        foreach x [list [lindex $box 0] [lindex $box 2]] { if {$x > $x1 && $x < $x2} { lappend xs $x } }
+    }
+    set xs [lsort -integer -unique $xs]
+    foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+        set spans {}
+        foreach box $boxes {
+            lassign $box a b c d
+            if {$a <= $left && $c >= $right && $d > $y1 && $b < $y2} { lappend spans [list $b $d] }
+        }
+        set reach $y1
+        foreach span [lsort -integer -index 0 $spans] {
+            if {[lindex $span 0] > $reach} break
+            set reach [expr {max($reach, [lindex $span 1])}]
+        }
+        if {$reach < $y2} { return 0 }
+    }
+    return 1
+}
+
 if {$design eq "zse_strip"} {
     set utilization [expr {100.0 * $cell_area / $core_area}]
     figure "utilization at the floorplan" [format %.2f $utilization] "%" "50 +- 0.5" [expr {abs($utilization - 50.0) <= 0.5}]
@@ -282,32 +375,135 @@ if {$design eq "zse_strip"} {
         incr index
     }
 
-    # SRAMs: stacks at the left and right edges below the partitions, link
-    # SRAMs at the bottom centre, with the orientations of the plan.
-    set die_centre [expr {[micron [$die dx]] / 2}]
-    set rows {}
-    foreach sram $srams { dict lappend rows [lindex [macro_box $sram] 1] $sram }
-    set heights [lsort -real -decreasing [dict keys $rows]]
-    figure "SRAM rows" [llength $heights] "" "3" [expr {[llength $heights] == 3}]
-    foreach height $heights orient {R0 MX MX} role {"upper frame-buffer" "lower frame-buffer" "link"} {
-        if {$height eq ""} continue
-        foreach sram [dict get $rows $height] {
-            lassign [macro_box $sram] x1 y1 x2 y2
-            set side [expr {($x1 + $x2) / 2 < $die_centre ? "left" : "right"}]
-            figure "$role SRAM at $side" [$sram getOrient] "" $orient [expr {[$sram getOrient] eq $orient}]
+    if {$compact} {
+        set rows {}
+        foreach sram $srams { dict lappend rows [lindex [macro_box $sram] 1] $sram }
+        set heights [lsort -real -decreasing [dict keys $rows]]
+        set sizes [lmap height $heights { llength [dict get $rows $height] }]
+        figure "SRAM rows" [join $sizes " + "] "" "3 + 3" [expr {$sizes eq {3 3}}]
+        if {$sizes eq {3 3}} {
+            set upper [by_x [dict get $rows [lindex $heights 0]]]
+            set lower [by_x [dict get $rows [lindex $heights 1]]]
+
+            # The upper row holds three frame buffers, the lower one the
+            # fourth at one end and the link SRAMs beside it. Frame buffers
+            # turn their read ports (top edge at R0) up to the partitions,
+            # link SRAMs down to the link pins.
+            set lower_frame [expr {[served_partition [lindex $lower 0]] ne "" ? 0 : 2}]
+            foreach row [list $upper $lower] row_name {upper lower} {
+                foreach sram $row position {left middle right} index {0 1 2} {
+                    set expected [expr {$row_name eq "upper" || $index == $lower_frame ? "frame-buffer" : "link"}]
+                    set orients [dict get {frame-buffer {R0 MY} link {MX R180}} $expected]
+                    set role [expr {[served_partition $sram] eq "" ? "link" : "frame-buffer"}]
+                    figure "$row_name SRAM at $position" "$role [$sram getOrient]" "" "$expected, [join $orients " or "]" \
+                        [expr {$role eq $expected && [$sram getOrient] in $orients}]
+                }
+            }
+
+            # Each frame buffer under the partition that it serves
+            set served {}
+            foreach sram $srams {
+                set partition [served_partition $sram]
+                if {$partition ne ""} { lappend served [list [$partition getName] $sram $partition] }
+            }
+            foreach entry [lsort -dictionary -index 0 $served] {
+                lassign $entry name sram partition
+                lassign [macro_box $sram] x1 y1 x2 y2
+                lassign [macro_box $partition] u1 v1 u2 v2
+                set overlap [expr {min($x2, $u2) - max($x1, $u1)}]
+                figure "frame-buffer SRAM under $name" [format %.1f $overlap] "um" "above 0" [expr {$overlap > 0}]
+            }
+            set highest [lindex [macro_box [lindex $upper 0]] 3]
+            set partition_bottom [lindex [macro_box [$block findInst [lindex $partitions 0]]] 1]
+            figure "upper SRAMs below the partitions" [format %.1f [expr {$partition_bottom - $highest}]] "um" "above 0" \
+                [expr {$partition_bottom > $highest}]
+
+            # Gaps: wide enough for the pin drivers, and the gaps of the
+            # lower row straight under those of the upper one, within one site.
+            set site [[lindex [$block getRows] 0] getSite]
+            set gaps {}
+            foreach row [list $upper $lower] row_name {upper lower} {
+                dict set gaps $row_name [row_gaps $row]
+                foreach gap [dict get $gaps $row_name] index {0 1 2 3} {
+                    lassign $gap x1 x2 need
+                    figure "$row_name row gap $index" [format %.2f [micron [expr {$x2 - $x1}]]] "um" \
+                        [format "at least %.2f" [micron $need]] [expr {$x2 - $x1 >= $need}]
+                }
+            }
+            foreach above [dict get $gaps upper] below [dict get $gaps lower] index {0 1 2 3} {
+                set offset [expr {max(abs([lindex $above 0] - [lindex $below 0]), abs([lindex $above 1] - [lindex $below 1]))}]
+                figure "gap $index offset between the rows" [format %.2f [micron $offset]] "um" \
+                    [format "at most %.2f" [micron [$site getWidth]]] [expr {$offset <= [$site getWidth]}]
+            }
+
+            # Rows of sites beside every side pin, for its driver
+            set row_boxes [lmap row [$block getRows] { set box [$row getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+            set farthest 0.0
+            set pins 0
+            foreach sram $srams {
+                foreach iterm [side_pins $sram] {
+                    set pin [$iterm getBBox]
+                    set x [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
+                    set y [expr {([$pin yMin] + [$pin yMax]) / 2.0}]
+                    set nearest inf
+                    foreach box $row_boxes {
+                        lassign $box x1 y1 x2 y2
+                        set nearest [expr {min($nearest, hypot(max(0, max($x1 - $x, $x - $x2)), max(0, max($y1 - $y, $y - $y2))))}]
+                    }
+                    set farthest [expr {max($farthest, $nearest / $dbu)}]
+                    incr pins
+                }
+            }
+            figure "farthest row from an SRAM side pin" [format %.1f $farthest] "um" "at most 10, $pins pins" \
+                [expr {$pins > 0 && $farthest <= 10.0}]
+
+            # Soft blockages over every gap, reaching 10 um past both of its
+            # ends into the channels, where the routes through the gap fan out.
+            set mouth [expr {round(10.0 * $dbu)}]
+            set soft {}
+            foreach blockage [$block getBlockages] {
+                if {![$blockage isSoft]} continue
+                set box [$blockage getBBox]
+                lappend soft [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+            set open 0
+            foreach row [list $upper $lower] row_name {upper lower} {
+                set box [[lindex $row 0] getBBox]
+                foreach gap [dict get $gaps $row_name] {
+                    lassign $gap x1 x2
+                    if {![covered [list $x1 [expr {[$box yMin] - $mouth}] $x2 [expr {[$box yMax] + $mouth}]] $soft]} { incr open }
+                }
+            }
+            figure "SRAM gaps and mouths off the soft blockages" $open "of" "8, none allowed" [expr {$open == 0}]
         }
-    }
-    if {[llength $heights] == 3} {
-        foreach sram [dict get $rows [lindex $heights 2]] {
-            lassign [macro_box $sram] x1 y1 x2 y2
-            set centre [expr {($x1 + $x2) / 2}]
-            figure "link SRAM from the centre" [format %.1f [expr {abs($centre - $die_centre)}]] "um" \
-                "within one SRAM width" [expr {abs($centre - $die_centre) <= $x2 - $x1}]
+    } else {
+        # SRAMs: stacks at the left and right edges below the partitions, link
+        # SRAMs at the bottom centre, with the orientations of the plan.
+        set die_centre [expr {[micron [$die dx]] / 2}]
+        set rows {}
+        foreach sram $srams { dict lappend rows [lindex [macro_box $sram] 1] $sram }
+        set heights [lsort -real -decreasing [dict keys $rows]]
+        figure "SRAM rows" [llength $heights] "" "3" [expr {[llength $heights] == 3}]
+        foreach height $heights orient {R0 MX MX} role {"upper frame-buffer" "lower frame-buffer" "link"} {
+            if {$height eq ""} continue
+            foreach sram [dict get $rows $height] {
+                lassign [macro_box $sram] x1 y1 x2 y2
+                set side [expr {($x1 + $x2) / 2 < $die_centre ? "left" : "right"}]
+                figure "$role SRAM at $side" [$sram getOrient] "" $orient [expr {[$sram getOrient] eq $orient}]
+            }
         }
-        set lowest [lindex [macro_box [lindex [dict get $rows [lindex $heights 0]] 0]] 3]
-        set partition_bottom [lindex [macro_box [$block findInst [lindex $partitions 0]]] 1]
-        figure "upper SRAMs below the partitions" [format %.1f [expr {$partition_bottom - $lowest}]] "um" "above 0" \
-            [expr {$partition_bottom > $lowest}]
+        if {[llength $heights] == 3} {
+            foreach sram [dict get $rows [lindex $heights 2]] {
+                lassign [macro_box $sram] x1 y1 x2 y2
+                set centre [expr {($x1 + $x2) / 2}]
+                figure "link SRAM from the centre" [format %.1f [expr {abs($centre - $die_centre)}]] "um" \
+                    "within one SRAM width" [expr {abs($centre - $die_centre) <= $x2 - $x1}]
+            }
+            set lowest [lindex [macro_box [lindex [dict get $rows [lindex $heights 0]] 0]] 3]
+            set partition_bottom [lindex [macro_box [$block findInst [lindex $partitions 0]]] 1]
+            figure "upper SRAMs below the partitions" [format %.1f [expr {$partition_bottom - $lowest}]] "um" "above 0" \
+                [expr {$partition_bottom > $lowest}]
+        }
     }
     check_keepouts
 
@@ -384,9 +580,11 @@ if {$design eq "zse_strip"} {
     }
     figure "s_axi_aclk register from its port" [format %.1f $distance] "um" "at most 40" [expr {$distance <= 40.0}]
 
-    set soft 0
-    foreach blockage [$block getBlockages] { if {[$blockage isSoft]} { incr soft } }
-    figure "soft blockages in SRAM channels" $soft "" "3" [expr {$soft == 3}]
+    if {!$compact} {
+        set soft 0
+        foreach blockage [$block getBlockages] { if {[$blockage isSoft]} { incr soft } }
+        figure "soft blockages in SRAM channels" $soft "" "3" [expr {$soft == 3}]
+    }
 
     # Pins
     check_side "matrix control" {mtx_read mtx_row* mtx_group*} top

@@ -5,6 +5,7 @@ set utilization_target 50.0
 set utilization_tolerance 0.5
 set channel_limit 30.0
 set design $::env(DESIGN)
+set compact [expr {[info exists ::env(COMPACT)] && $::env(COMPACT) eq "1"}]
 set def_file $::env(DEF)
 if {[info exists ::env(STRIP_LEF)]} { set strip_lef $::env(STRIP_LEF) }
 set inputs [list $def_file $tech_lef $cell_lef]
@@ -68,6 +69,44 @@ if {$design eq "zse_strip"} {
     if {$widest > $channel_limit} {
         puts "a channel is wider than $channel_limit um"
         incr misses
+    }
+
+    # UTILIZATION OF THE COMPACT TOP
+    # Cells and macros over the core. The top's cells stand in the rows
+    # left between the macros, which must hold them at the placement
+    # density. Taps, fill, decap and antenna diodes are left out.
+    if {$compact} {
+        set cell_area 0.0
+        set macro_area 0.0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            set area [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
+            if {[$master isBlock]} {
+                set macro_area [expr {$macro_area + $area}]
+                continue
+            }
+            if {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}} continue
+            if {[string match *decap* [$master getName]] || [string match *diode* [$master getName]]} continue
+            set cell_area [expr {$cell_area + $area}]
+        }
+        set row_area 0.0
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            set row_area [expr {$row_area + [micron [$box dx]] * [micron [$box dy]]}]
+        }
+        set core [$block getCoreArea]
+        set core_area [expr {[micron [$core dx]] * [micron [$core dy]]}]
+        if {$cell_area == 0 || $row_area == 0} { puts "ERROR: no cells or no rows"; puts FAIL; exit 1 }
+        set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+        set row_utilization [expr {100.0 * $cell_area / $row_area}]
+        puts [format "cells %.0f um2, macros %.0f um2, rows %.0f um2, core %.2f x %.2f um" \
+            $cell_area $macro_area $row_area [micron [$core dx]] [micron [$core dy]]]
+        puts [format "FIGURE top_core_utilization_pct %.2f" $utilization]
+        puts [format "FIGURE top_row_utilization_pct %.2f" $row_utilization]
+        if {$row_utilization > 100.0 * $place_density} {
+            puts [format "the cells fill more of the rows than the placement density of %.0f%%" [expr {100.0 * $place_density}]]
+            incr misses
+        }
     }
 }
 

@@ -1,0 +1,120 @@
+import re
+import sys
+
+# A compact top layout with one fault of its floorplan, for the floorplan
+# checks to fail on. The SRAMs are found by their master, and the rows of
+# SRAMs by their height.
+CASES = {
+    "lowered_sram": "the upper right SRAM 10 um below its row",
+    "raised_row": "the upper row of SRAMs 190 um higher, into the partitions",
+    "flipped_sram": "the upper middle SRAM mirrored",
+    "swapped_srams": "the upper left and right SRAMs swapped",
+    "sram_in_gap": "the lower middle SRAM moved 40 um left into its gap",
+    "shifted_sram": "the lower right SRAM moved 2 um right",
+    "cut_gap_rows": "the rows of the upper row's second gap removed",
+    "dropped_blockage": "the soft blockage over the upper row's third gap removed",
+    "added_cells": "20,000 buf_16 cells added",
+}
+SRAM_MASTER = "sky130_sram_2kbyte_1rw1r_32x512_8"
+COMPONENT = re.compile(r"(\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*)(-?\d+)\s+(-?\d+)(\s*\)\s*)(\S+)(.*)")
+ROW = re.compile(r"ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+\d+\s+STEP\s+(\d+)")
+SOFT = re.compile(r"\s*-\s+PLACEMENT\s+\+\s+SOFT\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+
+if len(sys.argv) != 4 or sys.argv[3] not in CASES:
+    sys.exit("usage: compact_floorplan_def.py DEF OUTPUT CASE, CASE one of " + ", ".join(CASES))
+source, output, case = sys.argv[1:]
+with open(source) as layout:
+    lines = layout.readlines()
+
+units = None
+srams = {}
+partition_y = None
+for line in lines:
+    match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+    if match:
+        units = int(match.group(1))
+    match = COMPONENT.match(line)
+    if match and match.group(3) == SRAM_MASTER:
+        srams[match.group(2)] = (int(match.group(4)), int(match.group(5)))
+    elif match and match.group(3) == "zse_strip":
+        y = int(match.group(5))
+        partition_y = y if partition_y is None else min(partition_y, y)
+if units is None or len(srams) != 6 or partition_y is None:
+    sys.exit(f"{source}: no units, partitions or six SRAMs")
+heights = sorted({y for x, y in srams.values()}, reverse=True)
+if len(heights) != 2:
+    sys.exit(f"{source}: the SRAMs stand in {len(heights)} rows, not two")
+upper = sorted((x, name) for name, (x, y) in srams.items() if y == heights[0])
+lower = sorted((x, name) for name, (x, y) in srams.items() if y == heights[1])
+
+# Moves: instance to its shift in x and y, and whether it is mirrored
+# about the x axis
+MIRRORED = {"N": "FS", "FS": "N", "FN": "S", "S": "FN"}
+moves = {}
+if case == "lowered_sram":
+    moves[upper[2][1]] = (0, -10 * units, False)
+elif case == "raised_row":
+    for x, name in upper:
+        moves[name] = (0, 190 * units, False)
+elif case == "flipped_sram":
+    moves[upper[1][1]] = (0, 0, True)
+elif case == "swapped_srams":
+    distance = upper[2][0] - upper[0][0]
+    moves[upper[0][1]] = (distance, 0, False)
+    moves[upper[2][1]] = (-distance, 0, False)
+elif case == "sram_in_gap":
+    moves[lower[1][1]] = (-40 * units, 0, False)
+elif case == "shifted_sram":
+    moves[lower[2][1]] = (2 * units, 0, False)
+
+# The rows between the origins of the first two upper SRAMs, from just
+# below that row up to the partitions: those of the gap, since the rows of
+# the channels run past both origins.
+def in_cut_gap(line):
+    match = ROW.match(line)
+    if not match:
+        return False
+    x, y, count, step = (int(value) for value in match.groups())
+    return upper[0][0] < x and x + count * step < upper[1][0] and heights[0] - 10 * units <= y < partition_y
+
+
+# The soft blockage that lies between the origins of the last two upper
+# SRAMs across that row
+def over_dropped_gap(line):
+    match = SOFT.match(line)
+    if not match:
+        return False
+    x1, y1, x2, y2 = (int(value) for value in match.groups())
+    return upper[1][0] < x1 and x2 <= upper[2][0] and y1 < heights[0] < y2
+
+
+dropped = sum(1 for line in lines if case == "dropped_blockage" and over_dropped_gap(line))
+changed = dropped
+with open(output, "w") as out:
+    for line in lines:
+        match = COMPONENT.match(line)
+        if match and match.group(2) in moves:
+            dx, dy, mirrored = moves[match.group(2)]
+            orient = MIRRORED[match.group(7)] if mirrored else match.group(7)
+            line = (f"{match.group(1)}{int(match.group(4)) + dx} {int(match.group(5)) + dy}{match.group(6)}"
+                    f"{orient}{match.group(8)}\n")
+            changed += 1
+        if case == "cut_gap_rows" and in_cut_gap(line):
+            changed += 1
+            continue
+        if case == "dropped_blockage" and over_dropped_gap(line):
+            continue
+        match = re.match(r"BLOCKAGES (\d+) ;", line)
+        if match and dropped:
+            line = f"BLOCKAGES {int(match.group(1)) - dropped} ;\n"
+        match = re.match(r"COMPONENTS (\d+) ;", line)
+        if case == "added_cells" and match:
+            out.write(f"COMPONENTS {int(match.group(1)) + 20000} ;\n")
+            for index in range(20000):
+                out.write(f"    - added{index} sky130_fd_sc_hd__buf_16 + PLACED ( 0 0 ) N ;\n")
+            changed += 1
+            continue
+        out.write(line)
+if changed == 0:
+    sys.exit(f"{source}: nothing to change for {case}")
+print(f"{output}: {CASES[case]}")
