@@ -214,24 +214,28 @@ signoff-early-top: synth-top
 
 # WHOLE SIGN-OFF
 # Every level from its RTL to GDS with its ECO stage and views, the release
-# 1.1 ECO of the top with its views, the sign-off command on the partition,
-# the released top and the ECO'd top, the project's own checks on both tops,
-# the released testbench's runs on the ECO's RTL and netlists, the ECO's
-# frozen table against its patch, the read-back of both tops' views and the
-# proofs of the mutants that no input can show. Outside CI.
-# SIGNOFF_FLAGS=--release applies the release bars.
+# 1.1 ECO of the top and the release 2.0 compact top with their views, the
+# sign-off command on the partition and the three tops, the project's own
+# checks on the three tops, the released testbench's runs on the ECO's RTL
+# and netlists, the ECO's frozen table against its patch, the read-back of
+# the three tops' views and the proofs of the mutants that no input can
+# show. Outside CI. SIGNOFF_FLAGS=--release applies the release bars.
 signoff: views
 	@$(MAKE) --no-print-directory eco-views
+	@$(MAKE) --no-print-directory compact-views
 	@status=0; \
 	$(SIGNOFF_RUN) signoff/zse_strip.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/zse_strip || status=1; \
 	$(SIGNOFF_RUN) signoff/zse_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/zse_top || status=1; \
 	$(SIGNOFF_RUN) signoff/zse_top_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/zse_top_eco || status=1; \
+	$(SIGNOFF_RUN) signoff/zse_top_compact.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/zse_top_compact || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory compact-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-released-runs || status=1; \
 	$(MAKE) --no-print-directory check-eco-frozen || status=1; \
 	$(MAKE) --no-print-directory check-top-views || status=1; \
 	$(MAKE) --no-print-directory check-eco-views || status=1; \
+	$(MAKE) --no-print-directory check-compact-views || status=1; \
 	$(MAKE) --no-print-directory mutant-proofs || status=1; \
 	exit $$status
 
@@ -239,7 +243,8 @@ signoff: views
 # The README's test command. Function checks of both levels and of the
 # release 1.1 ECO's patched copy with its model, the partition's flow
 # through global placement held to its targets, equivalence of that netlist
-# with the RTL, and the early constraint checks of both levels.
+# with the RTL, and the early constraint checks of the partition, the
+# released top and the compact top.
 ci: model-test
 	$(MAKE) signoff-lock
 	$(MAKE) signoff-function-strip
@@ -250,6 +255,7 @@ ci: model-test
 	$(MAKE) equiv-strip EQUIV_NETLIST=$(STRIP)/global/zse_strip.v
 	$(MAKE) signoff-early-strip
 	$(MAKE) signoff-early-top
+	$(MAKE) signoff-early-compact
 
 # The partition's flow through global placement, held to its targets.
 ci-flow:
