@@ -89,6 +89,18 @@ $(COMPACT)/final/zse_top.gds: $(COMPACT)/final/zse_top.odb $(STRIP)/views/zse_st
 	    || { tail -20 $(COMPACT)/final/gds.log; rm -f $@; exit 1; }
 	@grep -E '^(pin shapes|GDS written)' $(COMPACT)/final/gds.log
 
+# PICTURE
+# The compact top's final layout, drawn as the released top's in make
+# images, for the README.
+.PHONY: compact-images
+compact-images: compact-final
+	@mkdir -p doc/images
+	$(KLAYOUT) -zz -rd def_file=$(COMPACT)/final/zse_top.def \
+	    -rd sram_lef=$(BUILD)/platform/$(SRAM_MASTER).lef -rd strip_lef=$(STRIP)/views/zse_strip.lef \
+	    -rd image=doc/images/zse_top_compact.png,doc/images/zse_top_compact_large.png -rd width=420,1200 \
+	    -r flow/picture.py > $(COMPACT)/final/picture.log 2>&1 \
+	    || { grep -v '^Warning' $(COMPACT)/final/picture.log | tail -20; exit 1; }
+
 # The partition's views and the ECO's reference netlist first, each in a
 # make of its own, then the compact top's stages.
 COMPACT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))

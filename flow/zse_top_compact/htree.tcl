@@ -241,10 +241,9 @@ fix_at $partition_gate [expr {$pin_x + $side * [um 12]}] $low_row
 fix_at $trunk [expr {$pin_x + $side * [um 24]}] $low_row
 
 # The trunk is about 2.3 mm long. A repeater in the channel between the
-# SRAM rows, at the gap, halves its wire delay and the part of it that
-# the routed wires beside it add. Without it the trunk's edge at the
-# split was 0.42 ns at ss, and the routed top's taps came 0.045 ns later
-# than the clock tree stage had put them.
+# SRAM rows, at the gap, splits it in two. Without it the trunk buffer
+# gave the split a 0.50 ns edge at ss, and with it the two parts have
+# 0.21 and 0.30 ns.
 fix_at $repeater $gap [expr {($lower_row_top + $upper_row_bottom) / 2}]
 
 # The datapath gate stands beside the root, as the partition gate does,
