@@ -74,6 +74,12 @@ read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 if {[get_property [get_ports clk] slew_max] != 0.0} { stage_fail "the clock pin still has a driver" }
 
+# The model is of the functional mode as sign-off reads it, with scan shift
+# off. With scan_en free, a gate that scan_en holds in the block took the
+# fastest of its arcs, and the compact top's model gave four AXI4-Lite
+# checks up to 0.122 ns from flat timing.
+set_case_analysis 0 [get_ports scan_en]
+
 # TIMING MODEL
 set lib_file $output_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file
