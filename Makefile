@@ -4,7 +4,7 @@ include tools/tools.mk
 include flow/check/checks.mk
 include formal/formal.mk
 
-.PHONY: ci signoff model-test signoff-lock signoff-function-strip signoff-function-top signoff-early-strip signoff-early-top \
+.PHONY: ci ci-compact signoff model-test signoff-lock signoff-function-strip signoff-function-top signoff-early-strip signoff-early-top \
         strip-floorplan strip-scan strip-global strip-place strip-abstract \
         top-floorplan top-scan top-global top-place \
         check-strip check-top check-bad-input images ci-flow views FORCE
@@ -243,8 +243,9 @@ signoff: views
 # The README's test command. Function checks of both levels and of the
 # release 1.1 ECO's patched copy with its model, the partition's flow
 # through global placement held to its targets, equivalence of that netlist
-# with the RTL, and the early constraint checks of the partition, the
-# released top and the compact top.
+# with the RTL, the early constraint checks of the partition and the
+# released top, and the compact top through placement held to its targets
+# with its early constraint checks.
 ci: model-test
 	$(MAKE) signoff-lock
 	$(MAKE) signoff-function-strip
@@ -255,7 +256,16 @@ ci: model-test
 	$(MAKE) equiv-strip EQUIV_NETLIST=$(STRIP)/global/zse_strip.v
 	$(MAKE) signoff-early-strip
 	$(MAKE) signoff-early-top
-	$(MAKE) signoff-early-compact
+	$(MAKE) ci-compact
+
+# The compact top through placement, on the partition's views, held to its
+# floorplan and scan targets, with the check's bad layouts, and its early
+# sign-off on the placed layout.
+ci-compact:
+	$(MAKE) compact-place
+	$(MAKE) check-compact-floorplan COMPACT_STAGE=place
+	$(MAKE) check-compact-floorplan-bad COMPACT_STAGE=place
+	$(MAKE) signoff-early-compact COMPACT_EARLY=place
 
 # The partition's flow through global placement, held to its targets.
 ci-flow:
