@@ -12,7 +12,9 @@ findings that held when the signed-off layouts of r11 and r12 were read again
 for closure. ER-1 to ER-5 come from reading the release 1.1 change, the
 strip enable, against the specification before its RTL was written, and
 FR-1 to FR-3 from reading the signed-off release 1.0 again for that release.
-Each row gives the
+AR-1 to AR-3 come from reading the release 2.0 plan, the compact top,
+against the 1.x specification, run records, top scripts and the SRAM's
+LEF before its floorplan was written. Each row gives the
 failing case, the fix now in the design and the test or run that covers it. A
 run marked open has not been made yet.
 
@@ -390,6 +392,62 @@ run marked open has not been made yet.
        from 31 to 36 gates (0.286 ns), and the clock took 0.032 ns.
      - Resynthesis of the r12 and r15 tops, one input changed at a time
 
+
+.. list-table:: Release 2.0
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - AR-1
+     - high
+     - Every SRAM has met3 pins on both sides (``addr0[2:8]``, ``csb0``,
+       ``web0``, ``clk0`` on the left, ``addr1[2:6]``, ``csb1`` on the
+       right). Two channels of about 84 um between three SRAMs leave the
+       outer SRAMs 0.87 um from the core edges, inside their halo, with no
+       ``clkinv_16`` site within 10 um of their side pins. One wide channel
+       puts two SRAMs a halo apart with no row between their side pins.
+     - Four gaps in each row, at the core edges and two inner ones, aligned
+       in both rows, with rows in every gap. Their widths follow the first
+       global routes (40.02, 50.14, 54.74 and 24.84 um), each upper write
+       port faces the less loaded gap and its data registers stand at that
+       gap's mouth.
+     - Floorplan and scan check of the compact top (gaps, halos, rows within
+       10 um of all 96 side pins, soft blockages) and SRAM pin slew at ss
+       (r23); global routing of the first compact floorplans (r20: 1,761 to
+       2,235 overflowing edges with equal gaps, 91 with the final ones)
+   * - AR-2
+     - high
+     - The released trees stage pads each branch to the latest one in whole
+       clock buffers and aims at the datapath branch, not the table, so a
+       tap lands 0.18 ns below to 0.15 ns above its aim. The compact top may
+       not rewrite the table, since the partition is reused, and it changes
+       the trunk and the datapath tree.
+     - The compact top's own matching step aims the partition chain at the
+       table at ss and ff and the top branches at the table's tap plus the
+       partition's own mean, resizing chain cells from ``clkbuf_1`` to
+       ``clkbuf_16``, and fails if a top branch builds later. A second step
+       after routing trims the partition chain on extracted wires.
+     - Clock-tree and tap check of the compact top at ss, tt and ff, and
+       flat hold at ff (r23)
+   * - AR-3
+     - high
+     - The 1.0 channels' 280 um were a routing budget for SRAM drivers,
+       capture and link registers. The logic of the 1.0 middle column
+       (about 109,000 um2, 176,000 um2 at the placement density, 79 um over
+       the core width) has no place in it, and with it the die is about
+       2,030 um high, over a goal that left 5.8 um.
+     - The height takes 80 um more for the logic's rows, given to the
+       channel under the partitions (180 um), and the area goal is
+       4,600,000 um2. One more row keeps the height at 0.9 of the width:
+       2,258.60 x 2,032.80 um, 4,591,282 um2.
+     - Die area goal of the compact top's sign-off and its row utilization
+       (r23); placement density and global routing of the first compact
+       floorplans (r20)
+
 The same readings found these parts of the plan sound: the 4-cycle frame-buffer
 round trip and the half-cycle read capture, the row layout with two-byte masks,
 read-ahead that never meets a written row across the frame wrap, the 284-bit
@@ -399,3 +457,11 @@ pin pitch, lock-up latches at 20 MHz, the split of the static drop and idle
 power with gates at the root. With counted pulses a strip never stops with a
 FIFO that holds no announced burst, since a partial burst is shorter than half
 the FIFO.
+
+The reading of the release 2.0 plan found these parts sound: the released
+width with a width over height near 1.1, the four-cycle round trip of the
+lower frame buffer with its half-cycle capture beside ``dout1``, the
+lengths of the stream, credit and link paths, the edge-fed drop with the
+SRAMs in two rows, the tap spread, insertion and skew with the taps at the
+table, met5 gaps for a horizontal trunk leg, the trunk behind the partition
+gate in idle, and scan shift with the partitions unchanged.

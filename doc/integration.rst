@@ -13,7 +13,9 @@ specification. These notes give what placing the block needs.
 Release 1.1 adds the strip enable of the interface as an ECO of the
 released top. Pins, outline, placement and clock tree of 1.0 stay, the
 partition is the same, and the chip takes the ECO'd top's views in place of
-the released top's (see Release 1.1 below). Figures of the ECO'd top come
+the released top's (see Release 1.1 below). Release 2.0 lays the 1.1
+function out anew in a smaller outline, ``zse_top_compact``, with the same
+ports and partition (see Release 2.0 below). Figures of the ECO'd top come
 from r19, a run of ``make signoff`` in a clean checkout of commit feb531d
 (release 1.1) with an empty build folder, which gave the same figures as
 r18 before it. Unless a figure names another run, it comes from r15, a run of ``make
@@ -1318,6 +1320,135 @@ their cones, 566 cells in all, and removed 330 gates, every one on a cone
 that the change replaced (r19). The hit gates sit between each matrix pin's
 input buffer and the partition, and flat timing of both levels covers them.
 
+Release 2.0
+-----------
+
+The compact top ``zse_top_compact`` has the function of release 1.1 in a
+smaller outline, for a chip that needs the area. Its module and port list
+are those of ``zse_top``, and the partition is the 1.0 one. Figures below
+come from r23 unless they name another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 1.1
+   * - Block die, width x height
+     - 2,258.60 x 2,032.80 um (height over width 0.90)
+     - 2,258.60 x 2,372.80 um
+   * - Die area
+     - 4,591,282 um2
+     - 5,359,206 um2
+   * - Block core, width x height
+     - 2,219.04 x 2,010.08 um
+     - 2,219.04 x 2,350.08 um
+   * - Top edge of the partitions below the die edge
+     - 20.00 um
+     - 20.00 um
+
+.. list-table:: Macro placement of the compact top in block coordinates (um)
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Orientation
+     - Lower left
+     - Upper right
+   * - ``u_strip0`` to ``u_strip3``
+     - ``zse_strip``
+     - R0
+     - x as in 1.0, y 1,229.44
+     - x as in 1.0, y 2,012.80
+   * - ``u_fb_sram1.u_sram`` (strip 1)
+     - SRAM
+     - MY
+     - 59.80, 631.16
+     - 742.90, 1,047.70
+   * - ``u_fb_sram2.u_sram`` (strip 2)
+     - SRAM
+     - MY
+     - 793.04, 631.16
+     - 1,476.14, 1,047.70
+   * - ``u_fb_sram3.u_sram`` (strip 3)
+     - SRAM
+     - MY
+     - 1,530.88, 631.16
+     - 2,213.98, 1,047.70
+   * - ``u_fb_sram0.u_sram`` (strip 0)
+     - SRAM
+     - R0
+     - 59.80, 92.96
+     - 742.90, 509.50
+   * - ``u_link_fifo.u_link_sram0.u_sram``
+     - SRAM
+     - MX
+     - 793.04, 92.96
+     - 1,476.14, 509.50
+   * - ``u_link_fifo.u_link_sram1.u_sram``
+     - SRAM
+     - MX
+     - 1,530.88, 92.96
+     - 2,213.98, 509.50
+
+Every pin keeps its side, layer and shape. The matrix pins keep their x
+positions above the partitions on the top edge, and the matrix control
+pins their place at the top centre. The other pins moved along their
+edges with the outline and the SRAMs:
+
+.. list-table:: Pins of the compact top that moved
+   :header-rows: 1
+
+   * - Pins
+     - Edge, layer
+     - Positions (um)
+   * - ``clk``
+     - bottom, met2
+     - x 1,129.53
+   * - ``link_data``, ``link_valid``, ``link_last``, ``link_ready``
+     - bottom, met2
+     - x 823.63 to 2,182.01, under the link SRAMs, 10 um clear of
+       ``clk`` on either side
+   * - ``rst_n``, ``s_axi_aresetn``, ``frame_trigger``, ``s_axi_aclk``,
+       AXI4-Lite
+     - left, met3
+     - y 1,061.14 to 1,220.26
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - right, met3
+     - y 1,065.22 to 1,213.46
+
+The supply pins are the met5 straps, at the 1.0 pitch and offset from the
+partitions' centre line, across the whole width. The compact top's drop is
+signed off with the supply at both ends of every strap, as listed in
+``signoff/zse_top_compact.sources.toml``. The port budgets and the
+partition's views are those of 1.0, and the tap arrivals at the partition
+clock pins are those of the partition's table.
+
+.. list-table:: Clock and timing of the compact top
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Taps at ss, tt and ff
+     - 2.946 to 2.948, 1.615 to 1.616 and 1.077 ns, within 0.002 ns of
+       each other at each corner
+   * - Insertion delay, latest sink
+     - 5.334 ns at ss, 1.969 ns at ff
+   * - Skew over every register and SRAM clock pin
+     - 0.546 ns at ss, 0.304 ns at tt, 0.211 ns at ff
+   * - Setup and hold, sign-off of the top
+     - +1.010 ns and +0.125 ns
+   * - Setup and hold, flat across both levels
+     - +1.010 ns (func, ss) and +0.125 ns (func, ff), +0.070 ns in shift
+   * - Static drop, VDD and VSS
+     - 0.368% and 0.376% of 1.8 V, fed at both ends of each met5 strap
+
+``make compact-views`` writes the compact top's LEF, Liberty at ss, tt and
+ff and SDC in ``build/zse_top_compact/views``, with its GDS, netlist and
+SPEF beside its final database in ``build/zse_top_compact/final``, under the
+same file names as the released top's. ``make check-compact-views`` reads
+them back as for the released top.
+
 Hand-off views
 --------------
 
@@ -1470,6 +1601,12 @@ Not checked and estimates
      - Not read back
      - See Hand-off views.
      - r15
+   * - Global routing of the compact top
+     - 91 gcell edges over their adjusted capacity after global routing
+     - In the left inner SRAM gap and among the logic under the middle
+       partitions. The detailed router ended with no violation, and the
+       sign-off DRC and routing checks pass. No floorplan tried kept none.
+     - r20, r23
    * - Scan capture
      - Not timed
      - Functional mode and scan shift are the only modes.

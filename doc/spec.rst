@@ -1383,6 +1383,241 @@ removed gates and the new registers are listed under ``except``, from the
 patch stage's own list (``make eco-frozen``, compared by
 ``make check-eco-frozen``).
 
+Release 2.0: compact top
+------------------------
+
+Release 2.0 gives the chip back area. The 1.1 top holds no cell in about 45%
+of its core, because the link SRAMs do not fit between the frame-buffer
+stacks and the SRAMs take three rows. The compact top ``zse_top_compact``
+lays out the 1.1 function in two rows of three SRAMs. It starts from the
+ECO's reference netlist (the 1.1 RTL synthesized with the released
+settings), and the partition, its database, its views and its tap-arrival
+table are those of release 1.0. Its own scripts are the floorplan, the
+H-tree, the clock matching and a second matching step after routing
+(``flow/zse_top_compact``). The released stages for scan, placement,
+routing, the post-route ECO, the final views and the GDS run on it
+unchanged, and the 1.0 top and the 1.1 ECO are built as before.
+
+Outline
+~~~~~~~
+
+The width is the released one. The height takes the partitions, two SRAM
+rows, three channels and one more row that keeps the outline roughly square.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - um
+   * - Width
+     - 4 partitions of 532.22 + 3 channels of 30 + 2 x 19.78
+     - 2,258.60
+   * - SRAM rows
+     - 2 x (416.54 + one step of the 6.9 um grid)
+     - 846.88
+   * - Channel under the partitions
+     - partition pins, upper read ports, most of the top logic
+     - 180
+   * - Channel between the rows
+     - three upper write ports, the lower read port, two link write ports
+     - 120
+   * - Bottom channel
+     - link read ports, link registers, clock root
+     - 60
+   * - Height
+     - 20 + 783.36 + 846.88 + 360 + 19.04, rounded up to rows, plus one
+       row for a height of at least 0.9 of the width
+     - 2,032.80
+   * - Die area
+     - goal at most 4,600,000 um2
+     - 4,591,282 um2
+
+The plan's 280 um of channel (DR-11) is kept and the 80 um for the logic
+that stood in the 1.0 middle column (AR-3) goes mostly to the channel under
+the partitions, which is 180 um instead of 100. The top's cells fill 13.1%
+of the rows (r22), and they stand where the data flow puts them: the
+sequencer and AXI registers at the left edge, the merger and framer under
+the middle partitions, the link FIFO and link registers in the bottom
+channel.
+
+SRAM rows
+~~~~~~~~~
+
+Every SRAM has met3 pins on both sides, and each switching address pin
+needs its ``clkinv_16`` within about 10 um (DR-6). Each row therefore has
+four gaps, one at each core edge and two inner ones, at the same places in
+both rows, with rows of sites in every gap (AR-1). The gaps are the only
+passages through the rows, since the SRAMs block met1 to met4. Their widths
+follow the traffic of the first global routes (r20):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - Width (um)
+     - Nets through the upper row (r20, trial i)
+     - Carries
+   * - Left edge
+     - 40.02
+     - 68
+     - every signal of the lower frame buffer
+   * - Left inner
+     - 50.14
+     - 86
+     - ``u_strip1``'s write port, link SRAM 0's write port, two read
+       addresses, the trunk
+   * - Right inner
+     - 54.74
+     - 100
+     - ``u_strip2``'s write port, link SRAM 1's write port, the rest of the
+       link write data
+   * - Right edge
+     - 24.84
+     - 31
+     - ``u_strip3``'s write port
+
+A gap of 45 um gives global routing about 87 vertical tracks on met2 and
+met4 after the layer adjustments of the route stage. The plan counted about
+272 signals on about 469 tracks. Global routing found 285 nets through the
+upper row, on about 330 tracks that it can use in the four gaps. With equal inner gaps of 45 um the right inner gap took 116 to 125
+nets and global routing overflowed 1,761 to 2,235 gcell edges (r20). With
+the widths above and the placement rules below it overflowed 91 edges, all
+in the left inner gap and the logic under the middle partitions, against 67
+in the released top, and the detailed router ended with no violation. Logic
+stays out of the gaps and 10 um of their mouths, under soft blockages, and
+only the SRAM pin drivers, the write data registers and repair buffers stand
+there.
+
+Placement by data flow
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The upper row holds the frame buffers of ``u_strip1``, ``u_strip2`` and
+  ``u_strip3`` in column order, read ports (``dout1``, top edge) towards the
+  partitions, with the capture registers beside ``dout1``.
+- The lower row holds one frame buffer at an edge and the two link SRAMs.
+  The lower frame buffer's read data climbs the edge gap, so it is the one
+  of the outer partition whose read-data pins lie nearest the core edge:
+  ``u_strip0``, 100 um, against 432 um for ``u_strip3``. It stands at R0 with
+  its read port up, so that the half-cycle capture stays beside ``dout1`` and
+  only the registered data makes the long way up. The round trip stays at
+  four cycles.
+- The link SRAMs stand mirrored (MX) in the middle and right slots, read
+  ports towards the link pins, which lie under them either side of the
+  clock pin.
+- Each upper SRAM's write port (bottom edge, data pins at its left end at
+  R0) faces the gap beside it that carries fewer signals so far, counting
+  the lower frame buffer in its edge gap and each link SRAM's write port in
+  the inner gap nearer its data pins. All three upper SRAMs turn out MY.
+  With every write port turned for its shortest path, the link write data
+  and two write ports shared the right inner gap (r20).
+- The 16 registers that drive an upper SRAM's write data stand below the
+  mouth of the gap that its write port faces. Placed freely, those of the
+  middle SRAM stood at the far gap's mouth and took their nets through the
+  busiest gap (r20).
+
+Clock
+~~~~~
+
+The clock pin stays at the bottom centre, under the middle link SRAM. The
+root buffer, the partition gate, the trunk buffer, the datapath gate and
+the feeds of the top's branches stand beside it. The trunk runs on met4 to
+a met5 leg between two straps in the bottom channel, climbs the left inner
+gap on met4, which is 13 um nearer the pin than the right one, to a
+repeater between the rows, climbs on through the upper row, returns along
+the channel under the partitions on met5 and climbs the channel between
+``u_strip1`` and ``u_strip2`` on met4 to the first split. From there the H-tree is the 1.0
+one. The two parts of the trunk are 893 and 1,413 um long and give edges
+of 0.21 and 0.30 ns at ss (r22). Without the repeater the 2,342 um trunk
+gave the split a 0.50 ns edge (r21).
+
+The datapath gate stands beside the root too, and its tree starts there. At
+the centre of its sinks, as in the 1.0 top, the plain wire from the root
+gave the gate a 0.41 ns edge at ss, and the datapath branch reached its
+registers at 4.73 to 5.05 ns, later than its aim below, with every cluster
+setting tried. From the root it took 4.03 to 4.47 ns (r21).
+
+The partition is reused, so the tap table (2.95, 1.61 and 1.07 ns at ss, tt
+and ff) is the aim, within 0.05 ns (AR-2). The released trees stage pads
+each branch to the latest one in whole buffers and stays as it is. The
+compact top's clock stage builds the top's trees as the released one does
+and then matches every branch with a chain of clock buffers at its root:
+
+- The partition branch is aimed at the table at ss and ff, the error being
+  the larger of the two. The top's three branches are aimed at the table's
+  tap plus the partition's own mean from its view, 2.95 + 1.83 = 4.78 ns at
+  ss, where the partition's registers see the clock. The stage fails if a
+  top branch builds later than that, because the port budgets allow only
+  0.4 ns between the means.
+- A chain is first made of ``clkbuf_4`` to within a cell of its aim, then
+  its cells are resized one step at a time between ``clkbuf_1`` and
+  ``clkbuf_16`` (about 0.16 to 0.30 ns each at ss, steps of 0.02 to
+  0.04 ns) while the error shrinks. A chain still more than 0.02 ns off
+  gets one cell more or less, and keeps it only if it comes nearer.
+- Every chain changes the load on the root net and so every branch, so
+  all chains are trimmed twice over and once more after legalization.
+- The layout stages load ss and ff only. The taps at tt are held to the
+  table by the clock-tree check, flat across both levels with extracted
+  parasitics, as at ss and ff.
+
+The clock stage measures on its own drawn H-tree with the rest of the top
+unrouted. The routed wires beside the trunk add to its load (the upper part
+from 0.188 to 0.233 pF), and the routed top's taps came 0.086 ns later at
+ss and 0.046 ns later at ff (r22). A taps stage after routing extracts the
+routed top, trims the partition chain again, legalises the changed cells
+with every other cell locked and routes their nets again, as the post-route
+ECO does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Taps (r22)
+     - ss
+     - tt
+     - ff
+   * - Table
+     - 2.950
+     - 1.610
+     - 1.070
+   * - Clock stage, drawn H-tree
+     - 2.950
+     -
+     - 1.063
+   * - Routed, before the taps stage
+     - 3.036
+     -
+     - 1.109
+   * - Final, flat across both levels (check-clock-tree)
+     - 2.946 to 2.948
+     - 1.615 to 1.616
+     - 1.077
+
+Power
+~~~~~
+
+The met5 straps run across the whole width and are fed only at the left and
+right edges, as in 1.1. Their feed points are written from the compact
+top's own DEF (``signoff/zse_top_compact.sources.toml``, ``make
+compact-power-sources``). The straps are as long as in 1.1 and feed about
+the same current, and the top's static drop is 0.368% on VDD and 0.376% on
+VSS (r22), within its 1.5% share.
+
+What differs from 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+- Outline 2,258.60 x 2,032.80 um (4,591,282 um2) instead of 2,258.60 x
+  2,372.80 um (5,359,206 um2), 14.3% less.
+- SRAMs in two rows of three, with four gaps per row and the upper SRAMs
+  MY; the 1.1 SRAMs stand in two stacks and a link row.
+- The top logic stands in the channels, mostly under the partitions; 1.1
+  has a middle column.
+- Trunk through the left inner gap with a repeater; the datapath gate
+  beside the root.
+- Taps matched to the table by the compact top's own chains before and
+  after routing, where 1.1 pads to the latest branch.
+- The same netlist function as 1.1, laid out anew from the reference
+  netlist rather than patched.
+
 Changes from the plan
 ---------------------
 
@@ -1509,6 +1744,19 @@ and end in PASS or FAIL. A check marked open does not exist yet.
    * - Block outline
      - rectangle, height over width 0.9 to 1.1
      - Floorplan check of the flow
+   * - Outline of the compact top (release 2.0)
+     - die area at most 4,600,000 um2
+     - Sign-off goals check of ``zse_top_compact``
+   * - SRAM gaps of the compact top
+     - four in each row, aligned within one site, each at least the halo
+       and a ``clkinv_16`` for every SRAM side facing it, a row within
+       10 um of every SRAM side pin, soft blockages over every gap and
+       10 um of its mouths
+     - Floorplan and scan check with ``CHECK_COMPACT=1``
+       (``make check-compact-floorplan``)
+   * - Row utilization of the compact top
+     - cells at most the placement density (62%) of the rows
+     - ``make check-floorplan-figures`` with ``CHECK_COMPACT=1``
    * - Channels between partitions
      - 30 um at most
      - Floorplan check of the flow and ``make check-floorplan-figures``

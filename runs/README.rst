@@ -216,3 +216,53 @@ something follows the table, in the file named in the first column.
      - 1 (strip), 66 (top), global route
      - 0 (kit deck)
      - 264,793 (strip), 123,541 (top), 125,532 (ECO'd top)
+   * - `r20 <r20_compact_floorplan_trials.rst>`_
+     - de8f521 and the trials before it
+     - zse_top_compact
+     - floorplan trials to global route; 2,025 overflowing edges on the
+       first floorplan, 71 on the one kept
+     - +0.359 to +0.742 (global route)
+     - 
+     - 
+     - 2,235 to 71 (trials), 91 (route stage)
+     - 
+     - 
+   * - `r21 <r21_compact_clock.rst>`_
+     - de8f521 and the builds before it
+     - zse_top_compact
+     - clock stage stopped on a late datapath branch (4.888 against 4.781
+       ns), then taps 0.076 and 0.086 ns late after routing; taps stage
+       lands them within 0.009 ns
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - `r22 <r22_compact_signoff.rst>`_
+     - 2517439, 9500cc7
+     - zse_top_compact
+     - SIGNOFF PASS with --record, every own check passing; view read-back
+       failed on 4 AXI4-Lite figures, fixed at 08424d3
+     - +1.010; flat +1.010
+     - 0
+     - +0.125; flat +0.125
+     - 91, global route
+     - 0 (kit deck)
+     - 123,251
+   * - `r23 <r23_release20_clean.rst>`_
+     - e4e941d
+     - all four
+     - make signoff from an empty folder, exit 0 in 74 minutes: SIGNOFF
+       PASS for the partition, the released top, the ECO'd top and the
+       compact top, every own check passing on the three tops; release
+       bars PASS for all four (release 2.0)
+     - +1.369 (strip), +0.767 (top), +0.762 (ECO'd top), +1.010 (compact
+       top); flat +1.010 (compact)
+     - 0
+     - +0.065 (strip), +0.054 (top), +0.041 (ECO'd top), +0.125 (compact
+       top); flat +0.125 (compact)
+     - 1 (strip), 66 (top), 111 (compact), global route after repair
+     - 0 (kit deck)
+     - 264,793 (strip), 123,541 (top), 125,532 (ECO'd top), 123,251
+       (compact top)
