@@ -266,3 +266,16 @@ something follows the table, in the file named in the first column.
      - 0 (kit deck)
      - 264,793 (strip), 123,541 (top), 125,532 (ECO'd top), 123,251
        (compact top)
+   * - `r24 <r24_replacement_machine.rst>`_
+     - 517cc38
+     - all four
+     - make signoff from an empty folder on a replacement machine, exit 0
+       in 63 minutes: SIGNOFF PASS for all four, every own check passing
+       on the three tops, final DEFs identical to r23; overflow of the
+       compact top read by place
+     - as r23
+     - 0
+     - as r23
+     - 1 (strip), 66 (top), 111 (compact), global route after repair
+     - 0 (kit deck)
+     - as r23
