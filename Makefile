@@ -241,8 +241,9 @@ signoff: views
 
 # CI
 # The README's test command. Function checks of both levels and of the
-# release 1.1 ECO's patched copy with its model, the partition's flow
-# through global placement held to its targets, equivalence of that netlist
+# release 1.1 ECO's patched copy with its model, the same for the release
+# 2.1 fix's doubly patched copy, the partition's flow through global
+# placement held to its targets, equivalence of that netlist
 # with the RTL, the early constraint checks of the partition and the
 # released top, and the compact top through placement held to its targets
 # with its early constraint checks.
@@ -252,6 +253,8 @@ ci: model-test
 	$(MAKE) signoff-function-top
 	$(MAKE) eco-model-test
 	$(MAKE) signoff-function-eco
+	$(MAKE) fix-model-test
+	$(MAKE) signoff-function-fix
 	$(MAKE) ci-flow
 	$(MAKE) equiv-strip EQUIV_NETLIST=$(STRIP)/global/zse_strip.v
 	$(MAKE) signoff-early-strip
@@ -281,3 +284,4 @@ include flow/zse_top/views.mk
 include flow/zse_top_eco/eco.mk
 include flow/zse_top_compact/backend.mk
 include flow/zse_top_compact/checks.mk
+include flow/zse_top_compact_eco/function.mk

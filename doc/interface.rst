@@ -570,6 +570,62 @@ FIFO, and no frame is lost or merged with another.
    * - AXI access to ``STRIP_EN`` or ``STATUS`` in the first cycle after either reset ends
      - Answered as any access at that time: after an AXI reset no transfer is accepted for three AXI cycles, after a core reset the access is answered at once with the values above
 
+Release 2.1: clear of the dropped-trigger count
+-----------------------------------------------
+
+Release 2.1 lets software clear ``TRIG_DROPPED`` without a core reset, so
+that the count can be read per exposure. It is made as a metal-only change of
+the compact top and behaves as 1.1 except for these items:
+
+- ``COMMAND`` bit [2] ``CLEAR_DROPPED`` is new.
+- ``ID`` reads ``0x5A5E0003``.
+
+.. list-table:: Registers changed in 2.1
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - ``0x5A5E0003``
+     - Block identifier and version
+   * - 0x008
+     - ``COMMAND``
+     - WO
+     -
+     - [0] ``TRIGGER`` and [1] ``CLEAR`` as in 1.0. [2] ``CLEAR_DROPPED``: ``TRIG_DROPPED`` returns to 0. Writing 1 acts once, reads give 0
+
+A write of 1 to ``COMMAND.CLEAR_DROPPED`` with ``s_axi_wstrb[0]`` set crosses
+to the core as ``TRIGGER`` and ``CLEAR`` do. It acts in the core cycle in
+which the command reaches the sequencer, and ``TRIG_DROPPED`` reads 0 through
+the AXI port at most two core cycles later. Triggers dropped after that cycle
+are counted from 0 again. Like the other command bits, it is dropped when it
+is written during a core reset, and a write that has not yet reached the core
+when an AXI reset asserts is lost. The count is reset by the core reset only,
+as before.
+
+.. list-table:: Where requests meet in 2.1
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``CLEAR_DROPPED`` and a dropped trigger in the same core cycle
+     - The clear wins. ``TRIG_DROPPED`` reads 0 and that trigger is not counted
+   * - ``CLEAR_DROPPED``, ``CLEAR`` and ``TRIGGER`` in one write
+     - All three act in the same core cycle. The trigger is taken as in 1.0, and starts a first frame, is held as pending, or is dropped without being counted
+   * - ``CLEAR_DROPPED`` with the count at 65,535
+     - ``TRIG_DROPPED`` reads 0 and counts again from there
+   * - ``CLEAR_DROPPED`` while the gates are closed
+     - It acts, since the sequencer runs on the free clock, and the gates stay closed
+   * - ``CLEAR_DROPPED`` written during a core reset, or with an AXI reset asserted before it reaches the core
+     - Ignored. ``TRIG_DROPPED`` reads 0 after the core reset in any case
+   * - AXI access in the first cycle after either reset ends
+     - Answered as in 1.1. A ``CLEAR_DROPPED`` write accepted then acts as any other
+
 Partition ports
 ---------------
 
