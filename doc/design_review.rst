@@ -448,6 +448,73 @@ run marked open has not been made yet.
        (r23); placement density and global routing of the first compact
        floorplans (r20)
 
+.. list-table:: Release 2.1
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - MR-1
+     - high
+     - The compact top routes signals on met1 to met5 and its H-tree legs
+       are met5 wires. The released reroute routes up to met5, mends
+       antennas with new ``diode_2`` cells and a detailed placement, and
+       inserts fill again. A fix net of a few hundred um at the left end
+       of the channel under the partitions is given met5 and breaks the
+       frozen met5 and via4 layers, and a new diode breaks the base
+       layers.
+     - Only the changed nets are routed, on met1 to met4, with every other
+       wire held. Antennas are mended by a layer jump or one of the two
+       spare diodes of a cluster. No cell is added, moved or resized and
+       the fill stays. ``signoff run --only frozen`` runs on the routed fix
+       before the GDS.
+     - Sign-off [frozen] of ``zse_top_compact_eco`` (base layers, clock
+       tree, met5 and via4), its antenna and routing checks
+   * - MR-2
+     - high
+     - ``triggers_dropped`` is a 16-bit saturating counter with its reset
+       in each bit's D logic. A mapper that copies changed cones needs a
+       new driver for each of the 16 D pins plus the toggle, the crossing
+       and the ``ID`` term, at least 23 gates at the left end, while a
+       cluster clears about three bits and far spares take 300 to 700 um
+       nets through the congested gaps.
+     - The mix is sized from a worked 16-bit field clear (six two-input
+       gates and two MUX2 per cluster), clusters stand within 75 um of the
+       control registers, and the fix gates the field's existing reset
+       term once and moves its loads. Nearest is measured by route length.
+     - The fix's record: spares used by type, nets rerouted, longest new
+       net, setup and hold at ss and ff
+   * - MR-3
+     - medium
+     - Three clocks meet at the left end. A mapper that picks flops by
+       cell type puts the AXI toggle on a datapath spare, where
+       ``write_accept`` lasts two core edges, so the toggle flips twice,
+       and with the gates closed it is not clocked at all. The sequencer's
+       copy on a ``clk_axi`` spare makes the clear last two core cycles.
+     - Each cluster has a spare flop for each clock with registers within
+       1.5 times its reach, each on a branch of that clock. A new flop
+       takes a spare on the clock net that the reference netlist gives it,
+       and the mapped netlist is proved equivalent to the patched RTL
+       before routing.
+     - Floorplan and scan check (spare flops on their named clocks); the
+       fix's equivalence proof before routing and at sign-off; bench run
+       ``clear_dropped`` with the gates closed
+   * - MR-4
+     - medium
+     - 2% of the top's cell area is 17 to 21 clusters, while a 150 um reach
+       along the channels needs about 25, and the ``write_address_n``
+       registers in the gaps stand 160 to 190 um from any legal site.
+     - A greedy cover of the 2.0 layout's registers and of every 5 um of
+       each channel gives 38 clusters (10, 13, 14 and 1 by region), 5,450
+       um2 with scan flops. The gap reach is 215 um, since the farthest
+       gap register is 214 um from a legal site.
+     - Floorplan and scan check of the base (farthest channel register
+       143.8 um, gap register 208.9 um, run r25); the base's sign-off and
+       own checks
+
 The same readings found these parts of the plan sound: the 4-cycle frame-buffer
 round trip and the half-cycle read capture, the row layout with two-byte masks,
 read-ahead that never meets a written row across the frame wrap, the 284-bit

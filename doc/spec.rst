@@ -1618,6 +1618,147 @@ What differs from 1.1
 - The same netlist function as 1.1, laid out anew from the reference
   netlist rather than patched.
 
+Release 2.1: spare cells and a metal-only fix
+---------------------------------------------
+
+Release 2.1 prepares the compact top for fixes in metal only and makes the
+first one. The base is ``zse_top_compact`` with clusters of spare cells,
+placed and fixed at the floorplan stage and re-closed with every target.
+The fix, ``COMMAND.CLEAR_DROPPED`` (see the interface), is then mapped onto
+those spares on the base's routed database. The partition has no spares,
+so a change inside a strip still needs new base layers.
+
+Spare mix
+~~~~~~~~~
+
+The mix is sized from a worked case, a 16-bit field cleared by a new term
+such as ``TRIG_DROPPED``. A fix that gates the field's existing reset term
+once and moves its loads needs a toggle and its copy across the clock
+domains (two flops, an XOR2 and an AND2 or MUX2 each), the crossing
+compare (XOR2, AND2), the gate on the reset term (NOR2 or OAI21) and a
+register-map read term (OR2 or AOI21). One cluster therefore holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``inv_2``
+     - 2
+     - polarity
+   * - ``nand2_1``, ``nor2_1``
+     - 2 each
+     - two-input logic
+   * - ``and2_1``, ``or2_1``
+     - 1 each
+     - two-input logic without an inverter
+   * - ``a21oi_1``, ``o21ai_1``
+     - 1 each
+     - a gated term or a reset in one cell
+   * - ``xor2_1``, ``xnor2_1``
+     - 1 each
+     - toggles and compares
+   * - ``mux2_1``
+     - 2
+     - enables and loads
+   * - ``buf_2``
+     - 1
+     - a long new net
+   * - ``dlygate4sd3_1``
+     - 1
+     - hold repair of a new path
+   * - ``diode_2``
+     - 2
+     - antenna repair of a new net
+   * - ``sdfxtp_1``
+     - one per clock
+     - a new register on each clock with registers in reach
+   * - ``conb_1``
+     - 1
+     - the cluster's own tie cell
+
+Drive strengths are the ones the top's own logic uses most (``inv_2``,
+``nand2_1``, ``xor2_1``, ``buf_2``, ``sdfxtp_1``), not the smallest.
+``o21ai_1`` stands for the more common ``o21ai_0``, which is too weak for
+a reset term with 16 loads.
+
+Count, reach and placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/zse_top_compact/spare_plan.py`` derives the clusters from the
+release 2.0 final layout (run r24) and writes ``spare_plan.tcl``, which is
+committed. It is a greedy cover of two kinds of items, each of which must
+be within reach of a cluster:
+
+- every register of the top, 150 um along its channel, or 215 um out
+  through the mouth for a register in an SRAM gap, and 75 um along the
+  channel for the control registers (``u_axi_regs``, ``u_sequencer``,
+  ``u_reset_control``, ``u_framer``), where register-map and control
+  fixes land;
+- every point of each channel's length, taken every 5 um, 150 um along the
+  channel, so that the cover holds wherever placement moves a register
+  along its channel.
+
+The gap reach is 215 um rather than 200 um because the ``write_address_n``
+registers stand up to 190 um up the gaps, and with the mouths and the
+trunk's corridor kept free the nearest legal site is up to 214 um away.
+Candidate sites lie on three lines along each channel and on the pin rows
+above the partitions, never in an SRAM gap or within 10 um of its mouth,
+within 60 um of the clock pin where the root cells stand, in the trunk's
+gap column above the lower row, or within 20 um of the trunk's column to
+the first split. The clusters then present are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+   * - Bottom channel (link FIFO, lower SRAM drivers)
+     - 10
+   * - Channel between the SRAM rows (link write path, gap mouths)
+     - 13
+   * - Channel under the partitions, with its left end by the AXI pins
+     - 14
+   * - Pin rows above the partitions (matrix request registers)
+     - 1
+
+Each cluster gets one spare flop for each clock that has a register within
+1.5 times its reach in the 2.0 layout, since placement moved registers by
+up to 80 um along a channel. That gives 37 flops on the gated datapath
+clock, 10 on the free core clock and 3 on ``clk_axi``.
+
+The floorplan stage (``flow/zse_top_compact/spares.tcl``) places each
+cluster's cells nearest its centre, within 40 um, with the keep-outs
+marked as used, and fixes them before global placement. The cells are named
+``spare_NN_KIND_N``. Every input is tied to the cluster's ``conb_1``, the
+inputs alternating between its two outputs, and every output is open. The
+diodes are left unconnected until a fix needs one. Gates and ties are
+kept from repair. The flops enter as plain flops on their clock net, so
+that the scan stage swaps them and the stitch puts them on the chains like
+any other, and the tree builder gives each a branch of its clock. A used
+flop therefore stays scanned, and a fix touches neither a chain nor the
+tree.
+
+The floorplan and scan check holds the layout to these rules: every spare
+fixed, every input on its own cluster's tie cell, every gate output open,
+each flop on the clock that its name gives and on a chain, no spare in a
+gap, a mouth or the corridor, and every register within reach of a
+cluster that has a flop on its clock. It fails on a layout with a spare
+moved into a gap and on one with an input moved to another cluster's tie
+cell.
+
+What a metal-only fix may change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix keeps every cell, its place and its orientation, and the fill. It
+may connect spare pins in place of their ties, disconnect loads from a net
+and connect them to another, and route the changed nets on met1 to met4.
+It may not add, remove, move or resize a cell, touch the clock tree, a scan
+chain, the met5 and via4 layers (the power grid and the H-tree), a pin or
+the outline. A hold or slew repair uses spare buffers or delay cells, and
+an antenna is mended by a layer jump or a spare diode.
+
 Changes from the plan
 ---------------------
 

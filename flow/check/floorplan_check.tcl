@@ -23,6 +23,7 @@ foreach inst [$block getInsts] {
 }
 
 proc micron {value} { expr {$value / double($::dbu)} }
+source [file join [file dirname [info script]] spare_check.tcl]
 
 proc figure {name value unit limit pass} {
     set verdict [expr {$pass ? "ok" : "FAIL"}]
@@ -154,6 +155,7 @@ proc trace_chain {chain} {
         if {$kind eq "latch"} { return [list $length [$inst getName]] }
         if {$kind ne "flop"} { return [list -1 ""] }
         incr length
+        set ::chained([$inst getName]) 1
         if {$length > 100000} { return {-1 ""} }
         set net [[$inst findITerm Q] getNet]
         if {$net eq "NULL"} { return {-1 ""} }
@@ -607,6 +609,7 @@ if {$design eq "zse_strip"} {
     figure "routing layers" [join $top_layers -] "" "met1-met5" [expr {$top_layers eq {met1 met5}}]
     figure "supply pin layers" [join [supply_pin_layers] ,] "" "met5" [expr {[supply_pin_layers] eq {met5}}]
     check_chains
+    if {$compact} { check_spares $srams $partitions }
 }
 
 if {$misses} {

@@ -1,5 +1,6 @@
-# RELEASE 2.0: COMPACT TOP
-# The release 1.1 function in a smaller outline. The ECO's reference
+# RELEASE 2.0 AND 2.1: COMPACT TOP
+# The release 1.1 function in a smaller outline, with the spare clusters
+# of release 2.1 placed at the floorplan. The ECO's reference
 # netlist (the patched RTL with the released synthesis settings) is laid
 # out with the compact top's own floorplan, H-tree and clock matching
 # scripts, and the released stages for scan, placement, routing, the
@@ -15,7 +16,8 @@ COMPACT_NETLIST := $(ECO_DIR)/synth/zse_top.v
 
 # FLOORPLAN TO PLACEMENT
 $(COMPACT)/floorplan/inputs.md5: $(COMPACT_NETLIST) $(TOP_FLOW_CONSTRAINTS) $(TOP_VIEWS) $(FLOW_COMMON) \
-    flow/zse_top_compact/floorplan.tcl flow/zse_top/pin_cells.tcl FORCE
+    flow/zse_top_compact/floorplan.tcl flow/zse_top/pin_cells.tcl flow/zse_top_compact/spares.tcl \
+    flow/zse_top_compact/spare_plan.tcl FORCE
 	$(stamp)
 $(COMPACT)/floorplan/zse_top.odb: $(COMPACT)/floorplan/inputs.md5
 	$(call run_stage,zse_top,floorplan,$(COMPACT_NETLIST),$(TOP_FLOW_SDC),flow/zse_top_compact/floorplan.tcl)
@@ -34,6 +36,16 @@ $(COMPACT)/place/inputs.md5: $(COMPACT)/global/zse_top.odb $(TOP_FLOW_CONSTRAINT
 	$(stamp)
 $(COMPACT)/place/zse_top.odb: $(COMPACT)/place/inputs.md5
 	$(call run_stage,zse_top,place,$(COMPACT)/global/zse_top.odb,$(TOP_FLOW_SDC),flow/place.tcl)
+
+# SPARE PLAN
+# flow/zse_top_compact/spare_plan.tcl is written from the release 2.0
+# final DEF, which make compact-final builds at that release's commit;
+# SPARE_PLAN_DEF names it.
+.PHONY: spare-plan
+spare-plan:
+	@test -f "$(SPARE_PLAN_DEF)" || { echo "SPARE_PLAN_DEF must name the release 2.0 final DEF"; exit 1; }
+	python3 flow/zse_top_compact/spare_plan.py $(SPARE_PLAN_DEF) $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+	    $(BUILD)/platform/$(SRAM_MASTER).lef $(STRIP)/views/zse_strip.lef > flow/zse_top_compact/spare_plan.tcl
 
 # H-TREE AND CLOCK TREES
 # The compact top's own H-tree with its trunk through an inner gap, then

@@ -521,6 +521,7 @@ dict for {sram gap} $write_gaps {
     puts [format "write data of %s: %d registers fixed below the gap at x %.1f um" [$sram getName] $fixed [expr {$mouth_x / double($dbu)}]]
 }
 place_port_register s_axi_aclk
+source [file join [file dirname [info script]] spares.tcl]
 global_connect
 
 # CHECKS

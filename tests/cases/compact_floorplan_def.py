@@ -14,6 +14,8 @@ CASES = {
     "cut_gap_rows": "the rows of the upper row's second gap removed",
     "dropped_blockage": "the soft blockage over the upper row's third gap removed",
     "added_cells": "20,000 buf_16 cells added",
+    "spare_in_gap": "a spare NAND2 of the first cluster moved into the upper row's left inner gap",
+    "untied_spare": "an input of a spare NAND2 of the first cluster moved to the second cluster's tie cell",
 }
 SRAM_MASTER = "sky130_sram_2kbyte_1rw1r_32x512_8"
 COMPONENT = re.compile(r"(\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*)(-?\d+)\s+(-?\d+)(\s*\)\s*)(\S+)(.*)")
@@ -66,6 +68,41 @@ elif case == "sram_in_gap":
     moves[lower[1][1]] = (-40 * units, 0, False)
 elif case == "shifted_sram":
     moves[lower[2][1]] = (2 * units, 0, False)
+elif case == "spare_in_gap":
+    for line in lines:
+        match = COMPONENT.match(line)
+        if match and match.group(2) == "spare_00_nand2_1_0":
+            target_x = upper[1][0] - 20 * units
+            target_y = heights[0] + 100 * units
+            moves["spare_00_nand2_1_0"] = (target_x - int(match.group(4)), target_y - int(match.group(5)), False)
+
+# The first cluster's NAND2 loses an input to the second cluster's tie
+# cell: its connection leaves the first cluster's tie net for the second's.
+def retie(lines):
+    moved = None
+    result = []
+    net = None
+    for line in lines:
+        match = re.match(r"\s*-\s+(\S+)", line)
+        if match:
+            net = match.group(1)
+        if net in ("spare_00_lo", "spare_00_hi") and moved is None and "( spare_00_nand2_1_0 " in line:
+            moved = re.search(r"\( spare_00_nand2_1_0 \S+ \)", line).group(0)
+            line = line.replace(moved, "")
+        result.append(line)
+    if moved is None:
+        return lines, 0
+    for index, line in enumerate(result):
+        if re.match(r"\s*-\s+spare_01_lo\b", line):
+            result[index] = line.rstrip("\n") + " " + moved + "\n"
+            return result, 1
+    return lines, 0
+
+
+if case == "untied_spare":
+    lines, retied = retie(lines)
+else:
+    retied = 0
 
 # The rows between the origins of the first two upper SRAMs, from just
 # below that row up to the partitions: those of the gap, since the rows of
@@ -89,7 +126,7 @@ def over_dropped_gap(line):
 
 
 dropped = sum(1 for line in lines if case == "dropped_blockage" and over_dropped_gap(line))
-changed = dropped
+changed = dropped + retied
 with open(output, "w") as out:
     for line in lines:
         match = COMPONENT.match(line)

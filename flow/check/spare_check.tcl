@@ -1,0 +1,207 @@
+# SPARE CELLS OF THE COMPACT TOP
+# The clusters named spare_NN_*: fixed, every input on the cluster's own
+# tie cell, every output open, each flop on the chains and on the clock
+# that its name gives, none in an SRAM gap, a gap's mouth or the trunk's
+# corridor, and every register of the top within reach of a cluster that
+# has a spare flop on its clock. Reach is measured to the nearest cell of
+# the cluster.
+set spare_channel_reach 150.0
+set spare_gap_reach 215.0
+set spare_mouth 10.0
+
+proc inst_centre_um {inst} {
+    set box [$inst getBBox]
+    list [micron [expr {([$box xMin] + [$box xMax]) / 2}]] [micron [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+    if {[llength [$net getBTerms]]} { return PORT }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# Clock kind of a register: free from the clk port, or the gate that its
+# branch starts from.
+proc clock_kind {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq "PORT"} { return free }
+        if {$driver eq ""} { return none }
+        set name [$driver getName]
+        if {$name eq "u_datapath_gate.u_cell"} { return datapath }
+        if {$name eq "u_axi_gate.u_cell"} { return axi }
+        if {![regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf)} [[$driver getMaster] getName]]} { return "other" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return none
+}
+
+proc check_spares {srams partitions} {
+    global block dbu core
+    set spares {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_(\d+)_} [$inst getName] -> cluster]} { dict lappend spares $cluster $inst }
+    }
+    figure "spare clusters" [dict size $spares] "" "at least 1" [expr {[dict size $spares] > 0}]
+    if {![dict size $spares]} return
+
+    # Geometry: two SRAM rows, their gaps and mouths, the channels, and the
+    # trunk's corridor from the clk pin through the inner gap nearer to it
+    # and up the channel between the middle partitions.
+    set rows {}
+    foreach sram $srams { dict lappend rows [lindex [macro_box $sram] 1] $sram }
+    set row_boxes {}
+    set gaps {}
+    dict for {row_y members} $rows {
+        set members [by_x $members]
+        set edges [list [micron [$core xMin]]]
+        foreach sram $members { lappend edges [lindex [macro_box $sram] 0] [lindex [macro_box $sram] 2] }
+        lappend edges [micron [$core xMax]]
+        set row_top [lindex [macro_box [lindex $members 0]] 3]
+        lappend row_boxes [list $row_y $row_top]
+        foreach {x1 x2} $edges { lappend gaps [list $x1 $row_y $x2 $row_top] }
+    }
+    set row_boxes [lsort -real -index 0 $row_boxes]
+    lassign [lindex $row_boxes 0] lower_bottom lower_top
+    lassign [lindex $row_boxes 1] upper_bottom upper_top
+    set partition_boxes [lsort -real -index 0 [lmap name $partitions { macro_box [$block findInst $name] }]]
+    set partition_bottom [lindex $partition_boxes 0 1]
+    lassign [pin_box clk] px1 py1 px2 py2
+    set root_x [micron [expr {($px1 + $px2) / 2}]]
+    set inner [lsort -real -index 1 [lmap gap [lrange $gaps 1 2] { list $gap [expr {abs(([lindex $gap 0] + [lindex $gap 2]) / 2 - $root_x)}] }]]
+    lassign [lindex $inner 0 0] trunk_left - trunk_right
+    set split_x [expr {([lindex $partition_boxes 1 2] + [lindex $partition_boxes 2 0]) / 2}]
+    set keep_outs {}
+    foreach gap $gaps {
+        lassign $gap x1 y1 x2 y2
+        lappend keep_outs [list $x1 [expr {$y1 - $::spare_mouth}] $x2 [expr {$y2 + $::spare_mouth}]]
+    }
+    lappend keep_outs [list [expr {$root_x - 60}] [micron [$core yMin]] [expr {$root_x + 60}] [expr {$lower_bottom - $::spare_mouth}]]
+    lappend keep_outs [list $trunk_left $lower_top $trunk_right $partition_bottom]
+    lappend keep_outs [list [expr {$split_x - 20}] $upper_top [expr {$split_x + 20}] $partition_bottom]
+
+    proc where {x y} [string map [list @LB@ $lower_bottom @LT@ $lower_top @UB@ $upper_bottom @UT@ $upper_top @PB@ $partition_bottom] {
+        if {$y < @LB@} { return bottom }
+        if {$y <= @LT@} { return gap }
+        if {$y < @UB@} { return middle }
+        if {$y <= @UT@} { return gap }
+        if {$y < @PB@} { return under }
+        return "pin rows"
+    }]
+
+    # Each cluster: its tie cell, fixed cells, tied inputs, open outputs,
+    # flops on their named clocks, and no cell in a keep-out.
+    set loose 0
+    set untied 0
+    set used 0
+    set misclocked 0
+    set kept_out 0
+    set area 0.0
+    set clusters {}
+    dict for {cluster cells} $spares {
+        set tie [$block findInst spare_${cluster}_tie]
+        set flops {}
+        set places {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst $cells {
+            set master [$inst getMaster]
+            set area [expr {$area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
+            if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { incr loose }
+            lassign [inst_centre_um $inst] x y
+            lappend places $x $y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            set box [$inst getBBox]
+            foreach keep $keep_outs {
+                lassign $keep x1 y1 x2 y2
+                if {[micron [$box xMin]] < $x2 && [micron [$box xMax]] > $x1 && [micron [$box yMin]] < $y2 && [micron [$box yMax]] > $y1} {
+                    incr kept_out
+                    puts "spare [$inst getName] in a keep-out at [format {%.1f %.1f} $x $y]"
+                    break
+                }
+            }
+            if {$inst eq $tie} continue
+            set flop [expr {[$inst findITerm SCD] ne "NULL"}]
+            if {$flop} {
+                regexp {_flop_(\w+)$} [$inst getName] -> named
+                set kind [clock_kind $inst]
+                if {![info exists named] || $kind ne $named} { incr misclocked }
+                lappend flops $kind
+                unset -nocomplain named
+            }
+            foreach iterm [$inst getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {[$iterm isInputSignal] && $pin ni {CLK SCD SCE DIODE}} {
+                    set net [$iterm getNet]
+                    if {$tie eq "NULL" || $net eq "NULL" || [net_driver $net] ne $tie} { incr untied }
+                }
+                if {[$iterm isOutputSignal] && !$flop && [$iterm getNet] ne "NULL"} {
+                    set net [$iterm getNet]
+                    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { incr used }
+                }
+            }
+        }
+        set count [llength $cells]
+        set x [expr {$sum_x / $count}]
+        set y [expr {$sum_y / $count}]
+        lappend clusters [list $cluster [where $x $y] $places $flops]
+    }
+    figure "spare cells not fixed" $loose "" "none" [expr {$loose == 0}]
+    figure "spare inputs off their cluster's tie cell" $untied "" "none" [expr {$untied == 0}]
+    figure "spare gate outputs in use" $used "" "none" [expr {$used == 0}]
+    figure "spare flops off their named clock" $misclocked "" "none" [expr {$misclocked == 0}]
+    figure "spare cells in a gap, mouth or corridor" $kept_out "" "none" [expr {$kept_out == 0}]
+    set spare_flops 0
+    set off_chain 0
+    foreach inst [concat {*}[dict values $spares]] {
+        if {[$inst findITerm SCD] eq "NULL"} continue
+        incr spare_flops
+        if {![info exists ::chained([$inst getName])]} { incr off_chain }
+    }
+    figure "spare flops off the scan chains" $off_chain "of" "$spare_flops, none" [expr {$off_chain == 0 && $spare_flops > 0}]
+    puts [format "INFO spare cells: %d clusters, %d cells, %.0f um2" [dict size $spares] [llength [concat {*}[dict values $spares]]] $area]
+
+    # Reach: along the channel for a register in a channel, out through
+    # the mouth for one in a gap, to the nearest cluster that has a spare
+    # flop on its clock.
+    set farthest_channel 0.0
+    set farthest_gap 0.0
+    set without 0
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm CLK] eq "NULL" || [string match spare_* [$inst getName]]} continue
+        if {![regexp {__(sdf|df|edf|sedf)} [[$inst getMaster] getName]]} continue
+        lassign [inst_centre_um $inst] x y
+        set region [where $x $y]
+        set kind [clock_kind $inst]
+        set best inf
+        foreach cluster $clusters {
+            lassign $cluster name cluster_region places flops
+            if {$kind ni $flops} continue
+            if {$region ne "gap" && $region ne $cluster_region} continue
+            foreach {cx cy} $places {
+                set distance [expr {$region eq "gap" ? abs($x - $cx) + abs($y - $cy) : abs($x - $cx)}]
+                set best [expr {min($best, $distance)}]
+            }
+        }
+        if {$best == inf} { incr without; puts "register [$inst getName] ($kind, $region) has no cluster with its clock"; continue }
+        if {$region eq "gap" && $best > $farthest_gap} {
+            set farthest_gap $best
+            set gap_register "[$inst getName] ($kind) at [format {%.1f %.1f} $x $y]"
+        }
+        if {$region ne "gap" && $best > $farthest_channel} {
+            set farthest_channel $best
+            set channel_register "[$inst getName] ($kind, $region) at [format {%.1f %.1f} $x $y]"
+        }
+    }
+    if {[info exists channel_register]} { puts "INFO farthest channel register: $channel_register" }
+    if {[info exists gap_register]} { puts "INFO farthest gap register: $gap_register" }
+    figure "registers without a cluster of their clock" $without "" "none" [expr {$without == 0}]
+    figure "farthest channel register from its cluster" [format %.1f $farthest_channel] "um" "at most $::spare_channel_reach" \
+        [expr {$farthest_channel <= $::spare_channel_reach}]
+    figure "farthest gap register from its cluster" [format %.1f $farthest_gap] "um" "at most $::spare_gap_reach" \
+        [expr {$farthest_gap <= $::spare_gap_reach}]
+}
