@@ -279,3 +279,15 @@ something follows the table, in the file named in the first column.
      - 1 (strip), 66 (top), 111 (compact), global route after repair
      - 0 (kit deck)
      - as r23
+   * - `r25 <r25_spare_base.rst>`_
+     - 408fcff
+     - zse_top_compact (2.1 base)
+     - spare clusters: two plans and a gap adjustment judged at global
+       route; SIGNOFF PASS with --record on the committed plan, every own
+       check passing
+     - +0.786; flat +0.786
+     - 0
+     - +0.143; flat +0.143
+     - 482, global route (467 after repair; 446 and 1,208 for the trials)
+     - 0 (kit deck)
+     - 128,677

@@ -31,19 +31,19 @@ zse_top,wire_length_um,1.13196e+06
 zse_top_compact,bench_disabled_frame_cycles,1024
 zse_top_compact,bench_link_mbps,4790
 zse_top_compact,bench_moderate_mbps,4770
-zse_top_compact,cell_area_um2,123251
+zse_top_compact,cell_area_um2,128677
 zse_top_compact,core_area_um2,4.46045e+06
 zse_top_compact,die_area_um2,4.59128e+06
 zse_top_compact,excepted_endpoints,38
 zse_top_compact,exceptions,8
-zse_top_compact,hold_slack_ns,0.125483
+zse_top_compact,hold_slack_ns,0.142847
 zse_top_compact,max_delays_ns,5
 zse_top_compact,period_ns,13.333
-zse_top_compact,power_mw,178.714
-zse_top_compact,setup_slack_ns,1.00964
+zse_top_compact,power_mw,178.679
+zse_top_compact,setup_slack_ns,0.785969
 zse_top_compact,synth_cells,6528
-zse_top_compact,timed_endpoints,11834
-zse_top_compact,wire_length_um,1.0333e+06
+zse_top_compact,timed_endpoints,11934
+zse_top_compact,wire_length_um,1.04013e+06
 zse_top_eco,bench_disabled_frame_cycles,1024
 zse_top_eco,bench_link_mbps,4790
 zse_top_eco,bench_moderate_mbps,4770
