@@ -123,3 +123,48 @@ equiv-strip-bad: $(STRIP_SYNTH_DIR)/zse_strip.v
 	    echo "the check passed a changed netlist"; exit 1; fi
 	@grep -q 'exit 1)' $(EQUIV_BAD_DIR)/run/eqcheck.log || { echo "the check failed without finding the difference"; exit 1; }
 	@echo "the check found the changed gate, as it must"
+
+# EQUIVALENCE OF THE RELEASE 2.1 FIX
+# The mapped netlist of the compact top's fix against the doubly patched
+# RTL, the partition a black box and the SRAMs by their Liberty, in
+# functional mode from both resets. The scan outputs go, and each lock-up
+# latch takes scan_in again (tools/scan_ends.tcl).
+FIX_EQUIV_DIR ?= $(BUILD)/zse_top_compact_eco/equiv
+FIX_EQUIV_NETLIST ?= $(BUILD)/zse_top_compact_eco/map/zse_top.v
+FIX_EQUIV_RTL = $$(ls $(BUILD)/eco/clear_dropped/src/rtl/common/*.v | sort) $(BUILD)/eco/clear_dropped/src/rtl/strip/zse_strip.v \
+    $$(ls $(BUILD)/eco/clear_dropped/src/rtl/top/*.v | sort)
+SRAM_LIB_FLOW = $(BUILD)/platform/$(SRAM_MASTER)_TT_1p8V_25C.lib
+
+$(FIX_EQUIV_DIR)/inputs.md5: $(FIX_EQUIV_NETLIST) $(BUILD)/eco/clear_dropped/src/applied tools/zse_top_fix.equiv.yaml \
+    tools/drop_outputs.tcl tools/scan_ends.tcl FORCE
+	$(call write_stamp,$(EQUIVALENCE))
+
+$(FIX_EQUIV_DIR)/passed: $(FIX_EQUIV_DIR)/inputs.md5
+	rm -rf $(@D)/in $@
+	mkdir -p $(@D)/in
+	$(SYNTHESIS) ref --top zse_top --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_FLOW) --blackbox zse_strip --remove-port scan_out \
+	    --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(FIX_EQUIV_RTL) > $(@D)/ref.log 2>&1 \
+	    || { tail -20 $(@D)/ref.log; exit 1; }
+	tclsh tools/drop_outputs.tcl $(FIX_EQUIV_NETLIST) $(@D)/in/open.v scan_out
+	tclsh tools/scan_ends.tcl $(@D)/in/open.v $(@D)/in/net.v
+	cp -r $(BUILD)/eco/clear_dropped/synth/stages $(@D)/in/stages
+	sed -e 's|@THREADS@|$(THREADS)|' -e 's|@CELL_LIB@|$(CELL_LIB_SLOW)|' -e 's|@SRAM_LIB@|$(abspath $(SRAM_LIB_FLOW))|' \
+	    tools/zse_top_fix.equiv.yaml > $(@D)/job.yaml
+	cd $$(realpath $(@D)) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$?; tail -1 eqcheck.log | cut -c1-300; \
+	    if [ $$status -ne 0 ]; then echo "equivalence not proved (exit $$status)"; exit 1; fi
+	touch $@
+
+.PHONY: fix-equiv fix-equiv-bad
+fix-equiv: $(FIX_EQUIV_DIR)/passed
+
+# The proof must fail on the mapped netlist with the ID bit's OR gate made
+# an AND gate.
+fix-equiv-bad: $(FIX_EQUIV_NETLIST)
+	mkdir -p $(FIX_EQUIV_DIR)_bad
+	sed '/spare_[0-9]*_or2_1_[0-9]/s/sky130_fd_sc_hd__or2_1/sky130_fd_sc_hd__and2_1/' $< > $(FIX_EQUIV_DIR)_bad/zse_top.v
+	@if cmp -s $< $(FIX_EQUIV_DIR)_bad/zse_top.v; then echo "no gate was changed"; exit 1; fi
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fix-equiv \
+	    FIX_EQUIV_NETLIST=$(FIX_EQUIV_DIR)_bad/zse_top.v FIX_EQUIV_DIR=$(FIX_EQUIV_DIR)_bad/run; then \
+	    echo "the proof passed a changed netlist"; exit 1; fi
+	@echo "the proof failed on the changed gate, as it must"
