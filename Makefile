@@ -214,28 +214,36 @@ signoff-early-top: synth-top
 
 # WHOLE SIGN-OFF
 # Every level from its RTL to GDS with its ECO stage and views, the release
-# 1.1 ECO of the top and the release 2.0 compact top with their views, the
-# sign-off command on the partition and the three tops, the project's own
-# checks on the three tops, the released testbench's runs on the ECO's RTL
+# 1.1 ECO of the top, the compact top (the release 2.1 base) and its
+# metal-only fix with their views, the sign-off command on the partition
+# and the four tops, the project's own checks on the four tops, the fix's
+# released runs, held wires and proof on a bad netlist, the released testbench's runs on the ECO's RTL
 # and netlists, the ECO's frozen table against its patch, the read-back of
 # the three tops' views and the proofs of the mutants that no input can
 # show. Outside CI. SIGNOFF_FLAGS=--release applies the release bars.
 signoff: views
 	@$(MAKE) --no-print-directory eco-views
 	@$(MAKE) --no-print-directory compact-views
+	@$(MAKE) --no-print-directory fix-views
 	@status=0; \
 	$(SIGNOFF_RUN) signoff/zse_strip.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/zse_strip || status=1; \
 	$(SIGNOFF_RUN) signoff/zse_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/zse_top || status=1; \
 	$(SIGNOFF_RUN) signoff/zse_top_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/zse_top_eco || status=1; \
 	$(SIGNOFF_RUN) signoff/zse_top_compact.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/zse_top_compact || status=1; \
+	$(SIGNOFF_RUN) signoff/zse_top_compact_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/zse_top_compact_eco || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory compact-own-checks || status=1; \
+	$(MAKE) --no-print-directory fix-own-checks || status=1; \
+	$(MAKE) --no-print-directory fix-released-runs FIX_DESIGNS="rtl synth final" || status=1; \
+	$(MAKE) --no-print-directory check-fix-wires || status=1; \
+	$(MAKE) --no-print-directory fix-equiv-bad || status=1; \
 	$(MAKE) --no-print-directory eco-released-runs || status=1; \
 	$(MAKE) --no-print-directory check-eco-frozen || status=1; \
 	$(MAKE) --no-print-directory check-top-views || status=1; \
 	$(MAKE) --no-print-directory check-eco-views || status=1; \
 	$(MAKE) --no-print-directory check-compact-views || status=1; \
+	$(MAKE) --no-print-directory check-fix-views || status=1; \
 	$(MAKE) --no-print-directory mutant-proofs || status=1; \
 	exit $$status
 
@@ -285,3 +293,4 @@ include flow/zse_top_eco/eco.mk
 include flow/zse_top_compact/backend.mk
 include flow/zse_top_compact/checks.mk
 include flow/zse_top_compact_eco/function.mk
+include flow/zse_top_compact_eco/fix.mk

@@ -5,7 +5,7 @@ patience = 3
 
 [files]
 synth = "build/eco/clear_dropped/synth/zse_top.v"
-def = "build/zse_top_compact_eco/final/zse_top.def"
+def = "build/zse_top_compact_eco/route/zse_top.def"
 gds = "build/zse_top_compact_eco/final/zse_top.gds"
 
 [[mode]]
@@ -64,3 +64,37 @@ reason = "both resets assert asynchronously and are synchronised in the clk doma
 what = "unread_input"
 names = ["s_axi_awprot*", "s_axi_arprot*"]
 reason = "the AXI4-Lite protection inputs are part of the port but not used, as the interface states"
+
+# METAL-ONLY FIX
+# The routed fix against the base's final layout. Its cells, their places,
+# the fill, the clock tree, the pins and the outline are the base's, and
+# met5 and via4, which carry the power grid and the H-tree, are not
+# touched. The fix's layout is the route stage's, which the finish stage
+# only extracts and times.
+[frozen]
+start = "build/zse_top_compact/final/zse_top.def"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["met5", "via4"]
+
+# The map stage connects nine spare cells and moves 18 pins of existing
+# cells onto their new nets; it changes 22 nets and routes them again, and
+# no cell is added, removed, moved or resized.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 30
