@@ -1449,6 +1449,33 @@ SPEF beside its final database in ``build/zse_top_compact/final``, under the
 same file names as the released top's. ``make check-compact-views`` reads
 them back as for the released top.
 
+Release 2.1
+-----------
+
+Release 2.1 is the compact top with spare cells (the base) and its first
+metal-only fix. For software, ``COMMAND`` bit [2] ``CLEAR_DROPPED`` clears
+``TRIG_DROPPED``, and ``ID`` reads ``0x5A5E0003`` (see the interface). The
+module, ports, pins, outline, clock tree, scan chains and timing views keep
+the base's form, so a chip that has integrated the base takes the fix as a
+change of metal and via layers below met5 only.
+
+The base carries 38 spare clusters of the top's own cells, fixed at the
+floorplan stage and named ``spare_NN_KIND_N``, with 772 cells and 5,450
+um2 (run r25). Each cluster has two ``inv_2``, two ``nand2_1``, two
+``nor2_1``, an ``and2_1``, an ``or2_1``, an ``a21oi_1``, an ``o21ai_1``, an
+``xor2_1``, an ``xnor2_1``, two ``mux2_1``, a ``buf_2``, a
+``dlygate4sd3_1``, two open ``diode_2``, a ``conb_1`` that ties every
+input, and one ``sdfxtp_1`` for each clock with registers in reach (50 in
+all: 37 on the gated datapath clock, 10 on the free core clock and 3 on
+``clk_axi``). The spare flops are on the scan chains and on the clock
+tree, so they count in the chain lengths, the tree's sinks and the idle
+power. The spare delay cells count as hold buffers in the hold-buffer
+figure. The partition has no spare cells: a change inside a strip still
+needs new base layers.
+
+The fix uses nine of the spares, in clusters 23 and 24 at the left end of
+the channel under the partitions.
+
 Hand-off views
 --------------
 

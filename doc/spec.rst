@@ -1759,6 +1759,49 @@ chain, the met5 and via4 layers (the power grid and the H-tree), a pin or
 the outline. A hold or slew repair uses spare buffers or delay cells, and
 an antenna is mended by a layer jump or a spare diode.
 
+The metal-only fix
+~~~~~~~~~~~~~~~~~~
+
+The fix ``zse_top_compact_eco`` starts from the base's final database. Its
+reference netlist is the doubly patched RTL (``eco/strip_enable`` then
+``eco/clear_dropped``) synthesized with the released settings. The map
+stage (``flow/zse_top_compact_eco/map_fix.py`` and ``map.tcl``) reads the
+base's final netlist and layout and writes the edits. It finds the base
+nets by query:
+
+- the write enable and the reset term of the 1.0 ``CLEAR`` toggle, whose
+  logic is NOR2(reset, XOR2(Q, NAND2(data, enable))), and the net of
+  ``s_axi_wdata[2]``;
+- the core reset tree, which the last stage of the reset stretch reaches
+  through buffers, inverters and the scan bypass multiplexer, each net
+  with its polarity;
+- the cells whose every load lies on the way to a ``TRIG_DROPPED`` D pin,
+  and the pins of those cells on the core reset tree, which are the
+  field's reset term;
+- the ID select, the one net that feeds exactly the read-data bits that
+  the 1.1 ID sets, and the OR term of the AOI cell on read-data bit 0.
+
+The new logic copies the 1.0 toggle for bit 2, copies its state into the
+core with a spare flop on the free clock, compares the two with an XOR2,
+and gates the field's reset term once: an A21OI gives the new active-low
+term (core reset, or the AXI reset released and a new command) and an
+INV2 its inverse. The 17 reset pins of the counter's cone move onto them.
+An OR2 adds the ID select to bit 0's OR term, so ``ID`` reads
+``0x5A5E0003``. Nine spares are used. Each new cell takes the free spare of
+its kind nearest by route length, taken as the sum of the Manhattan
+distances to the cells on its nets, and each new flop a spare on the clock
+that the reference netlist gives it (``clk_axi`` for the toggle, the free
+clock for its copy). A spare flop keeps its output net, which carries the
+scan chain on, so no chain changes.
+
+The mapped netlist is proved equivalent to the doubly patched RTL before
+any routing (``make fix-equiv``), with the partition a black box, the scan
+outputs left out and scan held off. The route stage then holds every other
+net, takes the changed nets' wires away and routes them again on met1 to
+met4, with antennas mended by the router's metal bridges and no cell added.
+``signoff run --only frozen`` judges the routed fix before the finish stage
+writes the parasitics, the GDS and the views.
+
 Changes from the plan
 ---------------------
 

@@ -186,6 +186,7 @@ scale = def_units * layout.dbu
 partitions = pya.Region()
 srams = pya.Region()
 cells = pya.Region()
+spares = pya.Region()
 for name, component in components.items():
     master = masters.get(component["master"])
     if master is None or master["size"] is None or component["place"] is None:
@@ -199,9 +200,11 @@ for name, component in components.items():
         partitions.insert(box)
     elif component["master"] in sram_macros:
         srams.insert(box)
+    elif name.startswith("spare_"):
+        spares.insert(box)
     elif name in instance_nets:
         cells.insert(box)
-print(f"partitions {partitions.count()}, SRAMs {srams.count()}, connected cells {cells.count()}")
+print(f"partitions {partitions.count()}, SRAMs {srams.count()}, connected cells {cells.count()}, spare cells {spares.count()}")
 if partitions.is_empty() or srams.is_empty() or cells.is_empty():
     fail("no partition, SRAM or connected cell")
 
@@ -222,6 +225,7 @@ if "met5" not in tree_shapes:
 
 # PICTURE
 # A layout of its own with one layer for each kind, drawn in list order.
+# Spare clusters are drawn larger than they are, so that they show.
 # The tree's line width is in pixels, so that it stays visible at any
 # image size.
 styles = [
@@ -229,6 +233,7 @@ styles = [
     ("srams", srams, "#f2c14e", "#a07810"),
     ("partitions", partitions, "#9ecae1", "#3a78b0"),
     ("cells", cells, "#2ca02c", "#2ca02c"),
+    ("spares", spares.sized(die.width() // 300), "#7b2cbf", "#7b2cbf"),
     ("tree", tree, "#d7191c", "#d7191c"),
 ]
 picture = pya.Layout()

@@ -92,6 +92,19 @@ proc check_spares {srams partitions} {
         return "pin rows"
     }]
 
+    # Spares that a fix has taken, as its edit file lists them. They are
+    # fixed and in their keep-outs as any other, and need not be tied.
+    set listed {}
+    if {[info exists ::env(SPARE_EDITS)] && $::env(SPARE_EDITS) ne ""} {
+        set handle [open $::env(SPARE_EDITS)]
+        foreach line [split [read $handle] "\n"] {
+            if {[regexp {^fix_connect\s+(spare_\S+)} $line -> name]} { dict set listed $name 1 }
+        }
+        close $handle
+        if {![dict size $listed]} { figure "spares in the fix's edit file" 0 "" "at least 1" 0 }
+    }
+    set in_use 0
+
     # Each cluster: its tie cell, fixed cells, tied inputs, open outputs,
     # flops on their named clocks, and no cell in a keep-out.
     set loose 0
@@ -126,6 +139,22 @@ proc check_spares {srams partitions} {
             }
             if {$inst eq $tie} continue
             set flop [expr {[$inst findITerm SCD] ne "NULL"}]
+            if {[dict exists $listed [$inst getName]]} {
+                set driven 0
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+                    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { set driven 1 }
+                }
+                if {$driven} { incr in_use }
+                if {$flop} {
+                    regexp {_flop_(\w+)$} [$inst getName] -> named
+                    if {![info exists named] || [clock_kind $inst] ne $named} { incr misclocked }
+                    lappend flops [clock_kind $inst]
+                    unset -nocomplain named
+                }
+                continue
+            }
             if {$flop} {
                 regexp {_flop_(\w+)$} [$inst getName] -> named
                 set kind [clock_kind $inst]
@@ -150,9 +179,12 @@ proc check_spares {srams partitions} {
         set y [expr {$sum_y / $count}]
         lappend clusters [list $cluster [where $x $y] $places $flops]
     }
+    if {[dict size $listed]} {
+        figure "spare cells in use by the fix" $in_use "of" "[dict size $listed] listed" [expr {$in_use == [dict size $listed]}]
+    }
     figure "spare cells not fixed" $loose "" "none" [expr {$loose == 0}]
-    figure "spare inputs off their cluster's tie cell" $untied "" "none" [expr {$untied == 0}]
-    figure "spare gate outputs in use" $used "" "none" [expr {$used == 0}]
+    figure "free spare inputs off their cluster's tie cell" $untied "" "none" [expr {$untied == 0}]
+    figure "free spare gate outputs in use" $used "" "none" [expr {$used == 0}]
     figure "spare flops off their named clock" $misclocked "" "none" [expr {$misclocked == 0}]
     figure "spare cells in a gap, mouth or corridor" $kept_out "" "none" [expr {$kept_out == 0}]
     set spare_flops 0

@@ -56,7 +56,7 @@ COMPACT_BAD_FAILS_cut_gap_rows := ^FAIL farthest row from an SRAM side pin
 COMPACT_BAD_FAILS_dropped_blockage := ^FAIL SRAM gaps and mouths off the soft blockages
 COMPACT_BAD_FAILS_added_cells := ^the cells fill more of the rows
 COMPACT_BAD_FAILS_spare_in_gap := ^FAIL spare cells in a gap, mouth or corridor
-COMPACT_BAD_FAILS_untied_spare := ^FAIL spare inputs off their cluster.s tie cell
+COMPACT_BAD_FAILS_untied_spare := ^FAIL free spare inputs off their cluster.s tie cell
 COMPACT_BAD_CASES := lowered_sram raised_row flipped_sram swapped_srams sram_in_gap shifted_sram cut_gap_rows \
     dropped_blockage added_cells spare_in_gap untied_spare
 

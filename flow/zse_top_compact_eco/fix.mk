@@ -88,9 +88,21 @@ FIX_CHECK_SETTINGS = $(filter-out CHECKS_DIR=% CHECK_TOP_NETLIST=% CHECK_TOP_DEF
     CHECKS_DIR=$(FIX_CHECKS_DIR) CHECK_TOP_NETLIST=$(COMPACT_FIX)/final/zse_top.v CHECK_TOP_DEF=$(COMPACT_FIX)/final/zse_top.def \
     CHECK_TOP_SPEF_ss=$(COMPACT_FIX)/final/zse_top_ss.spef CHECK_TOP_SPEF_tt=$(COMPACT_FIX)/final/zse_top_tt.spef \
     CHECK_TOP_SPEF_ff=$(COMPACT_FIX)/final/zse_top_ff.spef CHECK_BENCH=$(FIX_SRC)/tb/zse_tb.sv \
-    POWER_SOURCES_DEF=$(COMPACT_FIX)/final/zse_top.def
+    POWER_SOURCES_DEF=$(COMPACT_FIX)/final/zse_top.def CHECK_SPARE_EDITS=$(COMPACT_FIX)/map/edits.tcl
 
 fix-own-checks: fix-sources
 	@$(MAKE) --no-print-directory own-checks $(FIX_CHECK_SETTINGS) CHECK_RTL="$$(ls $(FIX_SRC)/rtl/*/*.v | sort | tr '\n' ' ')"
+
+# PICTURE
+# The fix's final layout, drawn as the compact top's, with the spare
+# clusters in purple, for the README.
+.PHONY: fix-images
+fix-images: fix-final
+	@mkdir -p doc/images
+	$(KLAYOUT) -zz -rd def_file=$(COMPACT_FIX)/final/zse_top.def \
+	    -rd sram_lef=$(BUILD)/platform/$(SRAM_MASTER).lef -rd strip_lef=$(STRIP)/views/zse_strip.lef \
+	    -rd image=doc/images/zse_top_compact_eco.png,doc/images/zse_top_compact_eco_large.png -rd width=420,1200 \
+	    -r flow/picture.py > $(COMPACT_FIX)/final/picture.log 2>&1 \
+	    || { grep -v '^Warning' $(COMPACT_FIX)/final/picture.log | tail -20; exit 1; }
 
 endif

@@ -170,7 +170,9 @@ def main():
 
     # NEW LOGIC
     # The toggle and its copy, the crossing compare, the gated reset term
-    # (active low, and its inverse) and the ID bit. Spare flops by clock.
+    # and the ID bit. The A21OI drives the term's inverse and a buffer for
+    # its active-low pins: driving the ten active-low pins itself, it gave
+    # them 1.67 ns of slew at ss (run r26). Spare flops by clock.
     gates = [
         ("flop_axi", "toggle", {"D": "fix_toggle_d"}, "Q", "fix_toggle"),
         ("nand2_1", "toggle_enable", {"A": wdata2, "B": write_enable}, "Y", "fix_toggle_enable_n"),
@@ -180,6 +182,7 @@ def main():
         ("xor2_1", "compare", {"A": "fix_seen", "B": "fix_toggle"}, "X", "fix_command"),
         ("a21oi_1", "dropped_reset_n", {"A1": axi_reset_n, "A2": "fix_command", "B1": active_high}, "Y", "fix_dropped_reset_n"),
         ("inv_2", "dropped_reset", {"A": "fix_dropped_reset_n"}, "Y", "fix_dropped_reset"),
+        ("buf_2", "dropped_reset_buffer", {"A": "fix_dropped_reset_n"}, "X", "fix_dropped_reset_low"),
         ("or2_1", "id_bit0", {"A": or_term, "B": id_select}, "X", "fix_read_term"),
     ]
 
@@ -196,35 +199,42 @@ def main():
     taken = {}
     new_place = {}
 
-    def anchors(pins):
-        points = []
-        for net in pins.values():
-            if net in new_place:
-                points.append(new_place[net])
-            elif net.startswith("fix_"):
-                continue
-            else:
-                points += [places[name] for name, _ in nl.loads.get(net, []) if name in places]
-                driver = nl.driven_by(net)
-                if driver in places:
-                    points.append(places[driver])
+    # A new pin joins an existing net at the cell of that net nearest to
+    # it, so each net counts by its nearest cell: the driver or a load of an
+    # existing net, the spare already taken for a new net's driver, and the
+    # loads of the cell's own output.
+    moved_to = {"fix_dropped_reset_low": [name for name, pin, sense in moves if sense == "low"],
+                "fix_dropped_reset": [name for name, pin, sense in moves if sense == "high"],
+                "fix_read_term": [or_cell]}
+
+    def net_points(net):
+        if net.startswith("fix_"):
+            return [new_place[net]] if net in new_place else []
+        points = [places[name] for name, _ in nl.loads.get(net, []) if name in places]
+        if nl.driven_by(net) in places:
+            points.append(places[nl.driven_by(net)])
         return points
+
+    def route_length(spare, pins, out_net):
+        x, y = places[spare]
+        groups = [net_points(net) for net in pins.values()]
+        loads = [places[name] for name in moved_to.get(out_net, [])]
+        loads += [new_place[g[4]] for g in gates if out_net in g[2].values() and g[4] in new_place]
+        groups.append(loads)
+        return sum(min(abs(x - px) + abs(y - py) for px, py in points) for points in groups if points)
 
     order = sorted(range(len(gates)), key=lambda i: not gates[i][0].startswith("flop_"))
     for _ in range(2):
         taken.clear()
+        placed_now = {}
         for index in order:
             kind, role, pins, out_pin, out_net = gates[index]
-            points = anchors(pins) + [new_place[net] for net in [out_net] if net in new_place and _ == 1]
-            loads_of_out = [g for g in gates if out_net in g[2].values()]
-            points += [new_place[g[4]] for g in loads_of_out if g[4] in new_place]
-            if kind == "or2_1":
-                points.append(places[or_cell])
             free = [name for name in spares.get(kind, []) if name not in taken.values()]
             if not free:
                 sys.exit(f"map_fix: no free spare {kind}")
-            best = min(free, key=lambda name: sum(abs(places[name][0] - x) + abs(places[name][1] - y) for x, y in points))
+            best = min(free, key=lambda name: route_length(name, pins, out_net))
             taken[role] = best
+            placed_now[out_net] = places[best]
             new_place[out_net] = places[best]
 
     # EDITS
@@ -242,7 +252,7 @@ def main():
             for pin, net in connections:
                 edits.write(f"fix_connect {spare} {pin} {kept.get(net, net)}\n")
         for name, pin, sense in moves:
-            edits.write(f"fix_connect {name} {pin} {'fix_dropped_reset_n' if sense == 'low' else 'fix_dropped_reset'}\n")
+            edits.write(f"fix_connect {name} {pin} {'fix_dropped_reset_low' if sense == 'low' else 'fix_dropped_reset'}\n")
         edits.write(f"fix_connect {or_cell} C1 fix_read_term\n")
 
     print(f"map: toggle enable {write_enable}, data {wdata2}, AXI reset {axi_reset} and {axi_reset_n}")
