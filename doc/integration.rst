@@ -1473,7 +1473,7 @@ power. The spare delay cells count as hold buffers in the hold-buffer
 figure. The partition has no spare cells: a change inside a strip still
 needs new base layers.
 
-The fix uses nine of the spares, in clusters 23 and 24 at the left end of
+The fix uses ten of the spares, in clusters 23 and 24 at the left end of
 the channel under the partitions.
 
 Hand-off views

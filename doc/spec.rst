@@ -1784,12 +1784,13 @@ nets by query:
 The new logic copies the 1.0 toggle for bit 2, copies its state into the
 core with a spare flop on the free clock, compares the two with an XOR2,
 and gates the field's reset term once: an A21OI gives the new active-low
-term (core reset, or the AXI reset released and a new command) and an
-INV2 its inverse. The 17 reset pins of the counter's cone move onto them.
-An OR2 adds the ID select to bit 0's OR term, so ``ID`` reads
-``0x5A5E0003``. Nine spares are used. Each new cell takes the free spare of
-its kind nearest by route length, taken as the sum of the Manhattan
-distances to the cells on its nets, and each new flop a spare on the clock
+term (core reset, or the AXI reset released and a new command), an INV2
+its inverse and a BUF2 drives its active-low pins. The 17 reset pins of
+the counter's cone move onto them. An OR2 adds the ID select to bit 0's
+OR term, so ``ID`` reads ``0x5A5E0003``. Ten spares are used. Each new
+cell takes the free spare of its kind nearest by route length, taken as
+the sum over its nets of the Manhattan distance to the nearest cell of
+each, and each new flop a spare on the clock
 that the reference netlist gives it (``clk_axi`` for the toggle, the free
 clock for its copy). A spare flop keeps its output net, which carries the
 scan chain on, so no chain changes.

@@ -291,3 +291,16 @@ something follows the table, in the file named in the first column.
      - 482, global route (467 after repair; 446 and 1,208 for the trials)
      - 0 (kit deck)
      - 128,677
+   * - `r26 <r26_clear_dropped_fix.rst>`_
+     - 8338248, 5d95a89
+     - zse_top_compact_eco (2.1 fix)
+     - map onto ten spares, proof before routing, route of 23 nets on met1
+       to met4; first try failed electrical (slew 1.668 ns on the new
+       reset term), then SIGNOFF PASS with --record and every own check
+       passing; one held net moved 0.34 um
+     - +0.781; flat +0.781
+     - 0
+     - +0.143; flat +0.143
+     - none (incremental route of 23 nets)
+     - 0 (kit deck)
+     - 128,677

@@ -171,7 +171,7 @@ def main():
     # NEW LOGIC
     # The toggle and its copy, the crossing compare, the gated reset term
     # and the ID bit. The A21OI drives the term's inverse and a buffer for
-    # its active-low pins: driving the ten active-low pins itself, it gave
+    # its active-low pins: driving the eight active-low pins itself, it gave
     # them 1.67 ns of slew at ss (run r26). Spare flops by clock.
     gates = [
         ("flop_axi", "toggle", {"D": "fix_toggle_d"}, "Q", "fix_toggle"),
