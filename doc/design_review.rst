@@ -472,7 +472,9 @@ run marked open has not been made yet.
        the fill stays. ``signoff run --only frozen`` runs on the routed fix
        before the GDS.
      - Sign-off [frozen] of ``zse_top_compact_eco`` (base layers, clock
-       tree, met5 and via4), its antenna and routing checks
+       tree, met5 and via4), its antenna and routing checks, and ``make
+       check-fix-wires`` (r26: frozen PASS, 0 cells added, one held net
+       moved 0.34 um on met2 and listed as pending)
    * - MR-2
      - high
      - ``triggers_dropped`` is a 16-bit saturating counter with its reset
@@ -486,7 +488,8 @@ run marked open has not been made yet.
        control registers, and the fix gates the field's existing reset
        term once and moves its loads. Nearest is measured by route length.
      - The fix's record: spares used by type, nets rerouted, longest new
-       net, setup and hold at ss and ff
+       net, setup and hold at ss and ff (r26: ten spares in two clusters,
+       23 nets, about 200 um)
    * - MR-3
      - medium
      - Three clocks meet at the left end. A mapper that picks flops by
@@ -501,7 +504,7 @@ run marked open has not been made yet.
        before routing.
      - Floorplan and scan check (spare flops on their named clocks); the
        fix's equivalence proof before routing and at sign-off; bench run
-       ``clear_dropped`` with the gates closed
+       ``clear_dropped`` with the gates closed (r26)
    * - MR-4
      - medium
      - 2% of the top's cell area is 17 to 21 clusters, while a 150 um reach
