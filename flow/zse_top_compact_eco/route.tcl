@@ -52,9 +52,32 @@ dict for {name -} $changed {
 }
 global_route -end_incremental -allow_congestion
 
-# Antennas on the new wires are mended by the router's metal bridges
-# alone, so that no diode is added.
-detailed_route -output_drc $output_dir/route_drc.rpt -no_timing -bridge_antennas -verbose 1
+# The router moves sound wires to make way, even of nets kept from it.
+# The held nets whose pins lie in the changed nets' area, 20 um around,
+# are named as the nets that give way last: without them one held net
+# lost a jog (r26). Antennas on the new wires are mended by the router's
+# metal bridges alone, so that no diode is added.
+set margin [expr {round(20 * $dbu)}]
+set area {}
+dict for {name -} $changed {
+    set box [[$block findNet $name] getTermBBox]
+    if {$box eq "NULL"} continue
+    set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$area eq ""} { set area $edges; continue }
+    set area [list [expr {min([lindex $area 0], [lindex $edges 0])}] [expr {min([lindex $area 1], [lindex $edges 1])}] \
+                   [expr {max([lindex $area 2], [lindex $edges 2])}] [expr {max([lindex $area 3], [lindex $edges 3])}]]
+}
+lassign $area x1 y1 x2 y2
+set near {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $changed [$net getName]]} continue
+    set box [$net getTermBBox]
+    if {$box eq "NULL"} continue
+    if {[$box xMax] < $x1 - $margin || [$box xMin] > $x2 + $margin || [$box yMax] < $y1 - $margin || [$box yMin] > $y2 + $margin} continue
+    lappend near [$net getName]
+}
+puts "route: [llength $near] held nets in the changed nets' area give way last"
+detailed_route -output_drc $output_dir/route_drc.rpt -no_timing -bridge_antennas -verbose 1 -first_nets $near
 
 # RESULT
 set faults [report_entries_or_zero $output_dir/route_drc.rpt]
