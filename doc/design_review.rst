@@ -473,8 +473,8 @@ run marked open has not been made yet.
        before the GDS.
      - Sign-off [frozen] of ``zse_top_compact_eco`` (base layers, clock
        tree, met5 and via4), its antenna and routing checks, and ``make
-       check-fix-wires`` (r26: frozen PASS, 0 cells added, one held net
-       moved 0.34 um on met2 and listed as pending)
+       check-fix-wires`` (r26: one held net moved 0.34 um on met2; r27:
+       frozen PASS, 0 cells added, no held wire moved)
    * - MR-2
      - high
      - ``triggers_dropped`` is a 16-bit saturating counter with its reset

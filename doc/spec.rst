@@ -1800,6 +1800,10 @@ any routing (``make fix-equiv``), with the partition a black box, the scan
 outputs left out and scan held off. The route stage then holds every other
 net, takes the changed nets' wires away and routes them again on met1 to
 met4, with antennas mended by the router's metal bridges and no cell added.
+The router moves sound wires to make way, even of held nets, so the held
+nets with pins within 20 um of the changed nets' area are named as the
+nets that give way last, and ``make check-fix-wires`` compares every other
+net's wires, the power grid, the cells and the fill with the base's.
 ``signoff run --only frozen`` judges the routed fix before the finish stage
 writes the parasitics, the GDS and the views.
 

@@ -304,3 +304,14 @@ something follows the table, in the file named in the first column.
      - none (incremental route of 23 nets)
      - 0 (kit deck)
      - 128,677
+   * - `r27 <r27_fix_held_wires.rst>`_
+     - c9aefe6
+     - zse_top_compact_eco (2.1 fix)
+     - route with the held nets near the fix giving way last: no held wire
+       moved; SIGNOFF PASS with --record, every own check passing
+     - +0.781; flat +0.781
+     - 0
+     - +0.142; flat +0.142
+     - none (incremental route of 23 nets)
+     - 0 (kit deck)
+     - 128,677

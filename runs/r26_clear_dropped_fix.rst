@@ -61,7 +61,8 @@ base's::
 
 The held net ``_01337_`` had one met2 jog moved by 0.34 um beside the new
 wires, although it was kept from the router; the router moves sound wires
-to make way. It is listed in ``signoff/pending``. The longest new net is
+to make way. It was listed in ``signoff/pending`` until r27, whose route
+holds it. The longest new net is
 ``fix_read_term``, about 200 um. Metal and via layers that changed: li1,
 met1 to met4 and their vias (mcon, via, via2, via3); met5 and via4 did
 not.

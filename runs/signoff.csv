@@ -52,14 +52,14 @@ zse_top_compact_eco,core_area_um2,4.46045e+06
 zse_top_compact_eco,die_area_um2,4.59128e+06
 zse_top_compact_eco,excepted_endpoints,38
 zse_top_compact_eco,exceptions,8
-zse_top_compact_eco,hold_slack_ns,0.143011
+zse_top_compact_eco,hold_slack_ns,0.142337
 zse_top_compact_eco,max_delays_ns,5
 zse_top_compact_eco,period_ns,13.333
 zse_top_compact_eco,power_mw,178.68
 zse_top_compact_eco,setup_slack_ns,0.781247
 zse_top_compact_eco,synth_cells,6594
 zse_top_compact_eco,timed_endpoints,11938
-zse_top_compact_eco,wire_length_um,1.041e+06
+zse_top_compact_eco,wire_length_um,1.04103e+06
 zse_top_eco,bench_disabled_frame_cycles,1024
 zse_top_eco,bench_link_mbps,4790
 zse_top_eco,bench_moderate_mbps,4770
