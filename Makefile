@@ -4,7 +4,7 @@ include tools/tools.mk
 include flow/check/checks.mk
 include formal/formal.mk
 
-.PHONY: ci ci-compact signoff model-test signoff-lock signoff-function-strip signoff-function-top signoff-early-strip signoff-early-top \
+.PHONY: ci ci-function ci-layout ci-compact signoff model-test signoff-lock signoff-function-strip signoff-function-top signoff-early-strip signoff-early-top \
         strip-floorplan strip-scan strip-global strip-place strip-abstract \
         top-floorplan top-scan top-global top-place \
         check-strip check-top check-bad-input images ci-flow views FORCE
@@ -15,8 +15,8 @@ include formal/formal.mk
 # when a file is merely touched.
 define stamp
 @mkdir -p $(@D)
-@md5sum $(filter-out FORCE,$^) > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@md5sum $(filter-out FORCE,$^) > $@.$$$$.new
+@if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 # A stage runs one script of flow/ in the router, with its log beside the
@@ -254,20 +254,28 @@ signoff: views
 # placement held to its targets, equivalence of that netlist
 # with the RTL, the early constraint checks of the partition and the
 # released top, and the compact top through placement held to its targets
-# with its early constraint checks.
+# with its early constraint checks. The models and patched copies come
+# first; then the function checks (the sign-off command on up to
+# SIGNOFF_CORES cores) and the layout steps (the router on THREADS) run side
+# by side, each stream in order and each with its output kept together.
 ci: model-test
 	$(MAKE) signoff-lock
-	$(MAKE) signoff-function-strip
-	$(MAKE) signoff-function-top
 	$(MAKE) eco-model-test
-	$(MAKE) signoff-function-eco
 	$(MAKE) fix-model-test
-	$(MAKE) signoff-function-fix
-	$(MAKE) ci-flow
-	$(MAKE) equiv-strip EQUIV_NETLIST=$(STRIP)/global/zse_strip.v
-	$(MAKE) signoff-early-strip
-	$(MAKE) signoff-early-top
-	$(MAKE) ci-compact
+	$(MAKE) -j 2 --output-sync=recurse ci-function ci-layout
+
+ci-function:
+	$(MAKE) -j 1 signoff-function-strip
+	$(MAKE) -j 1 signoff-function-top
+	$(MAKE) -j 1 signoff-function-eco
+	$(MAKE) -j 1 signoff-function-fix
+
+ci-layout:
+	$(MAKE) -j 1 ci-flow
+	$(MAKE) -j 1 equiv-strip EQUIV_NETLIST=$(STRIP)/global/zse_strip.v
+	$(MAKE) -j 1 signoff-early-strip
+	$(MAKE) -j 1 signoff-early-top
+	$(MAKE) -j 1 ci-compact
 
 # The compact top through placement, on the partition's views, held to its
 # floorplan and scan targets, with the check's bad layouts, and its early
