@@ -15,8 +15,8 @@ include formal/formal.mk
 # when a file is merely touched.
 define stamp
 @mkdir -p $(@D)
-@md5sum $(filter-out FORCE,$^) > $@.$$$$.new
-@if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
+@tmp=$@.$$$$.new; md5sum $(filter-out FORCE,$^) > $$tmp; \
+    if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi
 endef
 
 # A stage runs one script of flow/ in the router, with its log beside the
