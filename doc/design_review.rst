@@ -474,7 +474,8 @@ run marked open has not been made yet.
      - Sign-off [frozen] of ``zse_top_compact_eco`` (base layers, clock
        tree, met5 and via4), its antenna and routing checks, and ``make
        check-fix-wires`` (r26: one held net moved 0.34 um on met2; r27:
-       frozen PASS, 0 cells added, no held wire moved)
+       frozen PASS, 0 cells added, no held wire moved; r28: the same in
+       the clean ``make signoff`` and the release run)
    * - MR-2
      - high
      - ``triggers_dropped`` is a 16-bit saturating counter with its reset
@@ -515,8 +516,8 @@ run marked open has not been made yet.
        um2 with scan flops. The gap reach is 215 um, since the farthest
        gap register is 214 um from a legal site.
      - Floorplan and scan check of the base (farthest channel register
-       143.8 um, gap register 208.9 um, run r25); the base's sign-off and
-       own checks
+       143.8 um, gap register 208.9 um, runs r25 and r28); the base's
+       sign-off and own checks
 
 The same readings found these parts of the plan sound: the 4-cycle frame-buffer
 round trip and the half-cycle read capture, the row layout with two-byte masks,

@@ -315,3 +315,21 @@ something follows the table, in the file named in the first column.
      - none (incremental route of 23 nets)
      - 0 (kit deck)
      - 128,677
+   * - `r28 <r28_release21_clean.rst>`_
+     - 25c3f78
+     - all five
+     - make signoff from an empty folder, exit 0 in 172 minutes (release
+       runs and a test-command run beside it): SIGNOFF PASS for the
+       partition, the released top, the ECO'd top, the 2.1 base and the
+       2.1 fix with its [frozen] table, every own check passing on the
+       four tops; release bars PASS for all five (release 2.1); final
+       DEFs identical to r23, r25 and r27
+     - +1.369 (strip), +0.767 (top), +0.762 (ECO'd top), +0.786 (base),
+       +0.781 (fix); flat +0.781 (fix)
+     - 0
+     - +0.065 (strip), +0.054 (top), +0.041 (ECO'd top), +0.143 (base),
+       +0.142 (fix); flat +0.142 (fix)
+     - as r23 and r25; none for the fix (incremental route of 23 nets)
+     - 0 (kit deck)
+     - 264,793 (strip), 123,541 (top), 125,532 (ECO'd top), 128,677
+       (base and fix)
