@@ -1807,6 +1807,71 @@ net's wires, the power grid, the cells and the fill with the base's.
 ``signoff run --only frozen`` judges the routed fix before the finish stage
 writes the parasitics, the GDS and the views.
 
+Cost of the spares
+~~~~~~~~~~~~~~~~~~
+
+The base against release 2.0, both from a clean ``make signoff`` (r23 for
+2.0, r28 for the base, whose layout is r25's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.0 (r23)
+     - 2.1 base (r28)
+   * - Cell area of the top, sign-off
+     - 123,251 um2
+     - 128,677 um2, of which the spares 5,450 um2 in 772 cells (4.4%)
+   * - Core utilization by cells and macros
+     - 78.8%
+     - 78.9%
+   * - Global-route overflow, after global route and after repair
+     - 91 and 111
+     - 482 and 467 (r25), cleared by the detailed router
+   * - Setup and hold, sign-off
+     - +1.010 and +0.125 ns
+     - +0.786 and +0.143 ns
+   * - Insertion at ss, skew at ss
+     - 5.334 and 0.546 ns
+     - 5.372 and 0.593 ns
+   * - Hold-buffer area
+     - 3.10%
+     - 3.40%, the 38 spare delay cells included
+   * - Idle power at ss and tt, workload power
+     - 1.88%, 1.19%, 178.71 mW
+     - 1.95%, 1.25%, 178.68 mW
+   * - Static drop, VSS
+     - 0.376%
+     - 0.376%
+
+The spare area is 4.4% of the 2.0 cell area against the plan's 3%: the
+cover of the gap registers, and of the control logic at 75 um, needs 38
+clusters where the plan estimated 25. Of the overflow after repair, 319
+edges lie in the upper row's left inner gap and 103 in the channel under
+the partitions, where the framer's CRC logic now packs at 72% of the rows
+against 42% in 2.0 (r25); the detailed route is clean.
+
+Results of the fix
+~~~~~~~~~~~~~~~~~~
+
+The map stage used ten spares of clusters 23 and 24 at the left end of the
+channel under the partitions: two flops (``clk_axi`` for the toggle, the
+free clock for its copy), one NAND2, two XOR2, one NOR2, one A21OI, one
+INV2, one BUF2 and one OR2. The proof before routing found the mapped
+netlist equivalent to the doubly patched RTL, and fails on a netlist with
+one changed gate (``make fix-equiv-bad``). The route changed 23 nets on
+li1 and met1 to met4 with their vias; no held net, power wire, cell or
+fill changed (``make check-fix-wires``). The longest new net is the reset
+term ``fix_dropped_reset``, 164.6 um; the longest rerouted one is the
+existing AXI reset net, 336.2 um against 304.8 um in the base. Sign-off
+setup and hold went from +0.786 and +0.143 ns to +0.781 and +0.142 ns.
+The first route (r26) failed the sign-off command's electrical check with
+a 1.67 ns slew on the new reset term, which the spare BUF2 now drives, and
+moved one held net's jog by 0.34 um, which naming the held nets near the
+fix as the first to route mended (r27). The fix gave SIGNOFF PASS with its
+[frozen] table in r27 and again in the clean ``make signoff`` and release
+run of r28.
+
 Changes from the plan
 ---------------------
 
@@ -1877,6 +1942,12 @@ project departs from it in these points:
      - 0.04 ns by the Liberty
      - 0.10 ns in the project's own report
      - Even a ``clkinv_16`` beside the pin gives up to 0.08 ns at ss
+   * - Spare cells of the compact top
+     - About 3% of the top's cell area, about 25 clusters
+     - 4.4%, 38 clusters
+     - A cover of every register and every 5 um of each channel within
+       reach, of the gap registers at 215 um and of the control logic at
+       75 um needs 38 (r25)
 
 Targets
 -------
