@@ -23,8 +23,8 @@ CELL_LIB_SLOW = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd
 # SOURCES
 STRIP_RTL = $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/strip/*.v))
 TOP_RTL = $(sort $(wildcard rtl/common/*.v)) rtl/strip/zse_strip.v $(sort $(wildcard rtl/top/*.v))
-STRIP_SDC = constraints/zse_strip.func.sdc
-TOP_SDC = constraints/zse_top.func.sdc
+STRIP_SDC = $(STRIP_SDC_STEM).func.sdc
+TOP_SDC = $(TOP_SDC_STEM).func.sdc
 
 # The top takes the partition as a black box, timed by its slow view once
 # the partition's layout has written one.
@@ -59,22 +59,22 @@ $(STRIP_SYNTH_DIR)/inputs.md5: $(STRIP_RTL) $(STRIP_SDC) tools/synth.tcl $(CELL_
 
 $(STRIP_SYNTH_DIR)/zse_strip.v: $(STRIP_SYNTH_DIR)/inputs.md5
 	DESIGN=zse_strip OUTPUT_DIR=$(@D) THREADS=$(THREADS) \
-	RTL_FILES="$(STRIP_RTL)" SDC_FILE=constraints/zse_strip.func.sdc \
+	RTL_FILES="$(STRIP_RTL)" SDC_FILE=$(STRIP_SDC) \
 	BLACKBOXES= PARAMETERS="$(STRIP_PARAMETERS)" MACRO_LIBS= MACRO_LEFS= \
 	$(SYNTHESIS) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(@D)/synth.log || true
 
-$(STRIP_SYNTH_DIR)/zse_strip.sdc: $(STRIP_SDC)
+$(STRIP_SYNTH_DIR)/zse_strip.sdc: $(STRIP_SDC) $(STRIP_TAP_SDC)
 	@mkdir -p $(@D)
-	cp constraints/zse_strip.func.sdc $@
-	cp constraints/zse_strip.tap.sdc $(@D)/
+	cp $(STRIP_SDC) $@
+	cp $(STRIP_TAP_SDC) $(@D)/
 
 $(TOP_SYNTH_DIR)/inputs.md5: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(CELL_LIB_SLOW) $(SRAM_LIB) $(SRAM_LEF) $(STRIP_VIEWS) FORCE
 	$(call write_stamp,$(SYNTHESIS) $(STRIP_VIEWS))
 
 $(TOP_SYNTH_DIR)/zse_top.v: $(TOP_SYNTH_DIR)/inputs.md5
 	DESIGN=zse_top OUTPUT_DIR=$(@D) THREADS=$(THREADS) \
-	RTL_FILES="$(TOP_RTL)" SDC_FILE=constraints/zse_top.func.sdc \
+	RTL_FILES="$(TOP_RTL)" SDC_FILE=$(TOP_SDC) \
 	BLACKBOXES=zse_strip PARAMETERS= \
 	MACRO_LIBS="$(SRAM_LIB) $(filter %.lib,$(STRIP_VIEWS))" \
 	MACRO_LEFS="$(SRAM_LEF) $(filter %.lef,$(STRIP_VIEWS))" \
@@ -83,7 +83,7 @@ $(TOP_SYNTH_DIR)/zse_top.v: $(TOP_SYNTH_DIR)/inputs.md5
 
 $(TOP_SYNTH_DIR)/zse_top.sdc: $(TOP_SDC)
 	@mkdir -p $(@D)
-	cp constraints/zse_top.func.sdc $@
+	cp $(TOP_SDC) $@
 
 # EQUIVALENCE
 # The strip's last netlist of the flow against its RTL, with scan held off.

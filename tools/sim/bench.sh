@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 
 RUNS="workload idle sparse_dense back_to_back gate_close short_reset empty_frames power_on core_reset axi_reset
       commands moderate"
-PERIOD_NS=13.333
+PERIOD_NS=${PERIOD_NS:-13.333}
 FILES=${TB_FILES:-tb/files.f}
 LOGS=${BENCH_LOGS:-build/tb/poppy}
 

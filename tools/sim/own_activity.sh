@@ -23,5 +23,5 @@ sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1r
 mkdir -p "$(dirname "$activity")" "$(dirname "$log")"
 poppy sim -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --threads 1 -nospecify -initreg random:7 \
     --top zse_tb "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram" \
-    "$top_netlist" "$strip_netlist" "${BENCH_FILE:-tb/zse_tb.sv}" +test="$run" +period_ns=13.333 \
+    "$top_netlist" "$strip_netlist" "${BENCH_FILE:-tb/zse_tb.sv}" +test="$run" +period_ns="${PERIOD_NS:-13.333}" \
     --activity "$activity" --activity-scope zse_tb.dut --activity-from "$from_ps" > "$log" 2>&1
