@@ -1,5 +1,12 @@
 BUILD ?= build
 
+# CONSTRAINTS
+# Each level's files by mode, and the partition's tap table. A speed grade
+# names its own.
+STRIP_SDC_STEM ?= constraints/zse_strip
+STRIP_TAP_SDC ?= $(STRIP_SDC_STEM).tap.sdc
+TOP_SDC_STEM ?= constraints/zse_top
+
 include tools/tools.mk
 include flow/check/checks.mk
 include formal/formal.mk
@@ -52,7 +59,7 @@ SRAM_VIEWS := $(BUILD)/platform/$(SRAM_MASTER)_TT_1p8V_25C.lib $(BUILD)/platform
 # PARTITION
 STRIP := $(BUILD)/zse_strip
 STRIP_NETLIST := $(STRIP)/synth/zse_strip.v
-STRIP_FLOW_SDC := constraints/zse_strip.func.sdc
+STRIP_FLOW_SDC := $(STRIP_SDC_STEM).func.sdc
 # The layout flow reads the tap table too, but takes nothing from it, so
 # a new tap figure changes only the partition's timing sessions.
 STRIP_FLOW_CONSTRAINTS := $(STRIP_FLOW_SDC)
@@ -94,7 +101,7 @@ strip-abstract: $(STRIP)/abstract/zse_strip.lef
 # TOP
 TOP := $(BUILD)/zse_top
 TOP_NETLIST := $(TOP)/synth/zse_top.v
-TOP_FLOW_SDC := constraints/zse_top.func.sdc
+TOP_FLOW_SDC := $(TOP_SDC_STEM).func.sdc
 TOP_FLOW_CONSTRAINTS := $(TOP_FLOW_SDC)
 TOP_VIEWS := $(SRAM_VIEWS) $(STRIP)/views/zse_strip.lef
 

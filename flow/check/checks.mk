@@ -74,7 +74,7 @@ env MODE=$(2) CORNER=$(3) CORNER_NAME=$(CHECK_CORNER_$(3)) \
     CELL_LIBERTY=$(CHECK_LIBERTY_$(3)) SRAM_LIBERTY=$(CHECK_SRAM_LIBERTY) \
     TOP_NETLIST=$(CHECK_TOP_NETLIST) STRIP_NETLIST=$(CHECK_STRIP_NETLIST) \
     TOP_SPEF=$(CHECK_TOP_SPEF_$(3)) STRIP_SPEF=$(CHECK_STRIP_SPEF_$(3)) \
-    SDC_FILE=constraints/zse_top.$(2).sdc CLOCKS=$(CHECK_CLOCKS) OUTPUT_DIR=$(dir $(4)) $(5) \
+    SDC_FILE=$(TOP_SDC_STEM).$(2).sdc CLOCKS=$(CHECK_CLOCKS) OUTPUT_DIR=$(dir $(4)) $(5) \
     $(CHECK_TIMER) $(1) > $(4) 2>&1
 endef
 
@@ -150,7 +150,7 @@ check-flat-timing-bad: $(CHECK_BAD_STRIP_SPEF) $(CHECK_PARASITICS_INPUTS)
 # tap-arrival table for the corner.
 CHECK_CLOCK_SESSIONS := func.ss func.tt func.ff
 CHECK_CLOCK_LOGS := $(foreach session,$(CHECK_CLOCK_SESSIONS),$(CHECKS_DIR)/clock_tree/$(session).log)
-CHECK_TAP_SDC ?= constraints/zse_strip.tap.sdc
+CHECK_TAP_SDC ?= $(STRIP_TAP_SDC)
 
 check-clock-tree: $(CHECK_PARASITICS_INPUTS)
 	@mkdir -p $(CHECKS_DIR)/clock_tree
@@ -276,7 +276,7 @@ env MODE=func CORNER=$(1) CORNER_NAME=$(CHECK_CORNER_$(1)) \
     CELL_LIBERTY=$(CHECK_LIBERTY_$(1)) SRAM_LIBERTY=$(CHECK_SRAM_LIBERTY) \
     TOP_NETLIST=$(CHECK_POWER_TOP_NETLIST) STRIP_NETLIST=$(CHECK_POWER_STRIP_NETLIST) \
     TOP_SPEF=$(CHECK_TOP_SPEF_$(1)) STRIP_SPEF=$(CHECK_STRIP_SPEF_$(1)) PARASITICS=$(CHECK_POWER_PARASITICS) \
-    SDC_FILE=constraints/zse_top.func.sdc CLOCKS=$(CHECK_CLOCKS) \
+    SDC_FILE=$(TOP_SDC_STEM).func.sdc CLOCKS=$(CHECK_CLOCKS) \
     IDLE_ACTIVITY=$(2) WORKLOAD_ACTIVITY=$(3) $(CHECK_TIMER) flow/check/idle_power.tcl > $(4) 2>&1
 endef
 

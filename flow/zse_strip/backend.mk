@@ -1,7 +1,7 @@
 .PHONY: strip-cts strip-route strip-eco strip-gds strip-views strip-final
 
 STRIP_BACKEND_COMMON := flow/settings.tcl flow/checks.tcl flow/zse_strip/corners.tcl flow/zse_strip/report.tcl
-STRIP_SIGNOFF_SDC := constraints/zse_strip.func.sdc constraints/zse_strip.shift.sdc constraints/zse_strip.tap.sdc
+STRIP_SIGNOFF_SDC := $(STRIP_SDC_STEM).func.sdc $(STRIP_SDC_STEM).shift.sdc $(STRIP_TAP_SDC)
 STRIP_VIEWS_DIR := $(STRIP)/views
 STRIP_FINAL_DIR := $(STRIP)/final
 
@@ -96,7 +96,7 @@ $(STRIP_VIEWS_DIR)/zse_strip_%.lib: $(STRIP_VIEWS_DIR)/zse_strip.lef
 
 # The constraints as read at the slow corner are handed off with the views.
 $(STRIP_VIEWS_DIR)/timing/%/summary.txt: $(STRIP_VIEWS_DIR)/zse_strip.lef
-	$(call run_stage,zse_strip,timing,$(STRIP)/eco/zse_strip.odb,constraints/zse_strip.$(word 1,$(subst _, ,$*)).sdc,flow/zse_strip/timing.tcl,\
+	$(call run_stage,zse_strip,timing,$(STRIP)/eco/zse_strip.odb,$(STRIP_SDC_STEM).$(word 1,$(subst _, ,$*)).sdc,flow/zse_strip/timing.tcl,\
 	    CORNERS=$(word 2,$(subst _, ,$*)) SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) \
 	    SIGNOFF_CORNER=$(call corner_name,$(word 2,$(subst _, ,$*))) SIGNOFF_ROLE=$(call corner_role,$(word 2,$(subst _, ,$*))) \
 	    SPEF_DIR=$(STRIP_VIEWS_DIR) $(if $(filter %_ss,$*),WRITE_SDC=$(STRIP_VIEWS_DIR)/zse_strip$(if $(filter shift_%,$*),_shift).sdc))

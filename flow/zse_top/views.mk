@@ -15,7 +15,7 @@ TOP_VIEW_FILES := $(TOP_VIEWS_DIR)/zse_top.lef $(foreach corner,$(TOP_VIEW_CORNE
 # corner's cells, the partition's view of that corner and the top's
 # parasitics of that corner.
 $(TOP_VIEWS_DIR)/inputs.md5: $(TOP_VIEWS_DB) $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS_SOURCE)/zse_top_$(corner).spef $(STRIP)/views/zse_strip_$(corner).lib) \
-        $(BUILD)/platform/$(SRAM_MASTER)_TT_1p8V_25C.lib constraints/zse_top.func.sdc constraints/zse_top.shift.sdc \
+        $(BUILD)/platform/$(SRAM_MASTER)_TT_1p8V_25C.lib $(TOP_SDC_STEM).func.sdc $(TOP_SDC_STEM).shift.sdc \
         flow/settings.tcl flow/checks.tcl flow/zse_top/views.tcl FORCE
 	$(stamp)
 
@@ -30,13 +30,13 @@ $(TOP_VIEWS_DIR)/zse_top_%.lib: $(TOP_VIEWS_DIR)/inputs.md5
 
 # The constraints of both modes as sign-off reads them, at the slow corner.
 $(TOP_VIEWS_DIR)/zse_top.sdc: $(TOP_VIEWS_DIR)/inputs.md5
-	$(call run_stage,zse_top,sdc_func,$(TOP_VIEWS_DB),constraints/zse_top.func.sdc,flow/zse_top/views.tcl,\
+	$(call run_stage,zse_top,sdc_func,$(TOP_VIEWS_DB),$(TOP_SDC_STEM).func.sdc,flow/zse_top/views.tcl,\
 	    VIEW=constraints CORNER=ss SIGNOFF_MODE=func WRITE_SDC=$@ \
 	    SPEF_FILE=$(TOP_VIEWS_SOURCE)/zse_top_ss.spef STRIP_LIBERTY=$(STRIP)/views/zse_strip_ss.lib)
 	@grep -E '^constraints' $(@D)/sdc_func.log
 
 $(TOP_VIEWS_DIR)/zse_top_shift.sdc: $(TOP_VIEWS_DIR)/inputs.md5
-	$(call run_stage,zse_top,sdc_shift,$(TOP_VIEWS_DB),constraints/zse_top.shift.sdc,flow/zse_top/views.tcl,\
+	$(call run_stage,zse_top,sdc_shift,$(TOP_VIEWS_DB),$(TOP_SDC_STEM).shift.sdc,flow/zse_top/views.tcl,\
 	    VIEW=constraints CORNER=ss SIGNOFF_MODE=shift WRITE_SDC=$@ \
 	    SPEF_FILE=$(TOP_VIEWS_SOURCE)/zse_top_ss.spef STRIP_LIBERTY=$(STRIP)/views/zse_strip_ss.lib)
 	@grep -E '^constraints' $(@D)/sdc_shift.log
@@ -56,7 +56,7 @@ env READBACK=liberty MODE=func CORNER=ss CORNER_NAME=$(CHECK_CORNER_ss) \
     CELL_LIBERTY=$(CHECK_LIBERTY_ss) SRAM_LIBERTY=$(CHECK_SRAM_LIBERTY) \
     TOP_NETLIST=$(TOP_VIEWS_SOURCE)/zse_top.v STRIP_NETLIST=$(STRIP)/views/zse_strip.v \
     TOP_SPEF=$(TOP_VIEWS_SOURCE)/zse_top_ss.spef STRIP_SPEF=$(STRIP)/views/zse_strip_ss.spef \
-    SDC_FILE=constraints/zse_top.func.sdc BLOCK_VIEWS=1 LIBERTY_FILE=$(1) OUTPUT_DIR=$(dir $(2)) \
+    SDC_FILE=$(TOP_SDC_STEM).func.sdc BLOCK_VIEWS=1 LIBERTY_FILE=$(1) OUTPUT_DIR=$(dir $(2)) \
     $(ROUTER) flow/zse_top/readback.tcl > $(2) 2>&1
 endef
 

@@ -12,15 +12,16 @@ TOP_COMPACT_MK := $(lastword $(MAKEFILE_LIST))
 .PHONY: compact-floorplan compact-place compact-htree compact-cts compact-route compact-taps compact-final
 
 COMPACT := $(BUILD)/zse_top_compact
-COMPACT_NETLIST := $(ECO_DIR)/synth/zse_top.v
+COMPACT_NETLIST ?= $(ECO_DIR)/synth/zse_top.v
+SPARE_PLAN ?= flow/zse_top_compact/spare_plan.tcl
 
 # FLOORPLAN TO PLACEMENT
 $(COMPACT)/floorplan/inputs.md5: $(COMPACT_NETLIST) $(TOP_FLOW_CONSTRAINTS) $(TOP_VIEWS) $(FLOW_COMMON) \
     flow/zse_top_compact/floorplan.tcl flow/zse_top/pin_cells.tcl flow/zse_top_compact/spares.tcl \
-    flow/zse_top_compact/spare_plan.tcl FORCE
+    $(SPARE_PLAN) FORCE
 	$(stamp)
 $(COMPACT)/floorplan/zse_top.odb: $(COMPACT)/floorplan/inputs.md5
-	$(call run_stage,zse_top,floorplan,$(COMPACT_NETLIST),$(TOP_FLOW_SDC),flow/zse_top_compact/floorplan.tcl)
+	$(call run_stage,zse_top,floorplan,$(COMPACT_NETLIST),$(TOP_FLOW_SDC),flow/zse_top_compact/floorplan.tcl,SPARE_PLAN=$(SPARE_PLAN))
 
 $(COMPACT)/scan/inputs.md5: $(COMPACT)/floorplan/zse_top.odb $(TOP_FLOW_CONSTRAINTS) $(TOP_VIEWS) $(FLOW_COMMON) flow/scan_swap.tcl FORCE
 	$(stamp)
@@ -57,11 +58,11 @@ $(COMPACT)/htree/zse_top.odb: $(COMPACT)/htree/inputs.md5
 	$(call run_stage,zse_top,htree,$(COMPACT)/place/zse_top.def,$(TOP_FLOW_SDC),flow/zse_top_compact/htree.tcl,$(TOP_STAGE_ENV))
 	$(call top_figures,$(@D)/htree.log)
 
-$(COMPACT)/cts/inputs.md5: $(COMPACT)/htree/zse_top.odb $(TOP_BACKEND_INPUTS) constraints/zse_strip.tap.sdc \
+$(COMPACT)/cts/inputs.md5: $(COMPACT)/htree/zse_top.odb $(TOP_BACKEND_INPUTS) $(STRIP_TAP_SDC) \
     flow/zse_top_compact/matching.tcl flow/zse_top_compact/cts.tcl FORCE
 	$(call write_stamp,$(TOP_STRIP_VIEWS) $(TOP_CTS_ARGS) $(PARTIAL_EXTRACT_ARGS))
 $(COMPACT)/cts/zse_top.odb: $(COMPACT)/cts/inputs.md5
-	$(call run_stage,zse_top,cts,$(COMPACT)/htree/zse_top.odb,$(TOP_FLOW_SDC),flow/zse_top_compact/cts.tcl,$(TOP_STAGE_ENV) TAP_SDC=constraints/zse_strip.tap.sdc)
+	$(call run_stage,zse_top,cts,$(COMPACT)/htree/zse_top.odb,$(TOP_FLOW_SDC),flow/zse_top_compact/cts.tcl,$(TOP_STAGE_ENV) TAP_SDC=$(STRIP_TAP_SDC))
 	$(call top_figures,$(@D)/cts.log)
 	@grep -E '^(match|tap aim|top branch)' $(@D)/cts.log || true
 
@@ -74,11 +75,11 @@ $(COMPACT)/route/zse_top.odb: $(COMPACT)/route/inputs.md5
 	$(call top_figures,$(@D)/route.log)
 
 # The compact top's matching step once more, on the routed wires.
-$(COMPACT)/taps/inputs.md5: $(COMPACT)/route/zse_top.odb $(TOP_BACKEND_INPUTS) constraints/zse_strip.tap.sdc flow/eco.tcl \
+$(COMPACT)/taps/inputs.md5: $(COMPACT)/route/zse_top.odb $(TOP_BACKEND_INPUTS) $(STRIP_TAP_SDC) flow/eco.tcl \
     flow/zse_top_compact/matching.tcl flow/zse_top_compact/taps.tcl FORCE
 	$(call write_stamp,$(TOP_STRIP_VIEWS) $(PARTIAL_EXTRACT_ARGS))
 $(COMPACT)/taps/zse_top.odb: $(COMPACT)/taps/inputs.md5
-	$(call run_stage,zse_top,taps,$(COMPACT)/route/zse_top.odb,$(TOP_FLOW_SDC),flow/zse_top_compact/taps.tcl,$(TOP_STAGE_ENV) TAP_SDC=constraints/zse_strip.tap.sdc)
+	$(call run_stage,zse_top,taps,$(COMPACT)/route/zse_top.odb,$(TOP_FLOW_SDC),flow/zse_top_compact/taps.tcl,$(TOP_STAGE_ENV) TAP_SDC=$(STRIP_TAP_SDC))
 	@grep -E '^(tap aim|match|eco changes|drc|antenna)' $(@D)/taps.log
 
 $(COMPACT)/eco/inputs.md5: $(COMPACT)/taps/zse_top.odb $(TOP_BACKEND_INPUTS) flow/eco.tcl flow/zse_top/eco.tcl FORCE

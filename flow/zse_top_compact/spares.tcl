@@ -10,7 +10,7 @@
 
 set spare_plan {}
 proc spare_cluster {index region x y clocks} { lappend ::spare_plan [list $index $region $x $y $clocks] }
-source [file join [file dirname [info script]] spare_plan.tcl]
+source $::env(SPARE_PLAN)
 
 set spare_mix {
     inv_2 2 nand2_1 2 nor2_1 2 and2_1 1 or2_1 1 a21oi_1 1 o21ai_1 1
