@@ -76,8 +76,8 @@ start = "build/zse_top_compact/final/zse_top.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["met5", "via4"]
 
-# The map stage connects nine spare cells and moves 18 pins of existing
-# cells onto their new nets; it changes 22 nets and routes them again, and
+# The map stage connects ten spare cells and moves 18 pins of existing
+# cells onto their new nets; it changes 23 nets and routes them again, and
 # no cell is added, removed, moved or resized.
 [[goal]]
 figure = "cells_added"
