@@ -67,7 +67,7 @@ STRIP_FLOW_CONSTRAINTS := $(STRIP_FLOW_SDC)
 $(STRIP)/floorplan/inputs.md5: $(STRIP_NETLIST) $(STRIP_FLOW_CONSTRAINTS) $(FLOW_COMMON) flow/zse_strip/floorplan.tcl FORCE
 	$(stamp)
 $(STRIP)/floorplan/zse_strip.odb: $(STRIP)/floorplan/inputs.md5
-	$(call run_stage,zse_strip,floorplan,$(STRIP_NETLIST),$(STRIP_FLOW_SDC),flow/zse_strip/floorplan.tcl)
+	$(call run_stage,zse_strip,floorplan,$(STRIP_NETLIST),$(STRIP_FLOW_SDC),flow/zse_strip/floorplan.tcl,$(STRIP_FLOORPLAN_ENV))
 
 $(STRIP)/scan/inputs.md5: $(STRIP)/floorplan/zse_strip.odb $(STRIP_FLOW_CONSTRAINTS) $(FLOW_COMMON) flow/scan_swap.tcl FORCE
 	$(stamp)
@@ -309,3 +309,4 @@ include flow/zse_top_compact/backend.mk
 include flow/zse_top_compact/checks.mk
 include flow/zse_top_compact_eco/function.mk
 include flow/zse_top_compact_eco/fix.mk
+include flow/zse_top_83/grade.mk

@@ -17,6 +17,13 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 set core_area [expr {$cell_area / $strip_utilization}]
 set rows [expr {int(round(sqrt($core_area * $strip_aspect) / $row_height))}]
 set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+
+# A speed grade keeps the released outline, so STRIP_CORE gives its rows
+# and sites in place of the ones above.
+if {[info exists ::env(STRIP_CORE)] && $::env(STRIP_CORE) ne ""} {
+    lassign $::env(STRIP_CORE) rows sites
+    puts "core kept at $rows rows of $sites sites"
+}
 puts [format "cell area %.0f um2, core %d rows of %d sites (%.1f x %.1f um)" \
     $cell_area $rows $sites [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
 

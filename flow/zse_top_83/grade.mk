@@ -1,0 +1,96 @@
+# RELEASE 3.0: THE 83.33 MHZ SPEED GRADE
+# The released partition RTL and the doubly patched top (eco/strip_enable,
+# then eco/clear_dropped), synthesized and laid out at 12.000 ns with the
+# grade's own constraints, tap table and spare plan. Every stage and check
+# is the released one, run in a make of its own on the build folder
+# $(BUILD)/grade83, so that no released result is touched.
+ifndef GRADE_MK
+GRADE_MK := $(lastword $(MAKEFILE_LIST))
+
+.PHONY: grade-strip-synth grade-strip-place grade-strip-final grade-top-synth grade-top-place grade-top-cts \
+        grade-top-route grade-top-final grade-views check-grade-views grade-own-checks grade-own-checks-bad \
+        grade-check-floorplan grade-check-floorplan-bad grade-released-runs signoff-early-grade-strip signoff-early-grade-top
+
+GRADE_BUILD := $(BUILD)/grade83
+GRADE_SPARE_PLAN ?= flow/zse_top_83/spare_plan.tcl
+GRADE_SETTINGS := BUILD=$(GRADE_BUILD) STRIP_SDC_STEM=constraints/zse_strip_83 TOP_SDC_STEM=constraints/zse_top_83 \
+    COMPACT_NETLIST=$(GRADE_BUILD)/eco/clear_dropped/synth/zse_top.v SPARE_PLAN=$(GRADE_SPARE_PLAN) \
+    PERIOD_NS=12.0 STRIP_FLOORPLAN_ENV='STRIP_CORE="286 1147"'
+GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(GRADE_SETTINGS)
+
+# PARTITION
+grade-strip-synth:
+	$(GRADE_MAKE) synth-strip
+grade-strip-place:
+	$(GRADE_MAKE) strip-place
+grade-strip-final:
+	$(GRADE_MAKE) strip-final
+
+# TOP
+# The partition's views and the doubly patched copy's netlist first, each
+# in a make of its own, then the compact top's stages.
+grade-top-synth:
+	$(GRADE_MAKE) strip-views
+	$(GRADE_MAKE) fix-synth
+
+grade-top-place grade-top-cts grade-top-route: grade-top-%: grade-top-synth
+	$(GRADE_MAKE) $(GRADE_BUILD)/zse_top_compact/$*/zse_top.odb
+
+grade-top-final: grade-top-synth
+	$(GRADE_MAKE) $(GRADE_BUILD)/zse_top_compact/final/zse_top.odb $(GRADE_BUILD)/zse_top_compact/final/zse_top.gds
+
+# VIEWS AND THEIR READ-BACK
+grade-views: grade-top-final
+	$(GRADE_MAKE) top-views TOP_VIEWS_DIR=$(GRADE_BUILD)/zse_top_compact/views \
+	    TOP_VIEWS_DB=$(GRADE_BUILD)/zse_top_compact/final/zse_top.odb
+
+check-grade-views:
+	$(GRADE_MAKE) check-top-views TOP_VIEWS_DIR=$(GRADE_BUILD)/zse_top_compact/views \
+	    TOP_VIEWS_DB=$(GRADE_BUILD)/zse_top_compact/final/zse_top.odb
+
+# OWN CHECKS
+# The compact top's checks on the grade's final layout, with the doubly
+# patched testbench and RTL, the released feed points and the spare rule
+# of the grade.
+GRADE_COMPACT := $(GRADE_BUILD)/zse_top_compact
+GRADE_FIX_SRC := $(GRADE_BUILD)/eco/clear_dropped/src
+GRADE_CHECK_SETTINGS := CHECKS_DIR=$(GRADE_BUILD)/checks CHECK_COMPACT=1 CHECK_SPARE_RULE=grade \
+    CHECK_TOP_NETLIST=$(GRADE_COMPACT)/final/zse_top.v CHECK_TOP_DEF=$(GRADE_COMPACT)/final/zse_top.def \
+    CHECK_TOP_SPEF_ss=$(GRADE_COMPACT)/final/zse_top_ss.spef CHECK_TOP_SPEF_tt=$(GRADE_COMPACT)/final/zse_top_tt.spef \
+    CHECK_TOP_SPEF_ff=$(GRADE_COMPACT)/final/zse_top_ff.spef CHECK_TOP_CHAINS=$(GRADE_COMPACT)/global/scan_chains.txt \
+    CHECK_TOP_FLOORPLAN_DEF=$(GRADE_COMPACT)/floorplan/zse_top.def CHECK_BENCH=$(GRADE_FIX_SRC)/tb/zse_tb.sv \
+    POWER_SOURCES=signoff/zse_top_compact.sources.toml POWER_SOURCES_DEF=$(GRADE_COMPACT)/final/zse_top.def
+
+grade-own-checks:
+	$(GRADE_MAKE) fix-sources
+	$(GRADE_MAKE) own-checks $(GRADE_CHECK_SETTINGS) CHECK_RTL="$$(ls $(GRADE_FIX_SRC)/rtl/*/*.v | sort | tr '\n' ' ')"
+
+grade-own-checks-bad:
+	$(GRADE_MAKE) own-checks-bad $(GRADE_CHECK_SETTINGS) CHECK_RTL="$$(ls $(GRADE_FIX_SRC)/rtl/*/*.v | sort | tr '\n' ' ')"
+
+# FLOORPLAN AND SCAN CHECK
+# On the final layout, or on the stage that GRADE_STAGE names (place, in CI).
+GRADE_STAGE ?= final
+grade-check-floorplan:
+	$(GRADE_MAKE) check-compact-floorplan COMPACT_STAGE=$(GRADE_STAGE) CHECK_SPARE_RULE=grade
+grade-check-floorplan-bad:
+	$(GRADE_MAKE) check-compact-floorplan-bad COMPACT_STAGE=$(GRADE_STAGE) CHECK_SPARE_RULE=grade
+
+# RELEASED RUNS AT THE GRADE
+# Every released run and clear_dropped with the bench's clock at 12.0 ns,
+# on the doubly patched RTL, its synthesis at the grade and the final
+# netlists of both levels.
+grade-released-runs:
+	$(GRADE_MAKE) fix-released-runs FIX_DESIGNS="rtl synth final" COMPACT_FIX=$(GRADE_COMPACT)
+
+# EARLY SIGN-OFF
+# On the synthesized netlists, in CI.
+signoff-early-grade-strip:
+	$(GRADE_MAKE) synth-strip
+	$(SIGNOFF_RUN) signoff/zse_strip_83.toml --early $(GRADE_BUILD)/zse_strip/synth/zse_strip.v --out $(BUILD)/signoff/early_zse_strip_83
+
+signoff-early-grade-top:
+	$(GRADE_MAKE) fix-synth
+	$(SIGNOFF_RUN) signoff/zse_top_83.toml --early $(GRADE_BUILD)/eco/clear_dropped/synth/zse_top.v --out $(BUILD)/signoff/early_zse_top_83
+
+endif
