@@ -34,6 +34,26 @@ for {set round 1} {$round <= 3} {incr round} {
     eco_figures "round $round"
     if {!$::eco_limit_violations && $::eco_worst(setup) >= 0 && $::eco_worst(hold) >= $::env(ECO_HOLD_MARGIN)} break
 }
+
+# NETS LEFT OPEN
+# An incremental global route drops the wires of a net that it finds
+# without guides, such as one that an earlier stage routed again, even when
+# this stage changes nothing. Such nets are routed again here, before the
+# checks.
+set open_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend open_nets [$net getName] }
+}
+puts "eco open: [llength $open_nets] nets without wires [lrange $open_nets 0 4]"
+if {[llength $open_nets]} {
+    detailed_route -output_drc $output_dir/route_drc.rpt \
+        -bottom_routing_layer [lindex $top_layers 0] -top_routing_layer [lindex $top_layers 1] -verbose 1
+    extract_wires eco
+    reread_constraints
+    eco_figures "open nets"
+}
 eco_figures after
 
 # CHECKS
