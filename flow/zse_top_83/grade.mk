@@ -15,7 +15,7 @@ GRADE_BUILD := $(BUILD)/grade83
 GRADE_SPARE_PLAN ?= flow/zse_top_83/spare_plan.tcl
 GRADE_SETTINGS := BUILD=$(GRADE_BUILD) STRIP_SDC_STEM=constraints/zse_strip_83 TOP_SDC_STEM=constraints/zse_top_83 \
     COMPACT_NETLIST=$(GRADE_BUILD)/eco/clear_dropped/synth/zse_top.v SPARE_PLAN=$(GRADE_SPARE_PLAN) \
-    PERIOD_NS=12.0 STRIP_FLOORPLAN_ENV='STRIP_CORE="286 1147"'
+    PERIOD_NS=12.0 STRIP_FLOORPLAN_ENV='STRIP_CORE="286 1147"' HALF_RATE_GATE=root
 GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(GRADE_SETTINGS)
 
 # PARTITION

@@ -53,9 +53,9 @@ spare-plan:
 # the top's trees and the matching step that lands the taps on the
 # partition's table.
 $(COMPACT)/htree/inputs.md5: $(COMPACT)/place/zse_top.odb $(TOP_BACKEND_INPUTS) flow/zse_top_compact/htree.tcl FORCE
-	$(call write_stamp,$(TOP_STRIP_VIEWS) $(TOP_CTS_ARGS) $(PARTIAL_EXTRACT_ARGS))
+	$(call write_stamp,$(TOP_STRIP_VIEWS) $(TOP_CTS_ARGS) $(PARTIAL_EXTRACT_ARGS)$(if $(HALF_RATE_GATE), HALF_RATE_GATE=$(HALF_RATE_GATE)))
 $(COMPACT)/htree/zse_top.odb: $(COMPACT)/htree/inputs.md5
-	$(call run_stage,zse_top,htree,$(COMPACT)/place/zse_top.def,$(TOP_FLOW_SDC),flow/zse_top_compact/htree.tcl,$(TOP_STAGE_ENV))
+	$(call run_stage,zse_top,htree,$(COMPACT)/place/zse_top.def,$(TOP_FLOW_SDC),flow/zse_top_compact/htree.tcl,$(TOP_STAGE_ENV) HALF_RATE_GATE=$(HALF_RATE_GATE))
 	$(call top_figures,$(@D)/htree.log)
 
 $(COMPACT)/cts/inputs.md5: $(COMPACT)/htree/zse_top.odb $(TOP_BACKEND_INPUTS) $(STRIP_TAP_SDC) \

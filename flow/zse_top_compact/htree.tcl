@@ -255,6 +255,15 @@ fix_at $datapath_gate [expr {$pin_x - $side * [um 48]}] $low_row
 fix_at $always_on [expr {$pin_x - $side * [um 12]}] $low_row
 fix_at $datapath_feed [expr {$pin_x - $side * [um 24]}] $low_row
 fix_at $half_rate_feed [expr {$pin_x - $side * [um 36]}] $low_row
+
+# HALF_RATE_GATE=root puts the half-rate gate beside the root too, so that
+# its tree starts there. Left by its registers at the left edge, its feed
+# is a 2 mm clock wire that the route stage's slew repair buffered after
+# the branches were matched, which in the speed grade's first layout made
+# the AXI registers 0.9 ns later than the rest of the top.
+if {[info exists ::env(HALF_RATE_GATE)] && $::env(HALF_RATE_GATE) eq "root"} {
+    fix_at $axi_gate [expr {$pin_x - $side * [um 60]}] $low_row
+}
 set split_row [expr {$tree_y - $row_height / 2}]
 fix_at $middle $middle_x $split_row
 set pair_offset [um 5.5]
