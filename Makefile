@@ -220,24 +220,40 @@ signoff-early-top: synth-top
 	$(SIGNOFF_RUN) signoff/zse_top.toml --early $(TOP)/synth/zse_top.v --out $(BUILD)/signoff/early_zse_top
 
 # WHOLE SIGN-OFF
-# Every level from its RTL to GDS with its ECO stage and views, the release
-# 1.1 ECO of the top, the compact top (the release 2.1 base) and its
-# metal-only fix with their views, the sign-off command on the partition
-# and the four tops, the project's own checks on the four tops, the fix's
-# released runs, held wires and proof on a bad netlist, the released testbench's runs on the ECO's RTL
-# and netlists, the ECO's frozen table against its patch, the read-back of
-# the three tops' views and the proofs of the mutants that no input can
-# show. Outside CI. SIGNOFF_FLAGS=--release applies the release bars.
-signoff: views
+# Every level of every release from its RTL to GDS, with the sign-off
+# command on each configuration and every own check. The released levels
+# (both levels of 1.0, the 1.1 ECO, the 2.1 base and its metal-only fix)
+# and the 83.33 MHz grade build side by side, each at THREADS. Then the
+# sign-off command runs on the seven configurations one at a time, since
+# the runs share runs/signoff.csv, while the released tops' checks and the
+# grade's checks run beside it. Outside CI. SIGNOFF_FLAGS=--release
+# applies the release bars.
+.PHONY: signoff-build-released signoff-build-grade signoff-runs signoff-checks-released signoff-checks-grade
+
+signoff:
+	@$(MAKE) --no-print-directory -j 2 -O signoff-build-released signoff-build-grade
+	@$(MAKE) --no-print-directory -k -j 3 -O signoff-runs signoff-checks-released signoff-checks-grade
+
+signoff-build-released: views
 	@$(MAKE) --no-print-directory eco-views
 	@$(MAKE) --no-print-directory compact-views
 	@$(MAKE) --no-print-directory fix-views
+
+signoff-build-grade:
+	@$(MAKE) --no-print-directory grade-strip-final
+	@$(MAKE) --no-print-directory grade-views
+
+SIGNOFF_CONFIGURATIONS := zse_strip zse_top zse_top_eco zse_top_compact zse_top_compact_eco zse_strip_83 zse_top_83
+
+signoff-runs:
 	@status=0; \
-	$(SIGNOFF_RUN) signoff/zse_strip.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/zse_strip || status=1; \
-	$(SIGNOFF_RUN) signoff/zse_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/zse_top || status=1; \
-	$(SIGNOFF_RUN) signoff/zse_top_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/zse_top_eco || status=1; \
-	$(SIGNOFF_RUN) signoff/zse_top_compact.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/zse_top_compact || status=1; \
-	$(SIGNOFF_RUN) signoff/zse_top_compact_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/zse_top_compact_eco || status=1; \
+	for name in $(SIGNOFF_CONFIGURATIONS); do \
+	    $(SIGNOFF_RUN) signoff/$$name.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name || status=1; \
+	done; \
+	exit $$status
+
+signoff-checks-released:
+	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory compact-own-checks || status=1; \
@@ -252,6 +268,13 @@ signoff: views
 	$(MAKE) --no-print-directory check-compact-views || status=1; \
 	$(MAKE) --no-print-directory check-fix-views || status=1; \
 	$(MAKE) --no-print-directory mutant-proofs || status=1; \
+	exit $$status
+
+signoff-checks-grade:
+	@status=0; \
+	$(MAKE) --no-print-directory grade-own-checks || status=1; \
+	$(MAKE) --no-print-directory grade-released-runs || status=1; \
+	$(MAKE) --no-print-directory check-grade-views || status=1; \
 	exit $$status
 
 # CI
