@@ -9,7 +9,9 @@
 # moves each flop's pins to its scan twin.
 
 set spare_plan {}
+set plan_keep_outs {}
 proc spare_cluster {index region x y clocks} { lappend ::spare_plan [list $index $region $x $y $clocks] }
+proc spare_keep_out {x1 y1 x2 y2} { lappend ::plan_keep_outs [list $x1 $y1 $x2 $y2] }
 source $::env(SPARE_PLAN)
 
 set spare_mix {
@@ -49,6 +51,9 @@ lassign [lindex [lsort -real -index 2 $trunk_gap_x] 0] trunk_left trunk_right
 lappend keep_outs [list $trunk_left [expr {$lower_y + $sram_height}] $trunk_right $partition_y]
 set split_x [expr {([[[lindex $partitions 1] getBBox] xMax] + [[[lindex $partitions 2] getBBox] xMin]) / 2.0 / $dbu}]
 lappend keep_outs [list [expr {$split_x - 20.0}] [expr {$upper_y + $sram_height}] [expr {$split_x + 20.0}] $partition_y]
+
+# A plan may add boxes of its own, such as deeper mouths.
+set keep_outs [concat $keep_outs $plan_keep_outs]
 
 start_fixing $block
 foreach box $keep_outs {
