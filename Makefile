@@ -309,3 +309,4 @@ include flow/zse_top_compact/backend.mk
 include flow/zse_top_compact/checks.mk
 include flow/zse_top_compact_eco/function.mk
 include flow/zse_top_compact_eco/fix.mk
+include flow/zse_top_83/spares.mk

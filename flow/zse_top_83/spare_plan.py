@@ -1,0 +1,408 @@
+#!/usr/bin/env python3
+"""Spare-cluster plan of the compact top at the grade, from the release 2.1 base's final DEF."""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+import numpy
+
+CHANNEL_REACH = 150.0       # um along the channel
+GAP_REACH = 215.0           # um from a register in an SRAM gap, out through a 10 um mouth
+RELEASED_MOUTH = 10.0
+CONTROL_REACH = 75.0        # um along the channel, for the control registers
+MOUTH_SIDE = 0.0            # mouth keep-out past each side of a gap, in gap widths
+ROOT_CORRIDOR = 60.0        # half width of the clock-root corridor at the clk pin
+SPLIT_CORRIDOR = 20.0       # half width of the trunk's column to the first split
+STEP = 5.0
+LINE_STEP = 10.88           # four rows between candidate lines across a channel
+CLOCK_MARGIN = 1.5          # placement moved registers up to 80 um along a channel
+CLUSTER_HALF = (12.0, 9.0)  # half extent of a placed cluster, from the 2.1 base
+FIXED_PAD = 5.0             # um either side of a cell fixed at the floorplan
+BIN = 10.0                  # control logic map
+CONTROL_DENSITY = 0.30      # a bin whose area the control logic fills to this is its own
+BESIDE = 20.0               # cluster box to the control logic's nearest bin
+CONTROL = ("u_axi_regs", "u_sequencer", "u_reset_control", "u_framer")
+CLOCK_GATES = {"u_datapath_gate.u_cell": "datapath", "u_axi_gate.u_cell": "axi"}
+SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
+PARTITION = "zse_strip"
+OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO"}
+REGISTER = re.compile(r"__(sdf|df|edf|sedf)")
+CLOCK_CELL = re.compile(r"__(clkbuf|buf|clkinv|inv|clkdlybuf)")
+SPARE_MIX = {"inv_2": 2, "nand2_1": 2, "nor2_1": 2, "and2_1": 1, "or2_1": 1, "a21oi_1": 1, "o21ai_1": 1,
+             "xor2_1": 1, "xnor2_1": 1, "mux2_1": 2, "buf_2": 1, "dlygate4sd3_1": 1, "diode_2": 2, "conb_1": 1}
+SPARE_FLOP = "sdfxtp_1"
+CELL_AREA_20 = 123251.0     # um2, cell area of the release 2.0 top at sign-off
+REGIONS = ["bottom", "middle", "under", "pin rows"]
+
+
+def fail(message):
+    sys.exit(f"spare_plan: {message}")
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif len(words) >= 4 and words[0] == "SIZE" and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path):
+    text = open(path).read()
+    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / dbu for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    components = {}
+    fixed = set()
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    for entry in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry, re.S)
+        if match:
+            name, master, status, x, y = match.groups()
+            components[name.replace("\\", "")] = (master, int(x) / dbu, int(y) / dbu)
+            if status == "FIXED":
+                fixed.add(name.replace("\\", ""))
+    nets = {}
+    section = text[text.index("\nNETS"):text.index("END NETS")]
+    for entry in section.split(";\n"):
+        match = re.search(r"-\s+(\S+)", entry)
+        if match:
+            head = entry.split("+")[0]
+            nets[match.group(1).replace("\\", "")] = [(inst.replace("\\", ""), pin)
+                                                     for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+    pins = dict(re.findall(r"- (\S+) \+ NET \S+.*?\+ (?:PLACED|FIXED) \( (-?\d+) -?\d+ \)", text, re.S))
+    return die, components, nets, {name: int(x) / dbu for name, x in pins.items()}, fixed
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("lefs", nargs="+")
+    args = parser.parse_args()
+    die, components, nets, pin_x, fixed = read_def(args.def_file)
+    sizes = lef_sizes(args.lefs)
+
+    # The base's own spares are left out, and so are the nets that only
+    # they use.
+    components = {name: value for name, value in components.items() if not name.startswith("spare_")}
+
+    # FLOORPLAN GEOMETRY
+    srams = sorted((x, y) for master, x, y in components.values() if master == SRAM)
+    partitions = sorted((x, y) for master, x, y in components.values() if master == PARTITION)
+    sram_width, sram_height = sizes[SRAM]
+    partition_width, partition_height = sizes[PARTITION]
+    row_bottoms = sorted({y for _, y in srams})
+    if len(srams) != 6 or len(row_bottoms) != 2 or len(partitions) != 4:
+        fail("expected two rows of three SRAMs and four partitions")
+    rows = [(y, y + sram_height) for y in row_bottoms]
+    core_left = partitions[0][0]
+    core_right = partitions[-1][0] + partition_width
+    lefts = sorted(x for x, y in srams if y == row_bottoms[0])
+    edges = [core_left] + [v for x in lefts for v in (x, x + sram_width)] + [core_right]
+    gaps = [(edges[i], edges[i + 1]) for i in range(0, 8, 2)]
+    partition_bottom = partitions[0][1]
+    channels = [("bottom", die[1] + 20.0, rows[0][0]), ("middle", rows[0][1], rows[1][0]),
+                ("under", rows[1][1], partition_bottom)]
+    clock_x = pin_x["clk"]
+    trunk_gap = min(gaps[1:3], key=lambda gap: abs((gap[0] + gap[1]) / 2 - clock_x))
+    split_x = (partitions[1][0] + partition_width + partitions[2][0]) / 2
+
+    # Each gap keeps its mouths free to the depth of its own width. The
+    # box can reach MOUTH_SIDE gap widths past the gap's sides as well.
+    keep_outs = []
+    for left, right in gaps:
+        width = right - left
+        for low, high in rows:
+            keep_outs.append((left - MOUTH_SIDE * width, low - width, right + MOUTH_SIDE * width, low))
+            keep_outs.append((left - MOUTH_SIDE * width, high, right + MOUTH_SIDE * width, high + width))
+            keep_outs.append((left, low, right, high))
+    keep_outs.append((clock_x - ROOT_CORRIDOR, die[1], clock_x + ROOT_CORRIDOR, rows[0][0]))
+    keep_outs.append((trunk_gap[0], rows[0][1], trunk_gap[1], partition_bottom))
+    keep_outs.append((split_x - SPLIT_CORRIDOR, rows[1][1], split_x + SPLIT_CORRIDOR, partition_bottom))
+
+    # The mouths grow from 10 um to the gap's width, which moves the nearest
+    # legal site of a register up a gap out by the same depth. The reach
+    # from a gap grows with it, so that it still ends 205 um beyond the
+    # mouth as in release 2.1.
+    def gap_reach(x):
+        for left, right in gaps:
+            if left <= x <= right:
+                return GAP_REACH + (right - left) - RELEASED_MOUTH
+        fail(f"no gap at x {x:.1f}")
+
+    # Cells fixed at the floorplan (SRAM pin drivers, write data and capture
+    # registers) get a box 5 um wider on each side, since the scan stage
+    # swaps a fixed flop for its wider scan twin in place.
+    fixed_boxes = []
+    for name in fixed & components.keys():
+        master, x, y = components[name]
+        if master in (SRAM, PARTITION) or master not in sizes or "tapvpwrvgnd" in master:
+            continue
+        width, height = sizes[master]
+        fixed_boxes.append((x - FIXED_PAD, y, x + width + FIXED_PAD, y + height))
+
+    def channel_of(x, y):
+        for name, low, high in channels:
+            if low <= y <= high:
+                return name
+        if y > partition_bottom:
+            return "pin rows"
+        return "gap"
+
+    def overlaps(box, others):
+        x1, y1, x2, y2 = box
+        return any(x1 < b[2] and x2 > b[0] and y1 < b[3] and y2 > b[1] for b in others)
+
+    # REGISTERS AND THEIR CLOCKS
+    pin_net = {}
+    driver = {}
+    inputs = defaultdict(list)
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            pin_net[(inst, pin)] = net
+            if inst == "PIN" and pin == "clk":
+                driver[net] = (inst, pin)
+            elif inst != "PIN" and pin in OUTPUTS:
+                driver[net] = (inst, pin)
+            elif inst != "PIN":
+                inputs[inst].append(net)
+
+    def register_clock(name):
+        net = pin_net.get((name, "CLK"))
+        for _ in range(64):
+            if net is None or net not in driver:
+                break
+            inst, _ = driver[net]
+            if inst == "PIN":
+                return "free"
+            if inst in CLOCK_GATES:
+                return CLOCK_GATES[inst]
+            if inst not in components or not CLOCK_CELL.search(components[inst][0]):
+                break
+            net = pin_net.get((inst, "A"))
+        fail(f"no clock found for {name}")
+
+    registers = []
+    for name, (master, x, y) in components.items():
+        if REGISTER.search(master):
+            width, height = sizes[master]
+            centre = (x + width / 2, y + height / 2)
+            registers.append((name, *centre, channel_of(*centre), register_clock(name)))
+
+    # CONTROL LOGIC
+    # Each control block's registers and the logic cones that feed them,
+    # back to the next register or port, mapped on 10 um bins. A bin that
+    # the block's cells fill to 30% is its logic, which clusters stay out of.
+    block_bins = {}
+    for block in CONTROL:
+        front = [name for name, (master, _, _) in components.items()
+                 if name.startswith(block + ".") and REGISTER.search(master)]
+        if not front:
+            fail(f"no registers of {block}")
+        members = set(front)
+        while front:
+            following = []
+            for inst in front:
+                for net in inputs[inst]:
+                    source = driver.get(net, ("PIN", ""))[0]
+                    if source in members or source not in components:
+                        continue
+                    master = components[source][0]
+                    if REGISTER.search(master) or "clk" in master or master not in sizes:
+                        continue
+                    members.add(source)
+                    following.append(source)
+            front = following
+        area = defaultdict(float)
+        for inst in members:
+            master, x, y = components[inst]
+            width, height = sizes[master]
+            area[(int((x + width / 2) // BIN), int((y + height / 2) // BIN))] += width * height
+        block_bins[block] = {key for key, value in area.items() if value >= CONTROL_DENSITY * BIN * BIN}
+    control_boxes = [(i * BIN, j * BIN, (i + 1) * BIN, (j + 1) * BIN)
+                     for bins in block_bins.values() for i, j in bins]
+
+    def beside(box):
+        x1, y1, x2, y2 = box
+        return overlaps((x1 - BESIDE, y1 - BESIDE, x2 + BESIDE, y2 + BESIDE), control_boxes)
+
+    # CANDIDATE SITES
+    # Lines along each channel every four rows, and the centre of the pin
+    # rows above the partitions. A site is legal where a cluster's box
+    # there clears every keep-out and the control logic. Beside that logic
+    # means within 20 um of one of its bins.
+    sites = []
+    for name, low, high in channels:
+        y = low + 8.0
+        while y <= high - 8.0:
+            x = core_left + 6.0
+            while x <= core_right - 6.0:
+                box = (x - CLUSTER_HALF[0], y - CLUSTER_HALF[1], x + CLUSTER_HALF[0], y + CLUSTER_HALF[1])
+                if not overlaps(box, keep_outs) and not overlaps(box, control_boxes):
+                    sites.append((name, x, y))
+                x += STEP
+            y += LINE_STEP
+    pin_row_y = partition_bottom + partition_height + 10.0
+    x = core_left + 6.0
+    while x <= core_right - 6.0:
+        sites.append(("pin rows", x, pin_row_y))
+        x += STEP
+
+    # COVER
+    # Items are the registers and every 5 um of each channel's length. A
+    # control register counts as reached only from a site beside the
+    # control logic.
+    centre_line = {name: (low + high) / 2 for name, low, high in channels}
+    points = [("point", float(x), centre_line[name], name, "")
+              for name, _, _ in channels for x in range(int(core_left), int(core_right) + 1, 5)]
+    items = registers + points
+    item_x = numpy.array([item[1] for item in items])
+    item_y = numpy.array([item[2] for item in items])
+    item_region = numpy.array([item[3] for item in items])
+    in_gap = item_region == "gap"
+    item_reach = numpy.array([gap_reach(item[1]) if item[3] == "gap" else
+                              CONTROL_REACH if item[0].startswith(CONTROL) else CHANNEL_REACH for item in items])
+    control_items = numpy.array([item[0].startswith(CONTROL) for item in items])
+
+    def distances(site):
+        region, x, y = site
+        along = numpy.where(item_region == region, numpy.abs(item_x - x), numpy.inf)
+        return numpy.where(in_gap, numpy.abs(item_x - x) + numpy.abs(item_y - y), along)
+
+    def reached(site):
+        region, x, y = site
+        within = distances(site) <= item_reach
+        box = (x - CLUSTER_HALF[0], y - CLUSTER_HALF[1], x + CLUSTER_HALF[0], y + CLUSTER_HALF[1])
+        if region != "pin rows" and not beside(box):
+            within &= ~control_items
+        return frozenset(numpy.nonzero(within)[0].tolist())
+
+    covers = [reached(site) for site in sites]
+    left = set(range(len(items)))
+    chosen = []
+    # Among sites that reach as many items, the one farther from the
+    # clusters already in its region goes first, then the one nearer the
+    # channel's centre line.
+    def spread(k):
+        region, x, _ = sites[k]
+        return min([abs(x - sites[c][1]) for c in chosen if sites[c][0] == region] + [2 * CHANNEL_REACH])
+
+    while left:
+        best = max(range(len(sites)), key=lambda k: (len(left & covers[k]), spread(k),
+                                                     -abs(sites[k][2] - centre_line.get(sites[k][0], sites[k][2]))))
+        if not left & covers[best]:
+            fail("no legal site reaches " + ", ".join(items[i][0] for i in sorted(left)[:10]))
+        chosen.append(best)
+        left -= covers[best]
+
+    # Two clusters whose items that no other cluster reaches fit within one
+    # site's reach give way to that site. The greedy order leaves such
+    # pairs, two pin-row clusters 5 um apart for one.
+    def others_cover(excluded):
+        return frozenset().union(*(covers[k] for k in chosen if k not in excluded))
+
+    joined = True
+    while joined:
+        joined = False
+        for a in list(chosen):
+            for b in chosen:
+                if b == a or sites[a][0] != sites[b][0] or abs(sites[a][1] - sites[b][1]) > 2 * CHANNEL_REACH:
+                    continue
+                need = (covers[a] | covers[b]) - others_cover({a, b})
+                fits = [k for k in range(len(sites)) if sites[k][0] == sites[a][0] and need <= covers[k]]
+                if fits:
+                    best = min(fits, key=lambda k: abs(sites[k][2] - centre_line.get(sites[k][0], sites[k][2])))
+                    chosen = [k for k in chosen if k not in (a, b)] + [best]
+                    joined = True
+                    break
+            if joined:
+                break
+
+    def clocks_of(site):
+        near = distances(site)[:len(registers)]
+        return frozenset(registers[i][4] for i in numpy.nonzero(
+            near <= CLOCK_MARGIN * numpy.where(in_gap[:len(registers)], item_reach[:len(registers)], CHANNEL_REACH))[0])
+
+    # REDUNDANT CLUSTERS
+    # A cluster goes when every register that it reaches is reached as well
+    # by another cluster that has every clock of this one. The one reaching
+    # the fewest registers goes first, and the test repeats until no
+    # cluster goes. Channel points are not items here, so a channel may
+    # keep a stretch without a cluster where it has no register.
+    clocks = {k: clocks_of(sites[k]) for k in chosen}
+    removed = []
+    while True:
+        registers_of = {k: {i for i in covers[k] if i < len(registers)} for k in chosen}
+        for k in sorted(chosen, key=lambda k: (len(registers_of[k]), k)):
+            others = [other for other in chosen if other != k and clocks[other] >= clocks[k]]
+            if all(any(i in covers[other] for other in others) for i in registers_of[k]):
+                chosen.remove(k)
+                removed.append(k)
+                break
+        else:
+            break
+
+    clusters = sorted(((sites[k], clocks[k]) for k in chosen),
+                      key=lambda entry: (REGIONS.index(entry[0][0]), entry[0][1]))
+
+    # FIGURES
+    cell_area = sum(sizes["sky130_fd_sc_hd__" + kind][0] * sizes["sky130_fd_sc_hd__" + kind][1] * count
+                    for kind, count in SPARE_MIX.items())
+    flop_area = sizes["sky130_fd_sc_hd__" + SPARE_FLOP][0] * sizes["sky130_fd_sc_hd__" + SPARE_FLOP][1]
+    flops = sum(len(site_clocks) for _, site_clocks in clusters)
+    area = len(clusters) * cell_area + flops * flop_area
+    cells = len(clusters) * sum(SPARE_MIX.values()) + flops
+    counts = defaultdict(int)
+    farthest = defaultdict(float)
+    for site, _ in clusters:
+        counts[site[0]] += 1
+    for index, register in enumerate(registers):
+        nearest = min(distances(site)[index] for site, site_clocks in clusters if register[4] in site_clocks)
+        farthest[register[3]] = max(farthest[register[3]], nearest)
+    uncovered = [items[i][0] for i in range(len(registers))
+                 if not any(i in covers[chosen_k] for chosen_k in chosen)]
+    if uncovered:
+        fail("registers out of reach after the removal: " + ", ".join(uncovered[:10]))
+
+    # OUTPUT
+    print("# Generated by flow/zse_top_83/spare_plan.py from the release 2.1 base's")
+    print("# final DEF, its own spare cells left out (make grade-spare-plan). Each")
+    print("# cluster line: cluster, region, centre in um, and the clocks of the")
+    print("# registers within 1.5 times its reach. Each keep-out line: a box in um")
+    print("# that no spare cell may take, a gap's mouth to the depth of the gap's")
+    print("# width, a run of control logic bins or a cell fixed at the floorplan.")
+    for index, (site, site_clocks) in enumerate(clusters):
+        where, x, y = site
+        print(f'spare_cluster {index:02d} "{where}" {x:.2f} {y:.2f} {{{" ".join(sorted(site_clocks))}}}')
+    for x1, y1, x2, y2 in keep_outs[:24]:
+        print(f"spare_keep_out {x1:.2f} {y1:.2f} {x2:.2f} {y2:.2f}")
+    for x1, y1, x2, y2 in merge_bins(control_boxes) + merge_bins(fixed_boxes):
+        print(f"spare_keep_out {x1:.2f} {y1:.2f} {x2:.2f} {y2:.2f}")
+    print(f"# clusters: {len(clusters)} ({', '.join(f'{name} {counts[name]}' for name in REGIONS if counts[name])}), "
+          f"{len(removed)} removed after the cover, {len(registers)} registers")
+    print(f"# spare cells: {cells}, {area:.0f} um2, {100 * area / CELL_AREA_20:.1f}% of the release 2.0 cell area; "
+          f"flops {flops}")
+    print("# farthest register from a cluster of its clock: " +
+          ", ".join(f"{name} {farthest[name]:.1f} um" for name in ["bottom", "middle", "under", "pin rows", "gap"]
+                    if name in farthest))
+
+
+def merge_bins(boxes):
+    """Boxes of one line that touch or overlap joined into runs."""
+    runs = []
+    for box in sorted(set(boxes), key=lambda b: (b[1], b[3], b[0])):
+        if runs and runs[-1][1] == box[1] and runs[-1][3] == box[3] and runs[-1][2] >= box[0]:
+            runs[-1] = (runs[-1][0], runs[-1][1], max(runs[-1][2], box[2]), box[3])
+        else:
+            runs.append(box)
+    return sorted(set(runs), key=lambda b: (b[1], b[0]))
+
+
+if __name__ == "__main__":
+    main()
