@@ -221,6 +221,7 @@ check-hold-area-bad: $(CHECK_BAD_DIR)/zse_strip.hold_cells.def
 # SRAMs, in this check and in the floorplan and scan check below.
 CHECK_COMPACT ?= 0
 CHECK_SPARE_EDITS ?=
+CHECK_SPARE_RULE ?=
 
 define check_floorplan_session
 env THREADS=$(CHECK_THREADS) BUILD=$(BUILD) DESIGN=$(1) DEF=$(2) STRIP_LEF=$(CHECK_STRIP_LEF) COMPACT=$(CHECK_COMPACT) \
@@ -349,7 +350,7 @@ check-four-state-bad: $(CHECK_BAD_DIR)/rtl/zse_link_fifo.v
 CHECK_TOP_FLOORPLAN_DEF ?= $(BUILD)/zse_top/floorplan/zse_top.def
 
 define check_top_targets
-env DESIGN=zse_top BUILD=$(BUILD) DEF=$(1) FLOORPLAN_DEF=$(CHECK_TOP_FLOORPLAN_DEF) COMPACT=$(CHECK_COMPACT) SPARE_EDITS=$(CHECK_SPARE_EDITS) \
+env DESIGN=zse_top BUILD=$(BUILD) DEF=$(1) FLOORPLAN_DEF=$(CHECK_TOP_FLOORPLAN_DEF) COMPACT=$(CHECK_COMPACT) SPARE_EDITS=$(CHECK_SPARE_EDITS) SPARE_RULE=$(CHECK_SPARE_RULE) \
     $(CHECK_LAYOUT_READER) flow/check/floorplan_check.tcl > $(2) 2>&1
 endef
 

@@ -203,6 +203,7 @@ proc check_spares {srams partitions} {
     set farthest_channel 0.0
     set farthest_gap 0.0
     set without 0
+    set beyond_gap 0
     foreach inst [$block getInsts] {
         if {[$inst findITerm CLK] eq "NULL" || [string match spare_* [$inst getName]]} continue
         if {![regexp {__(sdf|df|edf|sedf)} [[$inst getMaster] getName]]} continue
@@ -220,6 +221,10 @@ proc check_spares {srams partitions} {
             }
         }
         if {$best == inf} { incr without; puts "register [$inst getName] ($kind, $region) has no cluster with its clock"; continue }
+        if {$region eq "gap" && $::spare_rule eq "grade"} {
+            set reach [gap_reach $gaps $x]
+            if {$best > $reach} { incr beyond_gap; puts "register [$inst getName] at [format {%.1f %.1f} $x $y] is [format %.1f $best] um from its cluster, over [format %.1f $reach]" }
+        }
         if {$region eq "gap" && $best > $farthest_gap} {
             set farthest_gap $best
             set gap_register "[$inst getName] ($kind) at [format {%.1f %.1f} $x $y]"
@@ -234,6 +239,230 @@ proc check_spares {srams partitions} {
     figure "registers without a cluster of their clock" $without "" "none" [expr {$without == 0}]
     figure "farthest channel register from its cluster" [format %.1f $farthest_channel] "um" "at most $::spare_channel_reach" \
         [expr {$farthest_channel <= $::spare_channel_reach}]
-    figure "farthest gap register from its cluster" [format %.1f $farthest_gap] "um" "at most $::spare_gap_reach" \
-        [expr {$farthest_gap <= $::spare_gap_reach}]
+    if {$::spare_rule eq "grade"} {
+        puts [format "INFO farthest gap register from its cluster: %.1f um" $farthest_gap]
+        figure "gap registers beyond their gap's reach" $beyond_gap "" "none" [expr {$beyond_gap == 0}]
+        check_grade_spares $clusters $gaps $row_boxes
+    } else {
+        figure "farthest gap register from its cluster" [format %.1f $farthest_gap] "um" "at most $::spare_gap_reach" \
+            [expr {$farthest_gap <= $::spare_gap_reach}]
+    }
+}
+
+# GRADE RULES
+# With SPARE_RULE=grade the layout is held to the grade's plan as well: a
+# register in a gap may lie as much farther from its cluster as the gap is
+# wider than 10 um, because its mouth is kept free to the gap's width; no
+# spare stands in such a mouth; no cluster is redundant; and no spare
+# stands among the control logic, while every control register has a
+# cluster of its clock within reach that stands beside that logic.
+set spare_rule [expr {[info exists ::env(SPARE_RULE)] ? $::env(SPARE_RULE) : ""}]
+if {$spare_rule ni {"" grade}} { puts "ERROR: SPARE_RULE $spare_rule is not known"; exit 1 }
+set spare_control_reach 75.0
+set spare_control_bin 10.0
+set spare_control_density 0.30
+set spare_beside 20.0
+set spare_control_blocks {u_axi_regs u_sequencer u_reset_control u_framer}
+
+proc gap_reach {gaps x} {
+    foreach gap $gaps {
+        lassign $gap x1 - x2
+        if {$x >= $x1 && $x <= $x2} { return [expr {$::spare_gap_reach + ($x2 - $x1) - $::spare_mouth}] }
+    }
+    return $::spare_gap_reach
+}
+
+proc control_block {name} {
+    foreach block $::spare_control_blocks {
+        if {[string match $block.* $name]} { return $block }
+    }
+    return ""
+}
+
+proc is_register {inst} {
+    expr {[$inst findITerm CLK] ne "NULL" && [regexp {__(sdf|df|edf|sedf)} [[$inst getMaster] getName]]}
+}
+
+# Bins of 10 um that the control registers and their logic cones, back to
+# the next register or port, fill to 30% or more.
+proc control_bins {} {
+    global block
+    set members {}
+    set front {}
+    foreach inst [$block getInsts] {
+        if {[control_block [$inst getName]] ne "" && [is_register $inst]} {
+            dict set members [$inst getName] 1
+            lappend front $inst
+        }
+    }
+    while {[llength $front]} {
+        set following {}
+        foreach inst $front {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                set source [net_driver [$iterm getNet]]
+                if {$source eq "" || $source eq "PORT" || [dict exists $members [$source getName]]} continue
+                set master [[$source getMaster] getName]
+                if {[is_register $source] || [string match *clk* $master] || [string match spare_* [$source getName]]} continue
+                if {[[$source getMaster] isBlock]} continue
+                dict set members [$source getName] 1
+                lappend following $source
+            }
+        }
+        set front $following
+    }
+    set area {}
+    dict for {name -} $members {
+        set inst [$block findInst $name]
+        lassign [inst_centre_um $inst] x y
+        set master [$inst getMaster]
+        set key "[expr {int(floor($x / $::spare_control_bin))}] [expr {int(floor($y / $::spare_control_bin))}]"
+        set cell_area [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
+        dict set area $key [expr {([dict exists $area $key] ? [dict get $area $key] : 0.0) + $cell_area}]
+    }
+    set bins {}
+    dict for {key value} $area {
+        if {$value >= $::spare_control_density * $::spare_control_bin * $::spare_control_bin} { dict set bins $key 1 }
+    }
+    return $bins
+}
+
+proc near_bins {bins x y distance} {
+    set step $::spare_control_bin
+    set i1 [expr {int(floor(($x - $distance) / $step))}]
+    set i2 [expr {int(floor(($x + $distance) / $step))}]
+    set j1 [expr {int(floor(($y - $distance) / $step))}]
+    set j2 [expr {int(floor(($y + $distance) / $step))}]
+    for {set i $i1} {$i <= $i2} {incr i} {
+        for {set j $j1} {$j <= $j2} {incr j} {
+            if {[dict exists $bins "$i $j"]} { return 1 }
+        }
+    }
+    return 0
+}
+
+proc check_grade_spares {clusters gaps row_boxes} {
+    global block
+
+    # Mouths to the depth of the gap's width
+    set mouths {}
+    foreach gap $gaps {
+        lassign $gap x1 y1 x2 y2
+        set width [expr {$x2 - $x1}]
+        lappend mouths [list $x1 [expr {$y1 - $width}] $x2 $y1] [list $x1 $y2 $x2 [expr {$y2 + $width}]]
+    }
+    set in_mouth 0
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        set box [$inst getBBox]
+        foreach mouth $mouths {
+            lassign $mouth x1 y1 x2 y2
+            if {[micron [$box xMin]] < $x2 && [micron [$box xMax]] > $x1 && [micron [$box yMin]] < $y2 && [micron [$box yMax]] > $y1} {
+                incr in_mouth
+                puts "spare [$inst getName] in a gap's mouth at [format {%.1f %.1f} {*}[inst_centre_um $inst]]"
+                break
+            }
+        }
+    }
+    figure "spare cells in a gap's mouth by its width" $in_mouth "" "none" [expr {$in_mouth == 0}]
+
+    # Registers each cluster reaches, at the plan's reach
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]] || ![is_register $inst]} continue
+        lassign [inst_centre_um $inst] x y
+        set region [where $x $y]
+        set control [expr {[control_block [$inst getName]] ne ""}]
+        if {$region eq "gap"} {
+            set reach [gap_reach $gaps $x]
+        } elseif {$control} {
+            set reach $::spare_control_reach
+        } else {
+            set reach $::spare_channel_reach
+        }
+        lappend registers [list [$inst getName] $x $y $region [clock_kind $inst] $reach $control]
+    }
+    set reached {}
+    foreach cluster $clusters {
+        lassign $cluster name cluster_region places flops
+        set list {}
+        set index 0
+        foreach register $registers {
+            lassign $register - x y region - reach
+            if {$region eq "gap" || $region eq $cluster_region} {
+                set best inf
+                foreach {cx cy} $places {
+                    set distance [expr {$region eq "gap" ? abs($x - $cx) + abs($y - $cy) : abs($x - $cx)}]
+                    set best [expr {min($best, $distance)}]
+                }
+                if {$best <= $reach} { lappend list $index }
+            }
+            incr index
+        }
+        dict set reached $name $list
+    }
+
+    # A cluster is redundant when every register that it reaches is reached
+    # by another cluster that has every clock of this one.
+    set redundant 0
+    foreach cluster $clusters {
+        lassign $cluster name - - flops
+        set others {}
+        foreach other $clusters {
+            lassign $other other_name - - other_flops
+            if {$other_name eq $name} continue
+            set superset 1
+            foreach kind $flops { if {$kind ni $other_flops} { set superset 0 } }
+            if {$superset} { lappend others $other_name }
+        }
+        set alone 0
+        foreach index [dict get $reached $name] {
+            set shared 0
+            foreach other $others {
+                if {$index in [dict get $reached $other]} { set shared 1; break }
+            }
+            if {!$shared} { set alone 1; break }
+        }
+        if {!$alone} {
+            incr redundant
+            puts "cluster $name is redundant: its [llength [dict get $reached $name]] registers are reached by other clusters with its clocks"
+        }
+    }
+    figure "redundant spare clusters" $redundant "" "none" [expr {$redundant == 0}]
+
+    # Control logic
+    set bins [control_bins]
+    set among 0
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        lassign [inst_centre_um $inst] x y
+        if {[near_bins $bins $x $y 0]} {
+            incr among
+            puts "spare [$inst getName] among the control logic at [format {%.1f %.1f} $x $y]"
+        }
+    }
+    figure "spare cells among the control logic" $among "" "none" [expr {$among == 0}]
+    set beside {}
+    foreach cluster $clusters {
+        lassign $cluster name - places
+        dict set beside $name 0
+        foreach {cx cy} $places {
+            if {[near_bins $bins $cx $cy $::spare_beside]} { dict set beside $name 1; break }
+        }
+    }
+    set away 0
+    set index 0
+    foreach register $registers {
+        lassign $register register_name - - region kind - control
+        if {$control && $region ne "gap" && $region ne "pin rows"} {
+            set found 0
+            foreach cluster $clusters {
+                lassign $cluster name - - flops
+                if {$kind in $flops && [dict get $beside $name] && $index in [dict get $reached $name]} { set found 1; break }
+            }
+            if {!$found} { incr away; puts "control register $register_name has no cluster of its clock beside the control logic" }
+        }
+        incr index
+    }
+    figure "control registers without a cluster beside their logic" $away "" "none" [expr {$away == 0}]
 }

@@ -21,4 +21,38 @@ grade-spare-plan:
 	mv $(GRADE_SPARE_PLAN).new $(GRADE_SPARE_PLAN)
 	@tail -3 $(GRADE_SPARE_PLAN)
 
+# FLOORPLAN AND SCAN CHECK WITH THE GRADE'S SPARE RULES
+# The released check with SPARE_RULE=grade on the layout that
+# GRADE_SPARE_DEF names, by default the compact top's placed layout in this
+# build folder. The grade's build points the three files at its own.
+.PHONY: check-grade-spares check-grade-spares-bad
+
+GRADE_SPARE_DEF ?= $(BUILD)/zse_top_compact/place/zse_top.def
+GRADE_SPARE_FLOORPLAN_DEF ?= $(BUILD)/zse_top_compact/floorplan/zse_top.def
+GRADE_SPARE_CHAINS ?= $(BUILD)/zse_top_compact/global/scan_chains.txt
+GRADE_CHECKS_DIR ?= $(BUILD)/checks_grade
+GRADE_SPARE_SETTINGS = CHECKS_DIR=$(GRADE_CHECKS_DIR) CHECK_COMPACT=1 CHECK_TOP_DEF=$(GRADE_SPARE_DEF) \
+    CHECK_TOP_FLOORPLAN_DEF=$(GRADE_SPARE_FLOORPLAN_DEF) CHECK_TOP_CHAINS=$(GRADE_SPARE_CHAINS) CHECK_SPARE_RULE=grade
+
+check-grade-spares:
+	@$(MAKE) --no-print-directory check-floorplan-top $(GRADE_SPARE_SETTINGS)
+
+# Each grade rule must fail on a layout made from the one under test with
+# one fault, and the log must name that rule.
+GRADE_BAD_FAILS_mouth_spare := ^FAIL spare cells in a gap.s mouth by its width
+GRADE_BAD_FAILS_redundant_cluster := ^FAIL redundant spare clusters
+GRADE_BAD_FAILS_spare_among_control := ^FAIL spare cells among the control logic
+GRADE_BAD_CASES := mouth_spare redundant_cluster spare_among_control
+
+check-grade-spares-bad:
+	@status=0; \
+	for case in $(GRADE_BAD_CASES); do \
+	    echo "== $$case"; \
+	    $(MAKE) --no-print-directory grade-bad-$$case $(GRADE_SPARE_SETTINGS) || status=1; \
+	done; \
+	[ $$status = 0 ]
+
+grade-bad-%: $(CHECK_BAD_DIR)/compact_%.def
+	@$(call compact_expect_fail,$(call check_top_targets,$<,$(CHECK_BAD_DIR)/grade_$*.log),$(CHECK_BAD_DIR)/grade_$*.log,$(subst _, ,$*),$(GRADE_BAD_FAILS_$*))
+
 endif

@@ -16,6 +16,9 @@ CASES = {
     "added_cells": "20,000 buf_16 cells added",
     "spare_in_gap": "a spare NAND2 of the first cluster moved into the upper row's left inner gap",
     "untied_spare": "an input of a spare NAND2 of the first cluster moved to the second cluster's tie cell",
+    "mouth_spare": "a spare NAND2 of the first cluster moved 25 um below the upper row's left inner gap",
+    "redundant_cluster": "a cluster moved 20 um beside the cluster before it, which has the same clocks",
+    "spare_among_control": "a spare NAND2 of the first cluster moved among the framer's densest registers",
 }
 SRAM_MASTER = "sky130_sram_2kbyte_1rw1r_32x512_8"
 COMPONENT = re.compile(r"(\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*)(-?\d+)\s+(-?\d+)(\s*\)\s*)(\S+)(.*)")
@@ -75,6 +78,55 @@ elif case == "spare_in_gap":
             target_x = upper[1][0] - 20 * units
             target_y = heights[0] + 100 * units
             moves["spare_00_nand2_1_0"] = (target_x - int(match.group(4)), target_y - int(match.group(5)), False)
+
+elif case == "mouth_spare":
+    for line in lines:
+        match = COMPONENT.match(line)
+        if match and match.group(2) == "spare_00_nand2_1_0":
+            target_x = upper[1][0] - 20 * units
+            target_y = heights[0] - 25 * units
+            moves["spare_00_nand2_1_0"] = (target_x - int(match.group(4)), target_y - int(match.group(5)), False)
+elif case == "redundant_cluster":
+    clusters = {}
+    for line in lines:
+        match = COMPONENT.match(line)
+        name = match.group(2) if match else ""
+        found = re.match(r"spare_(\d+)_", name)
+        if found:
+            cluster = clusters.setdefault(int(found.group(1)), {"cells": [], "clocks": set()})
+            cluster["cells"].append((name, int(match.group(4)), int(match.group(5))))
+            clock = re.search(r"_flop_(\w+)$", name)
+            if clock:
+                cluster["clocks"].add(clock.group(1))
+    for index in sorted(clusters):
+        before = clusters.get(index - 1)
+        this = clusters[index]
+        if before is None or before["clocks"] != this["clocks"]:
+            continue
+        centre = [sum(cell[axis] for cell in group["cells"]) // len(group["cells"]) for group in (before, this) for axis in (1, 2)]
+        if abs(centre[1] - centre[3]) > 60 * units:
+            continue
+        dx = centre[0] + 20 * units - centre[2]
+        dy = centre[1] - centre[3]
+        for name, x, y in this["cells"]:
+            moves[name] = (dx, dy, False)
+        break
+elif case == "spare_among_control":
+    framer = []
+    for line in lines:
+        match = COMPONENT.match(line)
+        if match and match.group(2).startswith("u_framer.") and "__sdf" in match.group(3):
+            framer.append((int(match.group(4)), int(match.group(5))))
+    if framer:
+        densest = max(framer, key=lambda spot: sum(1 for x, y in framer
+                                                   if abs(x - spot[0]) <= 10 * units and abs(y - spot[1]) <= 10 * units))
+        for line in lines:
+            match = COMPONENT.match(line)
+            if match and match.group(2) == "spare_00_nand2_1_0":
+                # The NAND2's centre lands on the register's centre, 4.8 um
+                # in from a scan flop's origin.
+                target_x = densest[0] + 3 * units
+                moves["spare_00_nand2_1_0"] = (target_x - int(match.group(4)), densest[1] - int(match.group(5)), False)
 
 # The first cluster's NAND2 loses an input to the second cluster's tie
 # cell: its connection leaves the first cluster's tie net for the second's.
