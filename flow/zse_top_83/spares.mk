@@ -21,6 +21,28 @@ grade-spare-plan:
 	mv $(GRADE_SPARE_PLAN).new $(GRADE_SPARE_PLAN)
 	@tail -3 $(GRADE_SPARE_PLAN)
 
+# CONGESTION
+# Global route alone on a clock-tree database, with the route stage's
+# settings, then the overflow by region and the cells in the framer's
+# channel against a reference layout (the compact top without spares).
+# The router writes its congestion report only when an edge overflows.
+.PHONY: grade-congestion
+GRADE_CONGESTION_STAGE ?= $(BUILD)/zse_top_compact/cts
+GRADE_CONGESTION_DIR ?= $(GRADE_CONGESTION_STAGE)/../congestion
+GRADE_CONGESTION_REFERENCE ?= $(GRADE_CONGESTION_STAGE)/zse_top.def
+GRADE_CONGESTION_WINDOWS ?= framer:1100,1075,1200,1200 trunk_mouths:700,490,840,650
+
+grade-congestion:
+	@mkdir -p $(GRADE_CONGESTION_DIR)
+	@env DESIGN=zse_top BUILD=$(BUILD) INPUT=$(GRADE_CONGESTION_STAGE)/zse_top.odb OUTPUT_DIR=$(GRADE_CONGESTION_DIR) \
+	    SDC_FILE=$(TOP_FLOW_SDC) $(TOP_STAGE_ENV) $(ROUTER) flow/zse_top_83/congestion.tcl > $(GRADE_CONGESTION_DIR)/groute.log 2>&1 \
+	    || { tail -20 $(GRADE_CONGESTION_DIR)/groute.log; exit 1; }
+	@grep '^overflow:' $(GRADE_CONGESTION_DIR)/groute.log
+	@python3 flow/zse_top_83/congestion_map.py --def $(GRADE_CONGESTION_STAGE)/zse_top.def \
+	    $$(test -f $(GRADE_CONGESTION_DIR)/congestion.rpt && echo --report $(GRADE_CONGESTION_DIR)/congestion.rpt) \
+	    --guides $(GRADE_CONGESTION_DIR)/route.guide --lef $(GRADE_SPARE_LEFS) --against $(GRADE_CONGESTION_REFERENCE) \
+	    $(addprefix --window ,$(GRADE_CONGESTION_WINDOWS)) | tee $(GRADE_CONGESTION_DIR)/regions.txt
+
 # FLOORPLAN AND SCAN CHECK WITH THE GRADE'S SPARE RULES
 # The released check with SPARE_RULE=grade on the layout that
 # GRADE_SPARE_DEF names, by default the compact top's placed layout in this
