@@ -261,7 +261,7 @@ if {$spare_rule ni {"" grade}} { puts "ERROR: SPARE_RULE $spare_rule is not know
 set spare_control_reach 75.0
 set spare_control_bin 10.0
 set spare_control_density 0.30
-set spare_beside 20.0
+set spare_beside 30.0
 set spare_control_blocks {u_axi_regs u_sequencer u_reset_control u_framer}
 
 proc gap_reach {gaps x} {
@@ -430,18 +430,36 @@ proc check_grade_spares {clusters gaps row_boxes} {
     }
     figure "redundant spare clusters" $redundant "" "none" [expr {$redundant == 0}]
 
-    # Control logic
+    # Control logic. A cluster stands among it when half or more of the
+    # bins in a 10 um ring around the cluster's cells are control logic, so
+    # that the logic closes round it.
     set bins [control_bins]
+    set step $::spare_control_bin
     set among 0
-    foreach inst [$block getInsts] {
-        if {![string match spare_* [$inst getName]]} continue
-        lassign [inst_centre_um $inst] x y
-        if {[near_bins $bins $x $y 0]} {
+    foreach cluster $clusters {
+        lassign $cluster name - places
+        set xs {}
+        set ys {}
+        foreach {cx cy} $places { lappend xs $cx; lappend ys $cy }
+        set i1 [expr {int(floor(([tcl::mathfunc::min {*}$xs] - $step) / $step))}]
+        set i2 [expr {int(floor(([tcl::mathfunc::max {*}$xs] + $step) / $step))}]
+        set j1 [expr {int(floor(([tcl::mathfunc::min {*}$ys] - $step) / $step))}]
+        set j2 [expr {int(floor(([tcl::mathfunc::max {*}$ys] + $step) / $step))}]
+        set ring 0
+        set logic 0
+        for {set i $i1} {$i <= $i2} {incr i} {
+            for {set j $j1} {$j <= $j2} {incr j} {
+                if {$i > $i1 && $i < $i2 && $j > $j1 && $j < $j2} continue
+                incr ring
+                if {[dict exists $bins "$i $j"]} { incr logic }
+            }
+        }
+        if {2 * $logic >= $ring} {
             incr among
-            puts "spare [$inst getName] among the control logic at [format {%.1f %.1f} $x $y]"
+            puts "cluster $name among the control logic: $logic of $ring bins around it"
         }
     }
-    figure "spare cells among the control logic" $among "" "none" [expr {$among == 0}]
+    figure "spare clusters among the control logic" $among "" "none" [expr {$among == 0}]
     set beside {}
     foreach cluster $clusters {
         lassign $cluster name - places

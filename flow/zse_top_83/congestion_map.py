@@ -142,7 +142,10 @@ class Floorplan:
         for name, low, high in self.channels:
             if low <= y <= high:
                 return name
-        return "pin rows" if y > self.partition_bottom else "other"
+        for row, (low, high) in enumerate(self.rows):
+            if low <= y <= high:
+                return f"over the {'lower' if row == 0 else 'upper'} row's SRAMs"
+        return "pin rows" if y > self.partition_bottom else "below the core"
 
 
 def main():

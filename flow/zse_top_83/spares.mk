@@ -63,7 +63,7 @@ check-grade-spares:
 # one fault, and the log must name that rule.
 GRADE_BAD_FAILS_mouth_spare := ^FAIL spare cells in a gap.s mouth by its width
 GRADE_BAD_FAILS_redundant_cluster := ^FAIL redundant spare clusters
-GRADE_BAD_FAILS_spare_among_control := ^FAIL spare cells among the control logic
+GRADE_BAD_FAILS_spare_among_control := ^FAIL spare clusters among the control logic
 GRADE_BAD_CASES := mouth_spare redundant_cluster spare_among_control
 
 check-grade-spares-bad:

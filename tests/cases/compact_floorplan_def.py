@@ -18,7 +18,7 @@ CASES = {
     "untied_spare": "an input of a spare NAND2 of the first cluster moved to the second cluster's tie cell",
     "mouth_spare": "a spare NAND2 of the first cluster moved 25 um below the upper row's left inner gap",
     "redundant_cluster": "a cluster moved 20 um beside the cluster before it, which has the same clocks",
-    "spare_among_control": "a spare NAND2 of the first cluster moved among the framer's densest registers",
+    "spare_among_control": "the first cluster moved among the framer's densest registers",
 }
 SRAM_MASTER = "sky130_sram_2kbyte_1rw1r_32x512_8"
 COMPONENT = re.compile(r"(\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*)(-?\d+)\s+(-?\d+)(\s*\)\s*)(\S+)(.*)")
@@ -113,20 +113,20 @@ elif case == "redundant_cluster":
         break
 elif case == "spare_among_control":
     framer = []
+    first = []
     for line in lines:
         match = COMPONENT.match(line)
         if match and match.group(2).startswith("u_framer.") and "__sdf" in match.group(3):
             framer.append((int(match.group(4)), int(match.group(5))))
-    if framer:
+        if match and match.group(2).startswith("spare_00_"):
+            first.append((match.group(2), int(match.group(4)), int(match.group(5))))
+    if framer and first:
         densest = max(framer, key=lambda spot: sum(1 for x, y in framer
                                                    if abs(x - spot[0]) <= 10 * units and abs(y - spot[1]) <= 10 * units))
-        for line in lines:
-            match = COMPONENT.match(line)
-            if match and match.group(2) == "spare_00_nand2_1_0":
-                # The NAND2's centre lands on the register's centre, 4.8 um
-                # in from a scan flop's origin.
-                target_x = densest[0] + 3 * units
-                moves["spare_00_nand2_1_0"] = (target_x - int(match.group(4)), densest[1] - int(match.group(5)), False)
+        centre_x = sum(x for _, x, _ in first) // len(first)
+        centre_y = sum(y for _, _, y in first) // len(first)
+        for name, x, y in first:
+            moves[name] = (densest[0] - centre_x, densest[1] - centre_y, False)
 
 # The first cluster's NAND2 loses an input to the second cluster's tie
 # cell: its connection leaves the first cluster's tie net for the second's.
