@@ -43,6 +43,17 @@ grade-congestion:
 	    --guides $(GRADE_CONGESTION_DIR)/route.guide --lef $(GRADE_SPARE_LEFS) --against $(GRADE_CONGESTION_REFERENCE) \
 	    $(addprefix --window ,$(GRADE_CONGESTION_WINDOWS)) | tee $(GRADE_CONGESTION_DIR)/regions.txt
 
+# A picture of the overflowing edges (red) over the macros and the spare
+# cells (blue), from the DEF and report of grade-congestion.
+.PHONY: grade-congestion-picture
+GRADE_CONGESTION_IMAGE ?= $(GRADE_CONGESTION_DIR)/congestion.png
+PYTHON_EXE ?= python3
+
+grade-congestion-picture:
+	$(PYTHON_EXE) flow/zse_top_83/congestion_picture.py --def $(GRADE_CONGESTION_STAGE)/zse_top.def \
+	    $$(test -f $(GRADE_CONGESTION_DIR)/congestion.rpt && echo --report $(GRADE_CONGESTION_DIR)/congestion.rpt) \
+	    --lef $(GRADE_SPARE_LEFS) --image $(GRADE_CONGESTION_IMAGE) --width 480
+
 # FLOORPLAN AND SCAN CHECK WITH THE GRADE'S SPARE RULES
 # The released check with SPARE_RULE=grade on the layout that
 # GRADE_SPARE_DEF names, by default the compact top's placed layout in this
