@@ -333,3 +333,4 @@ include flow/zse_top_compact/checks.mk
 include flow/zse_top_compact_eco/function.mk
 include flow/zse_top_compact_eco/fix.mk
 include flow/zse_top_83/grade.mk
+include flow/zse_top_83/spares.mk

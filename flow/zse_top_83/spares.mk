@@ -1,0 +1,91 @@
+# RELEASE 3.0: SPARE PLAN OF THE GRADE
+# The grade's spare clusters, written from the release 2.1 base's final
+# layout, and the floorplan and scan check with the grade's spare rules.
+ifndef TOP_83_SPARES_MK
+TOP_83_SPARES_MK := $(lastword $(MAKEFILE_LIST))
+
+.PHONY: grade-spare-plan
+
+GRADE_SPARE_PLAN := flow/zse_top_83/spare_plan.tcl
+GRADE_SPARE_LEFS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+    $(BUILD)/platform/$(SRAM_MASTER).lef $(STRIP)/views/zse_strip.lef
+
+# SPARE PLAN
+# GRADE_SPARE_BASE_DEF names the release 2.1 base's final DEF, which make
+# compact-final builds at that release's commit.
+GRADE_SPARE_BASE_DEF ?= $(BUILD)/zse_top_compact/final/zse_top.def
+
+grade-spare-plan:
+	@test -f "$(GRADE_SPARE_BASE_DEF)" || { echo "GRADE_SPARE_BASE_DEF must name the release 2.1 base's final DEF"; exit 1; }
+	python3 flow/zse_top_83/spare_plan.py $(GRADE_SPARE_BASE_DEF) $(GRADE_SPARE_LEFS) > $(GRADE_SPARE_PLAN).new
+	mv $(GRADE_SPARE_PLAN).new $(GRADE_SPARE_PLAN)
+	@tail -3 $(GRADE_SPARE_PLAN)
+
+# CONGESTION
+# Global route alone on a clock-tree database, with the route stage's
+# settings, then the overflow by region and the cells in the framer's
+# channel against a reference layout (the compact top without spares).
+# The router writes its congestion report only when an edge overflows.
+.PHONY: grade-congestion
+GRADE_CONGESTION_STAGE ?= $(BUILD)/zse_top_compact/cts
+GRADE_CONGESTION_DIR ?= $(GRADE_CONGESTION_STAGE)/../congestion
+GRADE_CONGESTION_REFERENCE ?= $(GRADE_CONGESTION_STAGE)/zse_top.def
+GRADE_CONGESTION_WINDOWS ?= framer:1100,1075,1200,1200 trunk_mouths:700,490,840,650
+
+grade-congestion:
+	@mkdir -p $(GRADE_CONGESTION_DIR)
+	@env DESIGN=zse_top BUILD=$(BUILD) INPUT=$(GRADE_CONGESTION_STAGE)/zse_top.odb OUTPUT_DIR=$(GRADE_CONGESTION_DIR) \
+	    SDC_FILE=$(TOP_FLOW_SDC) $(TOP_STAGE_ENV) $(ROUTER) flow/zse_top_83/congestion.tcl > $(GRADE_CONGESTION_DIR)/groute.log 2>&1 \
+	    || { tail -20 $(GRADE_CONGESTION_DIR)/groute.log; exit 1; }
+	@grep '^overflow:' $(GRADE_CONGESTION_DIR)/groute.log
+	@python3 flow/zse_top_83/congestion_map.py --def $(GRADE_CONGESTION_STAGE)/zse_top.def \
+	    $$(test -f $(GRADE_CONGESTION_DIR)/congestion.rpt && echo --report $(GRADE_CONGESTION_DIR)/congestion.rpt) \
+	    --guides $(GRADE_CONGESTION_DIR)/route.guide --lef $(GRADE_SPARE_LEFS) --against $(GRADE_CONGESTION_REFERENCE) \
+	    $(addprefix --window ,$(GRADE_CONGESTION_WINDOWS)) | tee $(GRADE_CONGESTION_DIR)/regions.txt
+
+# A picture of the overflowing edges (red) over the macros and the spare
+# cells (blue), from the DEF and report of grade-congestion.
+.PHONY: grade-congestion-picture
+GRADE_CONGESTION_IMAGE ?= $(GRADE_CONGESTION_DIR)/congestion.png
+PYTHON_EXE ?= python3
+
+grade-congestion-picture:
+	$(PYTHON_EXE) flow/zse_top_83/congestion_picture.py --def $(GRADE_CONGESTION_STAGE)/zse_top.def \
+	    $$(test -f $(GRADE_CONGESTION_DIR)/congestion.rpt && echo --report $(GRADE_CONGESTION_DIR)/congestion.rpt) \
+	    --lef $(GRADE_SPARE_LEFS) --image $(GRADE_CONGESTION_IMAGE) --width 480
+
+# FLOORPLAN AND SCAN CHECK WITH THE GRADE'S SPARE RULES
+# The released check with SPARE_RULE=grade on the layout that
+# GRADE_SPARE_DEF names, by default the compact top's placed layout in this
+# build folder. The grade's build points the three files at its own.
+.PHONY: check-grade-spares check-grade-spares-bad
+
+GRADE_SPARE_DEF ?= $(BUILD)/zse_top_compact/place/zse_top.def
+GRADE_SPARE_FLOORPLAN_DEF ?= $(BUILD)/zse_top_compact/floorplan/zse_top.def
+GRADE_SPARE_CHAINS ?= $(BUILD)/zse_top_compact/global/scan_chains.txt
+GRADE_CHECKS_DIR ?= $(BUILD)/checks_grade
+GRADE_SPARE_SETTINGS = CHECKS_DIR=$(GRADE_CHECKS_DIR) CHECK_COMPACT=1 CHECK_TOP_DEF=$(GRADE_SPARE_DEF) \
+    CHECK_TOP_FLOORPLAN_DEF=$(GRADE_SPARE_FLOORPLAN_DEF) CHECK_TOP_CHAINS=$(GRADE_SPARE_CHAINS) CHECK_SPARE_RULE=grade
+
+check-grade-spares:
+	@$(MAKE) --no-print-directory check-floorplan-top $(GRADE_SPARE_SETTINGS)
+
+# Each grade rule must fail on a layout made from the one under test with
+# one fault, and the log must name that rule.
+GRADE_BAD_FAILS_mouth_spare := ^FAIL spare cells in a gap.s mouth by its width
+GRADE_BAD_FAILS_redundant_cluster := ^FAIL redundant spare clusters
+GRADE_BAD_FAILS_spare_among_control := ^FAIL spare clusters among the control logic
+GRADE_BAD_CASES := mouth_spare redundant_cluster spare_among_control
+
+check-grade-spares-bad:
+	@status=0; \
+	for case in $(GRADE_BAD_CASES); do \
+	    echo "== $$case"; \
+	    $(MAKE) --no-print-directory grade-bad-$$case $(GRADE_SPARE_SETTINGS) || status=1; \
+	done; \
+	[ $$status = 0 ]
+
+grade-bad-%: $(CHECK_BAD_DIR)/compact_%.def
+	@$(call compact_expect_fail,$(call check_top_targets,$<,$(CHECK_BAD_DIR)/grade_$*.log),$(CHECK_BAD_DIR)/grade_$*.log,$(subst _, ,$*),$(GRADE_BAD_FAILS_$*))
+
+endif
