@@ -174,7 +174,7 @@ def main():
         direction = Counter(edge["direction"] for edge in edges if plan.region(edge["x"], edge["y"]) == region)
         excess = sum(edge["usage"] - edge["capacity"] for edge in edges if plan.region(edge["x"], edge["y"]) == region)
         print(f"region {region}: {count} edges ({', '.join(f'{k} {v}' for k, v in sorted(direction.items()))}), "
-              f"{excess} tracks over")
+              f"usage minus capacity {excess}")
 
     # CELLS BY REGION
     cells = {}

@@ -12,7 +12,6 @@ CHANNEL_REACH = 150.0       # um along the channel
 GAP_REACH = 215.0           # um from a register in an SRAM gap, out through a 10 um mouth
 RELEASED_MOUTH = 10.0
 CONTROL_REACH = 75.0        # um along the channel, for the control registers
-MOUTH_SIDE = 0.0            # mouth keep-out past each side of a gap, in gap widths
 ROOT_CORRIDOR = 60.0        # half width of the clock-root corridor at the clk pin
 SPLIT_CORRIDOR = 20.0       # half width of the trunk's column to the first split
 STEP = 5.0
@@ -114,15 +113,11 @@ def main():
     trunk_gap = min(gaps[1:3], key=lambda gap: abs((gap[0] + gap[1]) / 2 - clock_x))
     split_x = (partitions[1][0] + partition_width + partitions[2][0]) / 2
 
-    # Each gap keeps its mouths free to the depth of its own width. The
-    # box can reach MOUTH_SIDE gap widths past the gap's sides as well.
+    # Each gap keeps its mouths free to the depth of its own width.
     keep_outs = []
     for left, right in gaps:
-        width = right - left
         for low, high in rows:
-            keep_outs.append((left - MOUTH_SIDE * width, low - width, right + MOUTH_SIDE * width, low))
-            keep_outs.append((left - MOUTH_SIDE * width, high, right + MOUTH_SIDE * width, high + width))
-            keep_outs.append((left, low, right, high))
+            keep_outs.append((left, low - (right - left), right, high + (right - left)))
     keep_outs.append((clock_x - ROOT_CORRIDOR, die[1], clock_x + ROOT_CORRIDOR, rows[0][0]))
     keep_outs.append((trunk_gap[0], rows[0][1], trunk_gap[1], partition_bottom))
     keep_outs.append((split_x - SPLIT_CORRIDOR, rows[1][1], split_x + SPLIT_CORRIDOR, partition_bottom))
@@ -383,7 +378,7 @@ def main():
     for index, (site, site_clocks) in enumerate(clusters):
         where, x, y = site
         print(f'spare_cluster {index:02d} "{where}" {x:.2f} {y:.2f} {{{" ".join(sorted(site_clocks))}}}')
-    for x1, y1, x2, y2 in keep_outs[:24]:
+    for x1, y1, x2, y2 in keep_outs[:8]:
         print(f"spare_keep_out {x1:.2f} {y1:.2f} {x2:.2f} {y2:.2f}")
     for x1, y1, x2, y2 in merge_bins(control_boxes) + merge_bins(fixed_boxes):
         print(f"spare_keep_out {x1:.2f} {y1:.2f} {x2:.2f} {y2:.2f}")

@@ -35,30 +35,14 @@ spare_cluster 27 "under" 1630.78 1197.14 {datapath}
 spare_cluster 28 "under" 1930.78 1142.74 {datapath}
 spare_cluster 29 "pin rows" 1090.78 2022.80 {free}
 spare_cluster 30 "pin rows" 1240.78 2022.80 {free}
-spare_keep_out 19.78 52.94 59.80 92.96
-spare_keep_out 19.78 509.50 59.80 549.52
-spare_keep_out 19.78 92.96 59.80 509.50
-spare_keep_out 19.78 591.14 59.80 631.16
-spare_keep_out 19.78 1047.70 59.80 1087.72
-spare_keep_out 19.78 631.16 59.80 1047.70
-spare_keep_out 742.90 42.82 793.04 92.96
-spare_keep_out 742.90 509.50 793.04 559.64
-spare_keep_out 742.90 92.96 793.04 509.50
-spare_keep_out 742.90 581.02 793.04 631.16
-spare_keep_out 742.90 1047.70 793.04 1097.84
-spare_keep_out 742.90 631.16 793.04 1047.70
-spare_keep_out 1476.14 38.22 1530.88 92.96
-spare_keep_out 1476.14 509.50 1530.88 564.24
-spare_keep_out 1476.14 92.96 1530.88 509.50
-spare_keep_out 1476.14 576.42 1530.88 631.16
-spare_keep_out 1476.14 1047.70 1530.88 1102.44
-spare_keep_out 1476.14 631.16 1530.88 1047.70
-spare_keep_out 2213.98 68.58 2238.36 92.96
-spare_keep_out 2213.98 509.50 2238.36 533.88
-spare_keep_out 2213.98 92.96 2238.36 509.50
-spare_keep_out 2213.98 606.78 2238.36 631.16
-spare_keep_out 2213.98 1047.70 2238.36 1072.08
-spare_keep_out 2213.98 631.16 2238.36 1047.70
+spare_keep_out 19.78 52.94 59.80 549.52
+spare_keep_out 19.78 591.14 59.80 1087.72
+spare_keep_out 742.90 42.82 793.04 559.64
+spare_keep_out 742.90 581.02 793.04 1097.84
+spare_keep_out 1476.14 38.22 1530.88 564.24
+spare_keep_out 1476.14 576.42 1530.88 1102.44
+spare_keep_out 2213.98 68.58 2238.36 533.88
+spare_keep_out 2213.98 606.78 2238.36 1072.08
 spare_keep_out 1120.00 1050.00 1130.00 1060.00
 spare_keep_out 1070.00 1060.00 1160.00 1070.00
 spare_keep_out 1480.00 1060.00 1530.00 1070.00
