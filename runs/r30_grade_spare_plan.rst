@@ -15,7 +15,8 @@ layouts are named by plan:
 - 2.1 plan, and the 2.1 plan without clusters 13 and 14 or without 30 and
   31;
 - grade plan: ``flow/zse_top_83/spare_plan.tcl``, first as committed in
-  654ad6d and then as committed in 7df2ff5;
+  654ad6d and then as committed in 7df2ff5 (51e4a9e writes the same
+  clusters);
 - shifted: a plan with every cluster moved along x by 5, -5, 10, -10, 15,
   -15 or 20 um. A shift of 15 um or more tests whether one figure holds
   when the clusters sit a few sites away, as in any later plan.
@@ -208,11 +209,17 @@ Not done or not checked
   layout-level redundancy and control rules depend on where placement
   puts the registers and the logic, and no plan drawn from an earlier
   layout is shown to pass them.
-- ``make check-grade-spares-bad`` fails each new target on its bad
-  layout, made from the grade plan's unshifted layout. Only the mouth
-  case starts from a layout that passes its target (0 to 1). The
-  redundant cluster raises its count from 1 to 2, and the cluster moved
-  into the framer's registers raises its count from 1 to 2.
+- ``make check-grade-spares-bad`` was run on the grade plan's layout
+  shifted by -10 um, which passes the mouth, redundancy and control-logic
+  targets and misses the gap reach (one register) and the beside target
+  (eight registers). Each bad layout failed on its own target, from 0 to
+  1 for the mouth and for a cluster among the control logic, and from 0
+  to 2 for the redundant cluster. A first version of the control case
+  moved the cluster onto the framer's densest registers and did not break
+  its target. It now moves the cluster onto the middle of the CRC
+  registers.
+- The beside target has no bad layout of its own, since no layout that
+  we made passes it.
 - ``make check-compact-floorplan`` on the release 2.1 base passed after
   the check changed, and ``make check-compact-floorplan-bad`` failed every
   released bad layout on its own target. With the 2.1 plan, the floorplan

@@ -18,7 +18,7 @@ CASES = {
     "untied_spare": "an input of a spare NAND2 of the first cluster moved to the second cluster's tie cell",
     "mouth_spare": "a spare NAND2 of the first cluster moved 25 um below the upper row's left inner gap",
     "redundant_cluster": "a cluster moved 20 um beside the cluster before it, which has the same clocks",
-    "spare_among_control": "the first cluster moved among the framer's densest registers",
+    "spare_among_control": "the first cluster moved onto the middle of the framer's CRC registers",
 }
 SRAM_MASTER = "sky130_sram_2kbyte_1rw1r_32x512_8"
 COMPONENT = re.compile(r"(\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*)(-?\d+)\s+(-?\d+)(\s*\)\s*)(\S+)(.*)")
@@ -112,21 +112,21 @@ elif case == "redundant_cluster":
             moves[name] = (dx, dy, False)
         break
 elif case == "spare_among_control":
-    framer = []
+    crc = []
     first = []
     for line in lines:
         match = COMPONENT.match(line)
-        if match and match.group(2).startswith("u_framer.") and "__sdf" in match.group(3):
-            framer.append((int(match.group(4)), int(match.group(5))))
+        if match and match.group(2).startswith("u_framer.crc") and "__sdf" in match.group(3):
+            crc.append((int(match.group(4)), int(match.group(5))))
         if match and match.group(2).startswith("spare_00_"):
             first.append((match.group(2), int(match.group(4)), int(match.group(5))))
-    if framer and first:
-        densest = max(framer, key=lambda spot: sum(1 for x, y in framer
-                                                   if abs(x - spot[0]) <= 10 * units and abs(y - spot[1]) <= 10 * units))
+    if crc and first:
+        target_x = sorted(x for x, _ in crc)[len(crc) // 2]
+        target_y = sorted(y for _, y in crc)[len(crc) // 2]
         centre_x = sum(x for _, x, _ in first) // len(first)
         centre_y = sum(y for _, _, y in first) // len(first)
         for name, x, y in first:
-            moves[name] = (densest[0] - centre_x, densest[1] - centre_y, False)
+            moves[name] = (target_x - centre_x, target_y - centre_y, False)
 
 # The first cluster's NAND2 loses an input to the second cluster's tie
 # cell: its connection leaves the first cluster's tie net for the second's.
