@@ -341,6 +341,16 @@ proc near_bins {bins x y distance} {
     return 0
 }
 
+proc bins_in_box {bins x1 y1 x2 y2} {
+    set step $::spare_control_bin
+    for {set i [expr {int(floor($x1 / $step))}]} {$i <= int(floor($x2 / $step))} {incr i} {
+        for {set j [expr {int(floor($y1 / $step))}]} {$j <= int(floor($y2 / $step))} {incr j} {
+            if {[dict exists $bins "$i $j"]} { return 1 }
+        }
+    }
+    return 0
+}
+
 proc check_grade_spares {clusters gaps row_boxes} {
     global block
 
@@ -366,8 +376,40 @@ proc check_grade_spares {clusters gaps row_boxes} {
     }
     figure "spare cells in a gap's mouth by its width" $in_mouth "" "none" [expr {$in_mouth == 0}]
 
+    # Places beside the control logic, every 5 um: a cluster's box there
+    # (12 by 9 um each way) is clear of the logic by 10 um and within 30 um
+    # of it. A control register with no such place within the control
+    # reach along its channel lies deep in the logic, and a cluster beside
+    # the logic reaches it at the channel reach, as the plan gives.
+    set bins [control_bins]
+    set core [$block getCoreArea]
+    set beside_x {}
+    for {set x [expr {ceil([micron [$core xMin]])}]} {$x <= [micron [$core xMax]]} {set x [expr {$x + 5.0}]} {
+        for {set y [expr {ceil([micron [$core yMin]])}]} {$y <= [micron [$core yMax]]} {set y [expr {$y + 5.0}]} {
+            set region [where $x $y]
+            if {$region in {gap "pin rows"}} continue
+            if {[bins_in_box $bins [expr {$x - 22}] [expr {$y - 19}] [expr {$x + 22}] [expr {$y + 19}]]} continue
+            if {![bins_in_box $bins [expr {$x - 42}] [expr {$y - 39}] [expr {$x + 42}] [expr {$y + 39}]]} continue
+            dict lappend beside_x $region $x
+        }
+    }
+    foreach region [dict keys $beside_x] { dict set beside_x $region [lsort -real -unique [dict get $beside_x $region]] }
+
+    # A cluster stands beside the control logic when a cell of it is within
+    # 30 um of a bin of that logic. Only such a cluster reaches a control
+    # register or control point.
+    set beside {}
+    foreach cluster $clusters {
+        lassign $cluster name - places
+        dict set beside $name 0
+        foreach {cx cy} $places {
+            if {[near_bins $bins $cx $cy $::spare_beside]} { dict set beside $name 1; break }
+        }
+    }
+
     # Registers each cluster reaches, at the plan's reach
     set registers {}
+    set deep 0
     foreach inst [$block getInsts] {
         if {[string match spare_* [$inst getName]] || ![is_register $inst]} continue
         lassign [inst_centre_um $inst] x y
@@ -375,6 +417,12 @@ proc check_grade_spares {clusters gaps row_boxes} {
         set control [expr {[control_block [$inst getName]] ne ""}]
         if {$region eq "gap"} {
             set reach [gap_reach $gaps $x]
+        } elseif {$control && $region ne "pin rows"} {
+            set reach $::spare_channel_reach
+            foreach place [expr {[dict exists $beside_x $region] ? [dict get $beside_x $region] : {}}] {
+                if {abs($place - $x) <= $::spare_control_reach} { set reach $::spare_control_reach; break }
+            }
+            if {$reach > $::spare_control_reach} { incr deep }
         } elseif {$control} {
             set reach $::spare_control_reach
         } else {
@@ -382,13 +430,41 @@ proc check_grade_spares {clusters gaps row_boxes} {
         }
         lappend registers [list [$inst getName] $x $y $region [clock_kind $inst] $reach $control]
     }
+
+    # Control points, as the plan has them: every 5 um of each channel
+    # within 25 um of a column of control logic bins. They count for the
+    # redundancy test and not as registers.
+    set columns {}
+    dict for {key -} $bins {
+        lassign $key i j
+        set cx [expr {($i + 0.5) * $::spare_control_bin}]
+        set cy [expr {($j + 0.5) * $::spare_control_bin}]
+        set region [where $cx $cy]
+        if {$region in {gap "pin rows"}} continue
+        dict lappend columns $region [list $cx $cy]
+    }
+    dict for {region list} $columns {
+        set xs [lmap column $list { lindex $column 0 }]
+        set y [expr {[tcl::mathop::+ {*}[lmap column $list { lindex $column 1 }]] / [llength $list]}]
+        for {set x [expr {int([tcl::mathfunc::min {*}$xs] - 25.0)}]} {$x <= int([tcl::mathfunc::max {*}$xs] + 25.0)} {incr x 5} {
+            set near 0
+            foreach column $xs { if {abs($x - $column) <= 25.0} { set near 1; break } }
+            if {!$near} continue
+            set reach $::spare_channel_reach
+            foreach place [expr {[dict exists $beside_x $region] ? [dict get $beside_x $region] : {}}] {
+                if {abs($place - $x) <= $::spare_control_reach} { set reach $::spare_control_reach; break }
+            }
+            lappend registers [list "control point" [expr {double($x)}] $y $region "" $reach 1]
+        }
+    }
     set reached {}
     foreach cluster $clusters {
         lassign $cluster name cluster_region places flops
         set list {}
         set index 0
         foreach register $registers {
-            lassign $register - x y region - reach
+            lassign $register - x y region - reach control
+            if {$control && $cluster_region ne "pin rows" && ![dict get $beside $name]} { incr index; continue }
             if {$region eq "gap" || $region eq $cluster_region} {
                 set best inf
                 foreach {cx cy} $places {
@@ -430,10 +506,11 @@ proc check_grade_spares {clusters gaps row_boxes} {
     }
     figure "redundant spare clusters" $redundant "" "none" [expr {$redundant == 0}]
 
+    puts "control registers deep in the control logic, reached at the channel reach: $deep"
+
     # Control logic. A cluster stands among it when half or more of the
     # bins in a 10 um ring around the cluster's cells are control logic, so
     # that the logic closes round it.
-    set bins [control_bins]
     set step $::spare_control_bin
     set among 0
     foreach cluster $clusters {
@@ -460,19 +537,11 @@ proc check_grade_spares {clusters gaps row_boxes} {
         }
     }
     figure "spare clusters among the control logic" $among "" "none" [expr {$among == 0}]
-    set beside {}
-    foreach cluster $clusters {
-        lassign $cluster name - places
-        dict set beside $name 0
-        foreach {cx cy} $places {
-            if {[near_bins $bins $cx $cy $::spare_beside]} { dict set beside $name 1; break }
-        }
-    }
     set away 0
     set index 0
     foreach register $registers {
         lassign $register register_name - - region kind - control
-        if {$control && $region ne "gap" && $region ne "pin rows"} {
+        if {$control && $register_name ne "control point" && $region ne "gap" && $region ne "pin rows"} {
             set found 0
             foreach cluster $clusters {
                 lassign $cluster name - - flops

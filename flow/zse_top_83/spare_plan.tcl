@@ -26,15 +26,14 @@ spare_cluster 18 "under" 325.78 1164.50 {axi datapath free}
 spare_cluster 19 "under" 505.78 1142.74 {axi datapath free}
 spare_cluster 20 "under" 805.78 1120.98 {datapath free}
 spare_cluster 21 "under" 975.78 1197.14 {datapath free}
-spare_cluster 22 "under" 1165.78 1208.02 {datapath free}
-spare_cluster 23 "under" 1300.78 1142.74 {datapath}
-spare_cluster 24 "under" 1440.78 1186.26 {datapath}
-spare_cluster 25 "under" 1545.78 1142.74 {datapath}
-spare_cluster 26 "under" 1655.78 1142.74 {datapath}
-spare_cluster 27 "under" 1955.78 1142.74 {datapath}
-spare_cluster 28 "under" 2230.78 1142.74 {datapath}
-spare_cluster 29 "pin rows" 1095.78 2022.80 {free}
-spare_cluster 30 "pin rows" 1255.78 2022.80 {free}
+spare_cluster 22 "under" 1215.78 1142.74 {datapath free}
+spare_cluster 23 "under" 1395.78 1142.74 {datapath}
+spare_cluster 24 "under" 1545.78 1142.74 {datapath}
+spare_cluster 25 "under" 1655.78 1142.74 {datapath}
+spare_cluster 26 "under" 1955.78 1142.74 {datapath}
+spare_cluster 27 "under" 2230.78 1142.74 {datapath}
+spare_cluster 28 "pin rows" 1095.78 2022.80 {free}
+spare_cluster 29 "pin rows" 1255.78 2022.80 {free}
 spare_keep_out 19.78 52.94 59.80 549.52
 spare_keep_out 19.78 591.14 59.80 1087.72
 spare_keep_out 742.90 42.82 793.04 559.64
@@ -527,7 +526,7 @@ spare_keep_out 1676.30 1618.40 1695.50 1621.12
 spare_keep_out 562.64 1621.12 581.84 1623.84
 spare_keep_out 1119.70 1621.12 1138.90 1623.84
 spare_keep_out 1686.88 1621.12 1706.08 1623.84
-# clusters: 31 (bottom 7, middle 9, under 13, pin rows 2), 5 removed after the cover, 2159 registers
-# spare cells: 631, 4478 um2, 3.6% of the release 2.0 cell area; flops 42
+# clusters: 30 (bottom 7, middle 9, under 12, pin rows 2), 5 removed after the cover, 2159 registers
+# spare cells: 611, 4343 um2, 3.5% of the release 2.0 cell area; flops 41
 # control registers deep in the control logic, reached at the channel reach: 6
 # farthest register from a cluster of its clock: bottom 149.8 um, middle 146.4 um, under 147.3 um, pin rows 74.7 um, gap 256.9 um

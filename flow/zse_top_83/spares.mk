@@ -11,13 +11,15 @@ GRADE_SPARE_LEFS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc
     $(BUILD)/platform/$(SRAM_MASTER).lef $(STRIP)/views/zse_strip.lef
 
 # SPARE PLAN
-# GRADE_SPARE_BASE_DEF names the release 2.1 base's final DEF, which make
-# compact-final builds at that release's commit.
-GRADE_SPARE_BASE_DEF ?= $(BUILD)/zse_top_compact/final/zse_top.def
+# GRADE_SPARE_BASE_DEF names the final DEF whose registers the plan
+# covers, and GRADE_SPARE_SOURCE says in the plan's header what it is.
+# The committed plan was written from the grade top's own final DEF.
+GRADE_SPARE_BASE_DEF ?= $(BUILD)/grade83/zse_top_compact/final/zse_top.def
+GRADE_SPARE_SOURCE ?= the grade top's final DEF
 
 grade-spare-plan:
-	@test -f "$(GRADE_SPARE_BASE_DEF)" || { echo "GRADE_SPARE_BASE_DEF must name the release 2.1 base's final DEF"; exit 1; }
-	python3 flow/zse_top_83/spare_plan.py $(GRADE_SPARE_BASE_DEF) $(GRADE_SPARE_LEFS) > $(GRADE_SPARE_PLAN).new
+	@test -f "$(GRADE_SPARE_BASE_DEF)" || { echo "GRADE_SPARE_BASE_DEF must name a final DEF of the compact top"; exit 1; }
+	python3 flow/zse_top_83/spare_plan.py --source "$(GRADE_SPARE_SOURCE)" $(GRADE_SPARE_BASE_DEF) $(GRADE_SPARE_LEFS) > $(GRADE_SPARE_PLAN).new
 	mv $(GRADE_SPARE_PLAN).new $(GRADE_SPARE_PLAN)
 	@tail -3 $(GRADE_SPARE_PLAN)
 
