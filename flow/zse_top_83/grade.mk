@@ -15,7 +15,8 @@ GRADE_BUILD := $(BUILD)/grade83
 GRADE_SPARE_PLAN ?= flow/zse_top_83/spare_plan.tcl
 GRADE_SETTINGS := BUILD=$(GRADE_BUILD) STRIP_SDC_STEM=constraints/zse_strip_83 TOP_SDC_STEM=constraints/zse_top_83 \
     COMPACT_NETLIST=$(GRADE_BUILD)/eco/clear_dropped/synth/zse_top.v SPARE_PLAN=$(GRADE_SPARE_PLAN) \
-    PERIOD_NS=12.0 STRIP_FLOORPLAN_ENV='STRIP_CORE="286 1147"' HALF_RATE_GATE=root
+    PERIOD_NS=12.0 STRIP_FLOORPLAN_ENV='STRIP_CORE="286 1147"' HALF_RATE_GATE=root \
+    TOP_CLOCK_BUFFERS='sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16'
 GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(GRADE_SETTINGS)
 
 # PARTITION
@@ -65,6 +66,10 @@ grade-own-checks:
 	$(GRADE_MAKE) fix-sources
 	$(GRADE_MAKE) own-checks $(GRADE_CHECK_SETTINGS) CHECK_RTL="$$(ls $(GRADE_FIX_SRC)/rtl/*/*.v | sort | tr '\n' ' ')"
 
+# One own check alone, such as make grade-check-clock-tree
+grade-check-%:
+	$(GRADE_MAKE) check-$* $(GRADE_CHECK_SETTINGS) CHECK_RTL="$$(ls $(GRADE_FIX_SRC)/rtl/*/*.v | sort | tr '\n' ' ')"
+
 grade-own-checks-bad:
 	$(GRADE_MAKE) own-checks-bad $(GRADE_CHECK_SETTINGS) CHECK_RTL="$$(ls $(GRADE_FIX_SRC)/rtl/*/*.v | sort | tr '\n' ' ')"
 
@@ -82,6 +87,17 @@ grade-check-floorplan-bad:
 # netlists of both levels.
 grade-released-runs:
 	$(GRADE_MAKE) fix-released-runs FIX_DESIGNS="rtl synth final" COMPACT_FIX=$(GRADE_COMPACT)
+
+# PICTURE
+# The grade top's final layout, drawn as the 2.1 fix's, for the README.
+.PHONY: grade-images
+grade-images:
+	@mkdir -p doc/images
+	$(KLAYOUT) -zz -rd def_file=$(GRADE_COMPACT)/final/zse_top.def \
+	    -rd sram_lef=$(GRADE_BUILD)/platform/$(SRAM_MASTER).lef -rd strip_lef=$(GRADE_BUILD)/zse_strip/views/zse_strip.lef \
+	    -rd image=doc/images/zse_top_83.png,doc/images/zse_top_83_large.png -rd width=420,1200 \
+	    -r flow/picture.py > $(GRADE_COMPACT)/final/picture.log 2>&1 \
+	    || { grep -v '^Warning' $(GRADE_COMPACT)/final/picture.log | tail -20; exit 1; }
 
 # EARLY SIGN-OFF
 # On the synthesized netlists, in CI.

@@ -60,9 +60,9 @@ $(COMPACT)/htree/zse_top.odb: $(COMPACT)/htree/inputs.md5
 
 $(COMPACT)/cts/inputs.md5: $(COMPACT)/htree/zse_top.odb $(TOP_BACKEND_INPUTS) $(STRIP_TAP_SDC) \
     flow/zse_top_compact/matching.tcl flow/zse_top_compact/cts.tcl FORCE
-	$(call write_stamp,$(TOP_STRIP_VIEWS) $(TOP_CTS_ARGS) $(PARTIAL_EXTRACT_ARGS))
+	$(call write_stamp,$(TOP_STRIP_VIEWS) $(TOP_CTS_ARGS) $(PARTIAL_EXTRACT_ARGS)$(if $(TOP_CLOCK_BUFFERS), $(TOP_CLOCK_BUFFERS)))
 $(COMPACT)/cts/zse_top.odb: $(COMPACT)/cts/inputs.md5
-	$(call run_stage,zse_top,cts,$(COMPACT)/htree/zse_top.odb,$(TOP_FLOW_SDC),flow/zse_top_compact/cts.tcl,$(TOP_STAGE_ENV) TAP_SDC=$(STRIP_TAP_SDC))
+	$(call run_stage,zse_top,cts,$(COMPACT)/htree/zse_top.odb,$(TOP_FLOW_SDC),flow/zse_top_compact/cts.tcl,$(TOP_STAGE_ENV) TAP_SDC=$(STRIP_TAP_SDC) TOP_CLOCK_BUFFERS="$(TOP_CLOCK_BUFFERS)")
 	$(call top_figures,$(@D)/cts.log)
 	@grep -E '^(match|tap aim|top branch)' $(@D)/cts.log || true
 

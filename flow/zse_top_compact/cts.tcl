@@ -2,6 +2,11 @@ source [file join [file dirname [info script]] .. zse_top corners.tcl]
 source [file join [file dirname [info script]] matching.tcl]
 
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# TOP_CLOCK_BUFFERS narrows the list. In the speed grade's layout with its
+# own spare plan, a clkbuf_4 at the third level of the always-on tree gave
+# its leaf a 0.39 ns edge, and the lock-up latches behind it came 0.3 ns
+# after every other register, which put the skew over 0.8 ns.
+if {[info exists ::env(TOP_CLOCK_BUFFERS)] && $::env(TOP_CLOCK_BUFFERS) ne ""} { set clock_buffers $::env(TOP_CLOCK_BUFFERS) }
 
 # CLOCK NETWORK
 # Found from the clk pin: the root buffer, and on its net the partition
