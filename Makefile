@@ -284,7 +284,9 @@ signoff-checks-grade:
 # placement held to its targets, equivalence of that netlist
 # with the RTL, the early constraint checks of the partition and the
 # released top, and the compact top through placement held to its targets
-# with its early constraint checks. The models and patched copies come
+# with its early constraint checks, and the early constraint checks of the
+# speed grade's two levels on their synthesized netlists. The models and
+# patched copies come
 # first; then the function checks (the sign-off command on up to
 # SIGNOFF_CORES cores) and the layout steps (the router on THREADS) run side
 # by side, each stream in order and each with its output kept together.
@@ -306,6 +308,8 @@ ci-layout:
 	$(MAKE) -j 1 signoff-early-strip
 	$(MAKE) -j 1 signoff-early-top
 	$(MAKE) -j 1 ci-compact
+	$(MAKE) -j 1 signoff-early-grade-strip
+	$(MAKE) -j 1 signoff-early-grade-top
 
 # The compact top through placement, on the partition's views, held to its
 # floorplan and scan targets, with the check's bad layouts, and its early
