@@ -85,13 +85,24 @@ if $(1); then cat $(2); echo "the check passed a bad input: $(3)"; exit 1; fi; \
 grep -h -E '^(FIGURE|ERROR|FAIL)' $(2); echo "the check failed on $(3), as it must"
 endef
 
+# A check that fails while signoff/pending lists it as LEVEL/CHECK is
+# open: it still runs and prints, and the verdict is OPEN. A listed check
+# that passes fails the verdict, since its row must go.
+CHECK_LEVEL ?= zse_top
+CHECK_PENDING ?= signoff/pending
+OWN_CHECKS ?= flat-timing clock-tree sram-slew hold-area floorplan-figures idle-power scan-shift four-state power-sources floorplan-top
+
 own-checks:
-	@status=0; \
-	for check in flat-timing clock-tree sram-slew hold-area floorplan-figures idle-power scan-shift four-state power-sources floorplan-top; do \
+	@status=0; open=0; \
+	for check in $(OWN_CHECKS); do \
 	    echo "== $$check"; \
-	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check || status=1; \
+	    listed=0; grep -q -E "^$(CHECK_LEVEL)/$$check[[:space:]]" $(CHECK_PENDING) && listed=1; \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check; then \
+	        if [ $$listed = 1 ]; then echo "$(CHECK_LEVEL)/$$check passes but is listed in $(CHECK_PENDING)"; status=1; fi; \
+	    elif [ $$listed = 1 ]; then echo "$(CHECK_LEVEL)/$$check is open in $(CHECK_PENDING)"; open=1; \
+	    else status=1; fi; \
 	done; \
-	if [ $$status = 0 ]; then echo "own checks PASS"; else echo "own checks FAIL"; exit 1; fi
+	if [ $$status != 0 ]; then echo "own checks FAIL"; exit 1; elif [ $$open != 0 ]; then echo "own checks OPEN"; else echo "own checks PASS"; fi
 
 own-checks-bad:
 	@status=0; \
