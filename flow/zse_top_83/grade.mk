@@ -55,7 +55,7 @@ check-grade-views:
 # of the grade.
 GRADE_COMPACT := $(GRADE_BUILD)/zse_top_compact
 GRADE_FIX_SRC := $(GRADE_BUILD)/eco/clear_dropped/src
-GRADE_CHECK_SETTINGS := CHECKS_DIR=$(GRADE_BUILD)/checks CHECK_COMPACT=1 CHECK_SPARE_RULE=grade \
+GRADE_CHECK_SETTINGS := CHECKS_DIR=$(GRADE_BUILD)/checks CHECK_LEVEL=zse_top_83 CHECK_COMPACT=1 CHECK_SPARE_RULE=grade \
     CHECK_TOP_NETLIST=$(GRADE_COMPACT)/final/zse_top.v CHECK_TOP_DEF=$(GRADE_COMPACT)/final/zse_top.def \
     CHECK_TOP_SPEF_ss=$(GRADE_COMPACT)/final/zse_top_ss.spef CHECK_TOP_SPEF_tt=$(GRADE_COMPACT)/final/zse_top_tt.spef \
     CHECK_TOP_SPEF_ff=$(GRADE_COMPACT)/final/zse_top_ff.spef CHECK_TOP_CHAINS=$(GRADE_COMPACT)/global/scan_chains.txt \
@@ -80,6 +80,8 @@ grade-check-floorplan:
 	$(GRADE_MAKE) check-compact-floorplan COMPACT_STAGE=$(GRADE_STAGE) CHECK_SPARE_RULE=grade
 grade-check-floorplan-bad:
 	$(GRADE_MAKE) check-compact-floorplan-bad COMPACT_STAGE=$(GRADE_STAGE) CHECK_SPARE_RULE=grade
+	$(GRADE_MAKE) check-grade-spares-bad GRADE_SPARE_DEF=$(GRADE_COMPACT)/$(GRADE_STAGE)/zse_top.def \
+	    GRADE_CHECKS_DIR=$(GRADE_BUILD)/checks_spares
 
 # RELEASED RUNS AT THE GRADE
 # Every released run and clear_dropped with the bench's clock at 12.0 ns,

@@ -80,6 +80,7 @@ GRADE_BAD_FAILS_spare_among_control := ^FAIL spare clusters among the control lo
 GRADE_BAD_CASES := mouth_spare redundant_cluster spare_among_control
 
 check-grade-spares-bad:
+	@$(MAKE) --no-print-directory check-grade-spares $(GRADE_SPARE_SETTINGS) > /dev/null || true
 	@status=0; \
 	for case in $(GRADE_BAD_CASES); do \
 	    echo "== $$case"; \
@@ -87,7 +88,15 @@ check-grade-spares-bad:
 	done; \
 	[ $$status = 0 ]
 
+# The layout under test may miss a target already, so the bad layout must
+# also raise that target's count above the one of make check-grade-spares.
+grade_count = $$(grep -h -E '^(ok|FAIL) +$(subst ^FAIL ,,$(GRADE_BAD_FAILS_$(1)))' $(2) | awk '{ print $$(NF - 1) }')
+
 grade-bad-%: $(CHECK_BAD_DIR)/compact_%.def
 	@$(call compact_expect_fail,$(call check_top_targets,$<,$(CHECK_BAD_DIR)/grade_$*.log),$(CHECK_BAD_DIR)/grade_$*.log,$(subst _, ,$*),$(GRADE_BAD_FAILS_$*))
+	@good=$(call grade_count,$*,$(GRADE_CHECKS_DIR)/floorplan/zse_top_targets.log); bad=$(call grade_count,$*,$(CHECK_BAD_DIR)/grade_$*.log); \
+	if [ -z "$$good" ] || [ -z "$$bad" ]; then echo "no count of $(subst _, ,$*) in the logs"; exit 1; fi; \
+	if [ "$$bad" -le "$$good" ]; then echo "the bad layout gives $$bad, the layout under test $$good"; exit 1; fi; \
+	echo "$(subst _, ,$*): $$bad against $$good on the layout under test"
 
 endif
