@@ -14,7 +14,11 @@ strip enable, against the specification before its RTL was written, and
 FR-1 to FR-3 from reading the signed-off release 1.0 again for that release.
 AR-1 to AR-3 come from reading the release 2.0 plan, the compact top,
 against the 1.x specification, run records, top scripts and the SRAM's
-LEF before its floorplan was written. Each row gives the
+LEF before its floorplan was written. TR-1 to TR-5 come from
+reading the release 3.0 plan, the 83.33 MHz speed grade, against the
+requirements and the whole plan; TR-1 was checked against the released
+constraints and the sign-off command's port-budget rule, is not a fault
+and is kept with its reason. Each row gives the
 failing case, the fix now in the design and the test or run that covers it. A
 run marked open has not been made yet.
 
@@ -518,6 +522,77 @@ run marked open has not been made yet.
      - Floorplan and scan check of the base (farthest channel register
        143.8 um, gap register 208.9 um, runs r25 and r28); the base's
        sign-off and own checks
+
+.. list-table:: Release 3.0
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - TR-1
+     - none (read as high)
+     - Counted from the clock edge at the pin, the matrix request outputs
+       (6.0 ns) launched from registers with about 5.25 ns of insertion
+       at ss keep 12.000 - 0.4 - 6.0 - 5.25 = 0.35 ns for the register's
+       clock-to-output of about 0.45 ns and the wire.
+     - Not a fault. The top's port delays count from the mean clock
+       arrival at its registers (``at_mean_arrival``), so the insertion
+       cancels except the port register's offset from that mean, which
+       the sign-off clocks check holds within 300 ps (500 ps with
+       macros). The request outputs keep 5.6 ns and the link outputs
+       6.3 ns from the mean.
+     - Sign-off timing and clocks checks of ``zse_top_83``; the
+       specification's table of top port paths at the grade (r29, r32)
+   * - TR-2
+     - medium
+     - Sharing each crossing's 1.333 ns cut by wire length gives the top's
+       side of the matrix inputs about 0.33 ns of it, while the 1.1 strip
+       enable gate leaves the top about 0.27 ns of its 7.0 ns, so the
+       top's side goes to -0.06 ns although the partition's side has more
+       than 4 ns of slack.
+     - Each cut goes to the side with the slack in the 2.1 layouts. The
+       matrix inputs keep 7.0 ns at the partition pin and the partition
+       takes their cut; every other crossing's budget falls from 8.0 to
+       6.667 ns, since the top's side had the larger slack there.
+     - The specification's partition budgets at the grade (r29); port
+       budgets of ``zse_strip_83`` and ``zse_top_83`` at sign-off; flat
+       timing across both levels
+   * - TR-3
+     - medium
+     - A ``make signoff`` split into one run for the grade and one for the
+       released levels never gives the single run that passes at every
+       level.
+     - One ``make signoff`` builds every level, the released ones and the
+       grade's side by side at pinned thread counts, and runs the sign-off
+       command on all seven configurations.
+     - The release's clean ``make signoff``
+   * - TR-4
+     - low
+     - At about 0.116% of cell area per cluster, 3% allows 25 clusters;
+       removing the three redundant pairs leaves 35 (about 4.0%), and new
+       keep-outs push clusters away from their registers, which adds
+       clusters. Keeping clusters out of the control logic's rows also
+       contradicts the rule that clusters stand denser by that logic.
+     - The area follows from the count and is reported against 2.1's
+       4.4%. The control logic's clusters stand in the rows beside it,
+       not among its cells.
+     - The grade's spare figures and its floorplan and scan check with the
+       grade's rules and their bad layouts (r30); global-route overflow
+       against 2.0 and 2.1 (r30, r32)
+   * - TR-5
+     - low
+     - "Every port path loses 1.333 ns" is wrong for AXI, whose budget
+       falls from 14.667 to 12.0 ns, while ``clk_axi`` paths lose
+       2.667 ns. A worst-path view at -1.333 ns misses any 2.1 AXI path
+       with less than 2.667 ns of slack.
+     - The starting point is given by clock group (``clk`` -1.333 ns,
+       ``clk_axi`` and the AXI ports -2.667 ns, the SRAM half-cycle
+       capture -0.667 ns), and every 2.1 path group is listed at the
+       grade.
+     - The grade's first timing record, by path group (r29)
 
 The same readings found these parts of the plan sound: the 4-cycle frame-buffer
 round trip and the half-cycle read capture, the row layout with two-byte masks,

@@ -1872,6 +1872,296 @@ fix as the first to route mended (r27). The fix gave SIGNOFF PASS with its
 [frozen] table in r27 and again in the clean ``make signoff`` and release
 run of r28.
 
+Release 3.0: 83.33 MHz speed grade
+----------------------------------
+
+Release 3.0 is a faster grade of the compact top for a detector that reads
+its matrix faster. The core clock runs at 83.33 MHz (12.000 ns) and
+``clk_axi`` at half that rate (24.000 ns). A frame of 1,024 cycles takes
+12.3 us, 81,380 frames per second against 73,242. The grade is a drop-in
+replacement for the compact top: ``zse_top_83`` holds four ``zse_strip_83``
+partitions, and both keep the outlines, pins, SRAMs, partition grid and
+clock structure of release 2.1. The function is that of release 2.1, with
+``CLEAR_DROPPED`` synthesized into the base (the doubly patched copy of
+``eco/strip_enable`` and ``eco/clear_dropped``). The RTL is not changed.
+Both levels are synthesized again at 12.000 ns with the released settings
+and laid out by the released stages with the grade's constraints, tap
+table and spare plan (``flow/zse_top_83/grade.mk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+     - Grade
+   * - Core clock, gated datapath clock, partition clock
+     - 13.333 ns
+     - 12.000 ns
+   * - ``clk_axi``, ``s_axi_aclk``
+     - 26.667 ns
+     - 24.000 ns
+   * - Scan shift
+     - 50 ns
+     - 50 ns
+   * - Uncertainty, derates, corners
+     - 0.4 and 0.05 ns, 5%, ss and ff
+     - the same
+   * - Top port delays
+     - matrix 6.0, trigger 7.0, link 5.3, AXI 12.0, shift 10 ns
+     - the same absolute values
+   * - Partition budgets
+     - 7.0 ns matrix, 8.0 ns every other crossing
+     - 7.0 ns matrix, 6.667 ns every other crossing
+   * - Link rate at 64 bits a cycle
+     - 4,800 Mb/s
+     - 5,333 Mb/s
+   * - Throughput goal of the workload and moderate runs
+     - 4,560 Mb/s
+     - 5,067 Mb/s
+
+The external delays keep their values because they are the neighbour's
+wire, logic and setup, which the grade does not change. A core port path
+therefore loses 1.333 ns and an AXI port path 2.667 ns.
+
+Starting point
+~~~~~~~~~~~~~~
+
+The 2.1 layouts were timed at the grade before any new layout (r29), by
+group of paths, since a worst-path view at 1.333 ns less misses any AXI
+path with under 2.667 ns of slack. Every ``clk`` group lost 1.333 ns, every
+``clk_axi`` group and AXI port 2.666 ns and the SRAM half-cycle capture
+0.666 ns. Only the top's own register paths went negative, -0.552 ns from
+``u_sequencer.credit2`` to ``u_sequencer.group_index``. The partition's
+registers kept +0.694 ns, the SRAM capture +4.715 ns (an estimate), the
+link outputs +1.298 ns and the AXI inputs +2.685 ns. Hold does not depend
+on the period.
+
+Top port paths
+~~~~~~~~~~~~~~
+
+The top's port delays count from the mean clock arrival at its registers
+(``at_mean_arrival``), so a launching register's insertion cancels except
+its offset from that mean, which the sign-off clocks check holds within
+300 ps (500 ps with macros). The AXI ports count from ``s_axi_aclk`` at its
+port. Read as counting from the clock edge at the pin, the request outputs
+would keep only 0.35 ns after 5.25 ns of insertion; that reading is not
+the constraint. Slacks are flat, at ss for setup and ff for hold, on the
+grade's final layout (r32).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External delay
+     - Time inside, from the mean arrival
+     - Setup slack
+     - Hold slack
+   * - ``mtx_hit``, ``mtx_count``, ``mtx_valid`` in
+     - ``clk``
+     - 6.0 ns
+     - 5.6 ns to the partition's input register
+     - +3.180 ns
+     - +0.447 ns
+   * - ``mtx_read``, ``mtx_row``, ``mtx_group`` out
+     - ``clk``
+     - 6.0 ns
+     - 5.6 ns
+     - +1.870 ns
+     - +0.519 ns
+   * - ``frame_trigger`` in
+     - ``clk``
+     - 7.0 ns
+     - 4.6 ns
+     - +3.307 ns
+     - +0.423 ns
+   * - ``link_ready`` in
+     - ``clk``
+     - 5.3 ns
+     - 6.3 ns
+     - +1.784 ns
+     - +0.569 ns
+   * - ``link_data``, ``link_valid``, ``link_last`` out
+     - ``clk``
+     - 5.3 ns
+     - 6.3 ns
+     - +1.751 ns
+     - +0.298 ns
+   * - ``s_axi_*`` in
+     - ``s_axi_aclk`` to ``clk_axi``
+     - 12.0 ns
+     - 11.6 ns
+     - +3.639 ns
+     - +0.794 ns
+   * - ``s_axi_*`` out
+     - ``clk_axi`` to ``s_axi_aclk``
+     - 12.0 ns
+     - 11.6 ns
+     - +8.232 ns
+     - +0.232 ns
+   * - ``rst_n``, ``s_axi_aresetn``
+     - bounded
+     - 5.0 ns at most to the first stages
+     - 
+     - +3.998 ns
+     - not timed (release synchronised)
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Each crossing's cut of 1.333 ns goes to the side that had the slack in the
+2.1 layouts, read from each crossing's port paths (r29), not shared by
+wire length. The matrix inputs keep 7.0 ns at the partition pin because
+the top's side holds the 1.1 strip-enable gate in about 0.27 ns, so the
+partition takes their cut and has 4.6 ns to its input register. On every
+other crossing the top's side had the larger slack, so its budget falls
+from 8.0 to 6.667 ns and the partition keeps its 4.933 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Partition's slack in 2.1
+     - Top's side in 2.1
+     - Grade budget
+   * - matrix inputs
+     - +4.301
+     - (top port 6.0 ns)
+     - 7.0 ns
+   * - frame control in
+     - +2.324
+     - +2.814
+     - 6.667 ns
+   * - frame-buffer read data in
+     - +2.461
+     - +4.753
+     - 6.667 ns
+   * - stream grant in
+     - +2.624
+     - +4.594
+     - 6.667 ns
+   * - ``credit_return``, ``busy`` out
+     - +1.824
+     - +4.868
+     - 6.667 ns
+   * - frame-buffer requests out
+     - +1.702
+     - +5.590
+     - 6.667 ns
+   * - stream out
+     - +1.669
+     - +6.135
+     - 6.667 ns
+
+The frame-buffer round trip keeps its four cycles. Its half-cycle capture
+loses 0.667 ns and leaves about 4.7 ns for the SRAM's output and the wire to
+the capture register beside ``dout1``. The SRAM has a typical-only view, so
+that slack is an estimate.
+
+Clock and taps
+~~~~~~~~~~~~~~
+
+The grade keeps the compact top's H-tree and matching steps. Two settings
+of the grade differ from the released top, both for faults found in the
+grade's first layouts (r32):
+
+- The half-rate gate stands beside the root, as the datapath gate does
+  (``HALF_RATE_GATE=root``). Left by the AXI registers at the left edge,
+  its 2 mm feed was buffered by the route stage's slew repair after the
+  branches were matched, and the AXI registers came 0.9 ns late.
+- The top's trees use ``clkbuf_8`` and ``clkbuf_16`` only
+  (``TOP_CLOCK_BUFFERS``). A ``clkbuf_4`` at the third level of the
+  always-on tree gave its leaf a 0.39 ns edge and put the lock-up latches
+  behind it 0.3 ns after every other register.
+
+The partition's tap table is measured again on the grade's final top
+(``constraints/zse_strip_83.tap.sdc``), since the partition is a new build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Taps of the grade's top (r32)
+     - Table
+   * - ss
+     - 2.943 to 2.946 ns
+     - 2.95 ns
+   * - tt
+     - 1.610 to 1.611 ns
+     - 1.61 ns
+   * - ff
+     - 1.071 to 1.072 ns
+     - 1.07 ns
+
+The table keeps the values of release 2.1, which the measured taps meet
+within 0.007 ns. Insertion takes up to 5.459 ns of the 12.000 ns period
+at ss, against 6.0 ns allowed, with a skew of 0.447 ns.
+
+Area
+~~~~
+
+Synthesis at 12.000 ns added 0.06% to the partition's cell area (205,232
+against 205,115 um2), so it fits its released core at 50.00% and no area
+had to be recovered. The floorplan's sizing rule would have widened the
+core by one site, so the grade gives the released core's 286 rows of 1,147
+sites (``STRIP_CORE``). The top's own logic grew by 1.8% (78,610 against
+77,250 um2), within its rows.
+
+Spares at the grade
+~~~~~~~~~~~~~~~~~~~
+
+The 2.1 rule holds (mix, 150 um along a channel, about 200 um from a gap,
+75 um for the control registers, a flop for each clock in reach, scan,
+ties, fixed at the floorplan), with these changes (r30, r32):
+
+- After the cover, a cluster goes when every register and control point
+  it reaches is reached by another cluster with every clock of this one,
+  until none goes. Channel points are left out of this test.
+- Each gap's mouths are kept out to the depth of the gap's width.
+- The control logic (the registers of the sequencer, framer, AXI registers
+  and reset control and their logic cones, on 10 um bins filled to 30%) is
+  kept 10 um clear, and only a cluster within 30 um of it reaches a control
+  register. Every 5 um of a channel within 25 um of that logic is covered
+  from beside it, since placement moves the control registers between
+  layouts. A control register that no site beside the logic reaches within
+  75 um lies deep in it (the middle of the framer's CRC block) and is
+  reached at 150 um.
+- The gap reach grows with the mouth, fixed cells are kept out with 5 um
+  each side, and each cluster takes a flop for every clock within twice
+  its reach (r30).
+
+The plan is written from the grade top's own final layout, not from the
+2.1 base's, because the 2.1 positions left a register 175.5 um from its
+cluster on the grade's layout.
+
+Results
+~~~~~~~
+
+Both levels gave SIGNOFF PASS at the grade with ``--record``, the
+partition in r31 and the top in r32. The partition's setup is +0.868 ns
+and its hold +0.059 ns, and its packer loop keeps +2.173 ns. The top's
+worst setup path is the lock-up latch that ends scan chain 5, which
+borrows 0.010 ns of its open phase and meets with 0.000 ns; the worst flop
+path has +0.282 ns flat, in the framer's CRC. Hold is +0.125 ns at the top
+and flat. The workload and moderate runs give 5,323 and 5,300 Mb/s with
+the bench's clock at 12.0 ns, against the goal of 5,067. Insertion is
+5.459 ns at ss and skew 0.447 ns. Idle power is 1.92% of the workload
+figure at ss and 1.29% at tt, and the top's static drop 0.417%.
+
+The spares take 30 clusters and 4,343 um2, 3.5% against 4.4% in 2.1.
+Three plans missed two of the grade's spare rules on the grade's layout
+(r32): the best leaves one cluster that reaches no register and eight
+control registers without a cluster of their clock beside the control
+logic. Both stand in ``signoff/pending``. The global-route overflow of
+the committed layout is 381 edges, 384 after repair, against 482 and 467
+in 2.1 and 91 and 111 in 2.0; the same plan gave between 114 and 384 with
+small changes of the layout, and the detailed route is clean.
+
+One mutant of the partition's sample survives at the grade (97: the
+packer's third stage loads only when it is empty). It changes no word and
+lowers the moderate run's throughput to 4,740 Mb/s, which the locked
+testbench prints without a bound (r31).
+
 Changes from the plan
 ---------------------
 

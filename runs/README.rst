@@ -333,3 +333,133 @@ something follows the table, in the file named in the first column.
      - 0 (kit deck)
      - 264,793 (strip), 123,541 (top), 125,532 (ECO'd top), 128,677
        (base and fix)
+   * - `r29 <r29_grade_first_measurements.rst>`_
+     - e5cb6bd
+     - 2.1 fix, 2.1 base and partition at the grade
+     - the r28 layouts timed at 12.000 and 24.000 ns by path group, and
+       both levels synthesized at 12.000 ns
+     - -0.552 (fix, sequencer); every other group positive
+     - 
+     - +0.142 (period-independent)
+     - 
+     - 
+     - 205,232 (strip, synthesized)
+   * - `r30 <r30_grade_spare_plan.rst>`_
+     - 6b24ac9
+     - zse_top_compact with spare plans
+     - global route alone on 30 layouts: the 2.1 overflow's cause, and the
+       grade's spare rule
+     - 
+     - 
+     - 
+     - 91 (2.0), 482 (2.1), 74 (grade plan), one layout each; medians
+       91, 428 and 203
+     - 
+     - 
+   * - `r31 <r31_grade_partition.rst>`_
+     - ef40a5e
+     - zse_strip_83
+     - synthesis at 12.000 ns to views in the released core; SIGNOFF PASS
+       with --record
+     - +0.868
+     - 0
+     - +0.059
+     - 1
+     - 0 (kit deck)
+     - 266,090
+
+   * - `r32 <r32_grade_top.rst>`_
+     - c6b4df7
+     - zse_top_83
+     - five layouts: two flow faults fixed, three spare plans, clock
+       buffers; SIGNOFF PASS with --record; own checks pass but the grade
+       spare rules (open)
+     - +0.000 (lock-up latch), +0.282 on flops; flat as sign-off
+     - 0
+     - +0.125; flat +0.125
+     - 381, 384 after repair
+     - 0 (kit deck)
+     - 130,558
+
+Releases
+--------
+
+How each release was reached and signed off, in the order of the
+releases. The README's table of releases gives their commits and runs.
+
+Release 2.1 is commit 25c3f78. Run r28 rebuilt every level there from an
+empty build folder with ``make signoff``, which ended with exit 0 after
+172 minutes: both levels of release 1.0, the 1.1 ECO of the top, the
+compact top with its spare clusters (the 2.1 base), the metal-only fix on
+the base's routed database, and all views. The sign-off command gave
+SIGNOFF PASS with ``--record`` for ``zse_strip`` (28 checks), the released
+``zse_top`` (30), ``zse_top_eco`` (31), the base ``zse_top_compact`` (30)
+and the fix ``zse_top_compact_eco`` (31, its [frozen] table included: no
+cell added, removed, moved or resized, 23 nets rerouted, met5 and via4
+unchanged, the base layers, clock tree, pins, pin order and outline
+kept). Every own check passed on the four tops, and so did every released
+bench run on the 1.1 RTL and netlists, every released run and
+``clear_dropped`` on the fix's RTL, reference netlist and final netlists,
+the comparison of the fix's wires with the base's (no held wire moved),
+the fix's proof failing on a changed gate, the ECO's frozen table, the
+read-back of the four tops' views and the mutant proofs. ``signoff run
+--release`` on the build of r28 then gave SIGNOFF PASS for all five.
+Release 2.1 is ``zse_strip`` of release 1.0, the base ``zse_top_compact``
+and its fix ``zse_top_compact_eco``; the fix's layout is the one handed
+over. The final layouts of r28 are those of r25 (base) and r27 (fix), and
+of r23 for the partition, the released top and the ECO'd top. At HEAD,
+``make fix-final`` builds the fix and ``make compact-final`` the base; to
+rebuild the release exactly, check out 25c3f78 and run ``make signoff``.
+The partition has no spare cells, so any fix inside a strip still needs
+new base layers. The commits after 25c3f78 change the test command (the
+``ci`` target and the name of the stamps' temporary file, which no stage
+takes as an input) and the README, the run records and the documents.
+
+Release 2.0 is commit e4e941d. Run r23 rebuilt every level there from an
+empty build folder with ``make signoff``, which ended with exit 0 after 74
+minutes: both levels of release 1.0, the ECO of the top, the compact top
+and all views. The sign-off command gave SIGNOFF PASS with ``--record`` for
+``zse_strip`` (28 checks), for the released ``zse_top`` (30), for
+``zse_top_eco`` (31) and for ``zse_top_compact`` (30, goals included).
+Every own check passed on the three tops, and so did every released bench
+run on the 1.1 RTL and netlists, the ECO's frozen table, the read-back of
+the three tops' views and the mutant proofs. ``signoff run --release`` on
+the build of r23 then gave SIGNOFF PASS for the partition and the three
+tops. Release 2.0 is ``zse_strip`` of release 1.0 and ``zse_top_compact``.
+The commits from e4e941d to 9b0964d change only the README, the run
+records, the documents in ``doc/``, the pictures and ``tools/README.rst``,
+which no build step reads; the 2.1 work follows them. Run r24 repeated the clean ``make signoff`` at 517cc38 on a
+replacement machine: exit 0 after 63 minutes, SIGNOFF PASS for all four,
+every own check passing, and final layouts identical to r23's.
+
+Release 2.0's own layout, without spares, is built by checking out
+e4e941d and running ``make compact-final`` there (or ``make signoff`` for
+all of it); at HEAD ``make compact-final`` builds the 2.1 base, since the
+spare clusters are part of the compact top's floorplan.
+
+Release 1.1 is commit feb531d (r19) and release 1.0 is commit 761cf6c (r15,
+r16). Both stay buildable at HEAD: ``make signoff`` still builds and signs
+off the released top and the ECO'd top beside the compact one, and r23 gave
+the same recorded sign-off figures and final layouts for them as r19. To
+rebuild a release exactly, check out its commit and run ``make signoff``.
+``rtl/`` holds the RTL of release 1.0 unchanged, which the sign-off
+command's lock compares.
+The 1.1 and 2.0 function is the patch set in ``eco/strip_enable`` (RTL,
+testbench and model), which ``make eco-sources`` applies to a copy under
+``build/``; ``make eco-synth`` synthesizes that copy with the released
+settings. Release 1.1 patches the released top's final database with it
+(``make eco-final``, ``flow/zse_top_eco``). Release 2.0 lays that netlist
+out anew in the compact outline (``make compact-final``,
+``flow/zse_top_compact``): its own floorplan, H-tree and clock matching,
+and the released scan, placement, routing, ECO and view stages. The
+specification's sections Release 1.1 and Release 2.0 describe both, and the
+design review lists ER-1 to ER-5, FR-1 to FR-3 and AR-1 to AR-3.
+The 2.1 function is the patch set in ``eco/clear_dropped`` (RTL, testbench
+and model), which ``make fix-sources`` applies on top of the 1.1 copy;
+``make fix-synth`` synthesizes it with the released settings as the fix's
+reference netlist. The 2.1 base places the clusters of
+``flow/zse_top_compact/spare_plan.tcl`` at the compact top's floorplan,
+and the fix (``flow/zse_top_compact_eco``) maps the change onto spares of
+the base's final database, proves it before routing and routes only the
+changed nets. The specification's section Release 2.1 describes both, and
+the design review lists MR-1 to MR-4.

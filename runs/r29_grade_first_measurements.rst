@@ -186,7 +186,7 @@ second the grade partition's own (r31).
      - 6,594
      - 77,250
      - 6,803
-     - 79,566 (+3.0%)
+     - 78,610 (+1.8%)
 
 The partition's utilization in its released core of 410,446 um2 is
 50.00% against 49.97% in 2.1, inside 50 +- 0.5%, so no area recovery was

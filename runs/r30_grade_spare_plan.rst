@@ -1,5 +1,5 @@
 r30: spare plan of the grade, and the cause of the 2.1 base's overflow
-=====================================================================
+======================================================================
 
 We laid out the compact top through the clock trees with a range of
 spare plans. Every layout used the same netlist (the ECO's reference
@@ -97,7 +97,14 @@ the far corner of the 2.0 layout, the trunk gap overflows by 376 edges
      - 74, 126, 177, 297, 210, 429, 203
      - 203
 
-The 2.1 plan never went below 264 in five layouts, while the 2.0 layout
+A second series perturbed the layouts differently, by moving one cluster
+5 um more than 1,000 um away from both hotspots, and gave 482, 295, 196,
+219 and 173 edges for the 2.1 plan (median 219), 28, 178, 151 and 217
+without clusters 30 and 31, and 195, 178 and 266 for the 2.0 layout with
+one far cluster, in the same two places. It confirms that one layout's
+figure is a draw from a wide spread.
+
+In the first series the 2.1 plan never went below 264 in five layouts, while the 2.0 layout
 with one cluster ranged from 57 to 560. The spares therefore add to the
 overflow, and the 2.1 plan more than the grade's, but a single figure
 cannot rank two plans. Three of the 2.1 plan's shifted layouts (15, -15
@@ -196,8 +203,8 @@ target. It fails three targets:
   stands within 30 um of the control logic.
 
 The plan is drawn from the 2.1 base's positions, and the next placement
-does not keep them. The lead's grade layout, from a new netlist, will
-move them further.
+does not keep them. The grade's own layout, from a new netlist, moves
+them further (r32).
 
 Not done or not checked
 -----------------------
