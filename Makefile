@@ -234,14 +234,18 @@ signoff:
 	@$(MAKE) --no-print-directory -j 2 -O signoff-build-released signoff-build-grade
 	@$(MAKE) --no-print-directory -k -j 3 -O signoff-runs signoff-checks-released signoff-checks-grade
 
-signoff-build-released: views
-	@$(MAKE) --no-print-directory eco-views
-	@$(MAKE) --no-print-directory compact-views
-	@$(MAKE) --no-print-directory fix-views
+# Each stream runs its steps in order in makes of their own (-j 1), since
+# the stages' side outputs, such as a stage's netlist beside its database,
+# have no rules of their own.
+signoff-build-released:
+	@$(MAKE) --no-print-directory -j 1 views
+	@$(MAKE) --no-print-directory -j 1 eco-views
+	@$(MAKE) --no-print-directory -j 1 compact-views
+	@$(MAKE) --no-print-directory -j 1 fix-views
 
 signoff-build-grade:
-	@$(MAKE) --no-print-directory grade-strip-final
-	@$(MAKE) --no-print-directory grade-views
+	@$(MAKE) --no-print-directory -j 1 grade-strip-final
+	@$(MAKE) --no-print-directory -j 1 grade-views
 
 SIGNOFF_CONFIGURATIONS := zse_strip zse_top zse_top_eco zse_top_compact zse_top_compact_eco zse_strip_83 zse_top_83
 
@@ -254,27 +258,27 @@ signoff-runs:
 
 signoff-checks-released:
 	@status=0; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	$(MAKE) --no-print-directory compact-own-checks || status=1; \
-	$(MAKE) --no-print-directory fix-own-checks || status=1; \
-	$(MAKE) --no-print-directory fix-released-runs FIX_DESIGNS="rtl synth final" || status=1; \
-	$(MAKE) --no-print-directory check-fix-wires || status=1; \
-	$(MAKE) --no-print-directory fix-equiv-bad || status=1; \
-	$(MAKE) --no-print-directory eco-released-runs || status=1; \
-	$(MAKE) --no-print-directory check-eco-frozen || status=1; \
-	$(MAKE) --no-print-directory check-top-views || status=1; \
-	$(MAKE) --no-print-directory check-eco-views || status=1; \
-	$(MAKE) --no-print-directory check-compact-views || status=1; \
-	$(MAKE) --no-print-directory check-fix-views || status=1; \
-	$(MAKE) --no-print-directory mutant-proofs || status=1; \
+	$(MAKE) --no-print-directory -j 1 own-checks || status=1; \
+	$(MAKE) --no-print-directory -j 1 eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory -j 1 compact-own-checks || status=1; \
+	$(MAKE) --no-print-directory -j 1 fix-own-checks || status=1; \
+	$(MAKE) --no-print-directory -j 1 fix-released-runs FIX_DESIGNS="rtl synth final" || status=1; \
+	$(MAKE) --no-print-directory -j 1 check-fix-wires || status=1; \
+	$(MAKE) --no-print-directory -j 1 fix-equiv-bad || status=1; \
+	$(MAKE) --no-print-directory -j 1 eco-released-runs || status=1; \
+	$(MAKE) --no-print-directory -j 1 check-eco-frozen || status=1; \
+	$(MAKE) --no-print-directory -j 1 check-top-views || status=1; \
+	$(MAKE) --no-print-directory -j 1 check-eco-views || status=1; \
+	$(MAKE) --no-print-directory -j 1 check-compact-views || status=1; \
+	$(MAKE) --no-print-directory -j 1 check-fix-views || status=1; \
+	$(MAKE) --no-print-directory -j 1 mutant-proofs || status=1; \
 	exit $$status
 
 signoff-checks-grade:
 	@status=0; \
-	$(MAKE) --no-print-directory grade-own-checks || status=1; \
-	$(MAKE) --no-print-directory grade-released-runs || status=1; \
-	$(MAKE) --no-print-directory check-grade-views || status=1; \
+	for target in grade-own-checks grade-released-runs check-grade-views; do \
+	    $(MAKE) --no-print-directory -j 1 $$target || status=1; \
+	done; \
 	exit $$status
 
 # CI
