@@ -380,6 +380,21 @@ something follows the table, in the file named in the first column.
      - 381, 384 after repair
      - 0 (kit deck)
      - 130,558
+   * - `r33 <r33_release30_clean.rst>`_
+     - 0866f1e
+     - all seven
+     - make signoff from an empty folder, exit 0 in 155 minutes: SIGNOFF
+       PASS for the five released configurations and the grade's two,
+       every own check passing but the grade's spare rules (open); release
+       bars PASS for all seven (release 3.0); final DEFs identical to r28,
+       r31 and r32
+     - +1.369 (strip), +0.767 (top), +0.762 (ECO'd top), +0.786 (base),
+       +0.781 (fix), +0.868 (strip_83), +0.000 (top_83, a lock-up latch)
+     - 0
+     - as r28; +0.059 (strip_83), +0.125 (top_83)
+     - as r28, r32
+     - 0 (kit deck)
+     - as r28, r31 and r32
 
 Releases
 --------
