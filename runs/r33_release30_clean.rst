@@ -73,6 +73,11 @@ same by MD5, before the clean run ended::
     SIGNOFF PASS zse_strip_83: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
     SIGNOFF PASS zse_top_83: 31 passed; not applicable: frozen, rebuilt, faults
 
+After the clean run they ran again on r33's own build, side by side at
+``-j 7``, with the same verdicts::
+
+    SIGNOFF PASS zse_strip_83: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS zse_top_83: 31 passed; not applicable: frozen, rebuilt, faults
 
 Release 3.0 is ``zse_strip_83`` and ``zse_top_83`` at commit 0866f1e, with
 the grade's spare rules open as ``signoff/pending`` lists them.
