@@ -3,7 +3,10 @@
 # then eco/clear_dropped), synthesized and laid out at 12.000 ns with the
 # grade's own constraints, tap table and spare plan. Every stage and check
 # is the released one, run in a make of its own on the build folder
-# $(BUILD)/grade83, so that no released result is touched.
+# $(BUILD)/grade83, so that no released result is touched, but for one
+# stage of the grade's own after placement, which builds the spare
+# clusters again from the placed layout (PLACED_STAGE=respare, in
+# flow/zse_top_83/spares.mk).
 ifndef GRADE_MK
 GRADE_MK := $(lastword $(MAKEFILE_LIST))
 
@@ -14,7 +17,7 @@ GRADE_MK := $(lastword $(MAKEFILE_LIST))
 GRADE_BUILD := $(BUILD)/grade83
 GRADE_SPARE_PLAN ?= flow/zse_top_83/spare_plan.tcl
 GRADE_SETTINGS := BUILD=$(GRADE_BUILD) STRIP_SDC_STEM=constraints/zse_strip_83 TOP_SDC_STEM=constraints/zse_top_83 \
-    COMPACT_NETLIST=$(GRADE_BUILD)/eco/clear_dropped/synth/zse_top.v SPARE_PLAN=$(GRADE_SPARE_PLAN) \
+    COMPACT_NETLIST=$(GRADE_BUILD)/eco/clear_dropped/synth/zse_top.v SPARE_PLAN=$(GRADE_SPARE_PLAN) PLACED_STAGE=respare \
     PERIOD_NS=12.0 STRIP_FLOORPLAN_ENV='STRIP_CORE="286 1147"' HALF_RATE_GATE=root \
     TOP_CLOCK_BUFFERS='sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16'
 GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(GRADE_SETTINGS)
@@ -58,7 +61,7 @@ GRADE_FIX_SRC := $(GRADE_BUILD)/eco/clear_dropped/src
 GRADE_CHECK_SETTINGS := CHECKS_DIR=$(GRADE_BUILD)/checks CHECK_LEVEL=zse_top_83 CHECK_COMPACT=1 CHECK_SPARE_RULE=grade \
     CHECK_TOP_NETLIST=$(GRADE_COMPACT)/final/zse_top.v CHECK_TOP_DEF=$(GRADE_COMPACT)/final/zse_top.def \
     CHECK_TOP_SPEF_ss=$(GRADE_COMPACT)/final/zse_top_ss.spef CHECK_TOP_SPEF_tt=$(GRADE_COMPACT)/final/zse_top_tt.spef \
-    CHECK_TOP_SPEF_ff=$(GRADE_COMPACT)/final/zse_top_ff.spef CHECK_TOP_CHAINS=$(GRADE_COMPACT)/global/scan_chains.txt \
+    CHECK_TOP_SPEF_ff=$(GRADE_COMPACT)/final/zse_top_ff.spef CHECK_TOP_CHAINS=$(GRADE_COMPACT)/respare/scan_chains.txt \
     CHECK_TOP_FLOORPLAN_DEF=$(GRADE_COMPACT)/floorplan/zse_top.def CHECK_BENCH=$(GRADE_FIX_SRC)/tb/zse_tb.sv \
     POWER_SOURCES=signoff/zse_top_compact.sources.toml POWER_SOURCES_DEF=$(GRADE_COMPACT)/final/zse_top.def
 

@@ -21,6 +21,7 @@ CLUSTER_HALF = (12.0, 9.0)  # half extent of a placed cluster, from the 2.1 base
 FIXED_PAD = 5.0             # um either side of a cell fixed at the floorplan
 BIN = 10.0                  # control logic map
 CONTROL_DENSITY = 0.30      # a bin whose area the control logic fills to this is its own
+POTENTIAL_DENSITY = 0.10    # a bin this far under that fill may pass it once later stages repair the logic
 CONTROL_CLEARANCE = 10.0    # cluster box to the control logic, at the least
 BESIDE = 30.0               # cluster box to the control logic's nearest bin, at the most
 CONTROL = ("u_axi_regs", "u_sequencer", "u_reset_control", "u_framer")
@@ -85,7 +86,12 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("lefs", nargs="+")
     parser.add_argument("--source", default="the release 2.1 base's final DEF")
+    parser.add_argument("--margin", type=float, default=0.0,
+                        help="um: drawn from the placed layout of the same run, every item is reached this much "
+                             "inside its reach, a control cluster stands this much nearer its logic, and every "
+                             "keep-out is written out")
     args = parser.parse_args()
+    margin = args.margin
     die, components, nets, pin_x, fixed = read_def(args.def_file)
     sizes = lef_sizes(args.lefs)
 
@@ -197,6 +203,7 @@ def main():
     # back to the next register or port, mapped on 10 um bins. A bin that
     # the block's cells fill to 30% is its logic, which clusters stay out of.
     block_bins = {}
+    potential_bins = {}
     for block in CONTROL:
         front = [name for name, (master, _, _) in components.items()
                  if name.startswith(block + ".") and REGISTER.search(master)]
@@ -222,12 +229,16 @@ def main():
             width, height = sizes[master]
             area[(int((x + width / 2) // BIN), int((y + height / 2) // BIN))] += width * height
         block_bins[block] = {key for key, value in area.items() if value >= CONTROL_DENSITY * BIN * BIN}
+        potential_bins[block] = {key for key, value in area.items()
+                                 if value >= (CONTROL_DENSITY - POTENTIAL_DENSITY) * BIN * BIN}
     control_boxes = [(i * BIN, j * BIN, (i + 1) * BIN, (j + 1) * BIN)
                      for bins in block_bins.values() for i, j in bins]
+    potential_boxes = [(i * BIN, j * BIN, (i + 1) * BIN, (j + 1) * BIN)
+                       for bins in potential_bins.values() for i, j in bins]
 
-    def beside(box):
+    def beside(box, distance=BESIDE - margin):
         x1, y1, x2, y2 = box
-        return overlaps((x1 - BESIDE, y1 - BESIDE, x2 + BESIDE, y2 + BESIDE), control_boxes)
+        return overlaps((x1 - distance, y1 - distance, x2 + distance, y2 + distance), control_boxes)
 
     # CANDIDATE SITES
     # Lines along each channel every four rows, and the centre of the pin
@@ -246,7 +257,7 @@ def main():
                 if not overlaps(box, keep_outs) and not overlaps(clear, control_boxes):
                     sites.append((name, x, y))
                 x += STEP
-            y += LINE_STEP
+            y += LINE_STEP / 2 if margin else LINE_STEP
     pin_row_y = partition_bottom + partition_height + 10.0
     x = core_left + 6.0
     while x <= core_right - 6.0:
@@ -276,15 +287,46 @@ def main():
         for x in range(int(min(xs) - 25.0), int(max(xs) + 25.0) + 1, 5):
             if min(abs(x - column) for column in xs) <= 25.0:
                 control_points.append(("control point", float(x), y, region, ""))
-    items = registers + control_points + points
-    tested = len(registers) + len(control_points)
+    # With a margin, a control register that no site beside the logic
+    # reaches within the control reach, but a site beside a bin that the
+    # logic fills to 20% does, is reached from there at the control reach
+    # as well: repair in later stages can fill such a bin to 30% (a lone
+    # framer register went from 26% at placement to 34% at the end), and
+    # the check then holds the register to the control reach.
+    def beside_potential(box, distance=BESIDE - margin):
+        x1, y1, x2, y2 = box
+        return overlaps((x1 - distance, y1 - distance, x2 + distance, y2 + distance), potential_boxes)
+
+    doubles = []
+    if margin:
+        real_x = defaultdict(list)
+        potential_x = defaultdict(list)
+        for region, x, y in sites:
+            box = (x - CLUSTER_HALF[0], y - CLUSTER_HALF[1], x + CLUSTER_HALF[0], y + CLUSTER_HALF[1])
+            if region != "pin rows" and beside(box):
+                real_x[region].append(x)
+            if region != "pin rows" and beside_potential(box):
+                potential_x[region].append(x)
+        for name, x, y, region, clock in registers:
+            if not name.startswith(CONTROL) or region in ("gap", "pin rows"):
+                continue
+            if min([abs(site_x - x) for site_x in real_x[region]] + [numpy.inf]) <= CONTROL_REACH - margin:
+                continue
+            if min([abs(site_x - x) for site_x in potential_x[region]] + [numpy.inf]) <= CONTROL_REACH - margin:
+                doubles.append(("potential " + name, x, y, region, clock))
+    items = registers + control_points + doubles + points
+    tested = len(registers) + len(control_points) + len(doubles)
+    potential_items = numpy.array([item[0].startswith("potential ") for item in items])
     item_x = numpy.array([item[1] for item in items])
     item_y = numpy.array([item[2] for item in items])
     item_region = numpy.array([item[3] for item in items])
     in_gap = item_region == "gap"
     item_reach = numpy.array([gap_reach(item[1]) if item[3] == "gap" else
-                              CONTROL_REACH if item[0].startswith(CONTROL) else CHANNEL_REACH for item in items])
-    control_items = numpy.array([item[0].startswith(CONTROL) or item[0] == "control point" for item in items])
+                              CONTROL_REACH if item[0].startswith(CONTROL) or item[0].startswith("potential ")
+                              else CHANNEL_REACH for item in items])
+    full_reach = item_reach.copy()
+    control_items = numpy.array([item[0].startswith(CONTROL) or item[0] in ("control point",) or
+                                 item[0].startswith("potential ") for item in items])
 
     # A control register that no site beside the control logic reaches
     # within the control reach lies deep in that logic, as the middle of
@@ -297,14 +339,51 @@ def main():
             beside_x[region].append(x)
     deep = []
     for index, item in enumerate(items):
-        if control_items[index] and item[3] not in ("gap", "pin rows"):
+        if control_items[index] and not potential_items[index] and item[3] not in ("gap", "pin rows"):
             nearest = min([abs(x - item[1]) for x in beside_x[item[3]]] + [numpy.inf])
-            if nearest > CONTROL_REACH:
+            if nearest > CONTROL_REACH - margin:
                 item_reach[index] = CHANNEL_REACH
+                full_reach[index] = CHANNEL_REACH
                 if index < len(registers):
                     deep.append(item[0])
 
+    # With a margin, the floorplan check's own places beside the control
+    # logic (every 5 um, a 44 by 38 um box clear of its bins, an 84 by
+    # 78 um box touching them) decide where it holds a control register to
+    # the control reach. A register that the plan reaches only at the
+    # channel reach while such a place lies within the control reach and
+    # the margin is fragile: the check may hold it to the control reach.
+    fragile = []
+    if margin:
+        check_beside = defaultdict(list)
+        x = numpy.ceil(core_left)
+        while x <= core_right:
+            for name, low, high in channels:
+                y = numpy.ceil(low)
+                while y <= high:
+                    if (not overlaps((x - 22, y - 19, x + 22, y + 19), control_boxes) and
+                            overlaps((x - 42, y - 39, x + 42, y + 39), control_boxes)):
+                        check_beside[name].append(x)
+                        break
+                    y += STEP
+            x += STEP
+        for index, item in enumerate(items[:len(registers)]):
+            if control_items[index] and item[3] not in ("gap", "pin rows") and item_reach[index] > CONTROL_REACH:
+                nearest = min([abs(x - item[1]) for x in check_beside[item[3]]] + [numpy.inf])
+                if nearest <= CONTROL_REACH + margin:
+                    fragile.append(item[0])
+        # Registers fixed at the floorplan do not move, so they keep their
+        # whole reach but for a site's width.
+        item_reach = item_reach - numpy.array([0.5 if item[0] in fixed else margin for item in items])
+
+    distance_cache = {}
+
     def distances(site):
+        if site not in distance_cache:
+            distance_cache[site] = site_distances(site)
+        return distance_cache[site]
+
+    def site_distances(site):
         region, x, y = site
         along = numpy.where(item_region == region, numpy.abs(item_x - x), numpy.inf)
         return numpy.where(in_gap, numpy.abs(item_x - x) + numpy.abs(item_y - y), along)
@@ -314,7 +393,9 @@ def main():
         within = distances(site) <= item_reach
         box = (x - CLUSTER_HALF[0], y - CLUSTER_HALF[1], x + CLUSTER_HALF[0], y + CLUSTER_HALF[1])
         if region != "pin rows" and not beside(box):
-            within &= ~control_items
+            within &= ~(control_items & ~potential_items)
+        if region != "pin rows" and not beside_potential(box):
+            within &= ~potential_items
         return frozenset(numpy.nonzero(within)[0].tolist())
 
     covers = [reached(site) for site in sites]
@@ -382,6 +463,100 @@ def main():
         else:
             break
 
+    # With a margin, a cluster is firm when it reaches an item that every
+    # other cluster with its clocks misses by twice the margin or more, so
+    # that the item stays its own as cells spread round the centre and
+    # registers move in later stages. A loose cluster moves to the nearest
+    # site of its region that reaches every item that only it reaches and
+    # is firm there, and the test repeats while one moves.
+    def nearest_of_others(k, chosen_now, k_clocks):
+        nearest = numpy.full(len(items), numpy.inf)
+        for o in chosen_now:
+            if o == k or not clocks[o] >= k_clocks:
+                continue
+            ox, oy = sites[o][1], sites[o][2]
+            box = (ox - CLUSTER_HALF[0], oy - CLUSTER_HALF[1], ox + CLUSTER_HALF[0], oy + CLUSTER_HALF[1])
+            reach_of = distances(sites[o])
+            if sites[o][0] != "pin rows" and not beside(box, BESIDE + margin):
+                reach_of = numpy.where(control_items & ~potential_items, numpy.inf, reach_of)
+            if sites[o][0] != "pin rows" and not beside_potential(box, BESIDE + margin):
+                reach_of = numpy.where(potential_items, numpy.inf, reach_of)
+            nearest = numpy.minimum(nearest, reach_of)
+        return nearest
+
+    def firm(k, site_index, chosen_now):
+        nearest = nearest_of_others(k, chosen_now, clocks_of(sites[site_index]))
+        return any(nearest[i] > full_reach[i] + 2 * margin for i in covers[site_index] if i < tested)
+
+    loose = []
+    moved = 0
+    if margin:
+        for _ in range(len(chosen)):
+            loose = [k for k in chosen if not firm(k, k, chosen)]
+            change = None
+            for k in loose:
+                rest = [o for o in chosen if o != k]
+                need = {i for i in covers[k] if i < tested} - others_cover(set(chosen) - set(rest))
+                need = {i for i in need if not any(i in covers[o] for o in rest)}
+                options = sorted((abs(sites[s][1] - sites[k][1]) + abs(sites[s][2] - sites[k][2]), s)
+                                 for s in range(len(sites))
+                                 if sites[s][0] == sites[k][0] and s not in chosen and need <= covers[s])
+                for _, s in options:
+                    clocks[s] = clocks_of(sites[s])
+                    if firm(s, s, rest + [s]) and all(firm(o, o, rest + [s]) or o in loose for o in rest):
+                        change = (k, s)
+                        break
+                if change:
+                    break
+            if not change:
+                break
+            chosen = [change[1] if c == change[0] else c for c in chosen]
+            moved += 1
+        loose = [k for k in chosen if not firm(k, k, chosen)]
+
+        # Two loose clusters of one region that each reach the other's own
+        # items move together: to the pair of sites within 60 um of them,
+        # nearest first, that reaches every item that only they reach and
+        # leaves both firm and every firm cluster firm.
+        def pair_move(k, p):
+            rest = [o for o in chosen if o not in (k, p)]
+            need = {i for i in covers[k] | covers[p] if i < tested} - others_cover({k, p})
+            near = {c: [s for s in range(len(sites)) if sites[s][0] == sites[c][0] and s not in chosen and
+                        abs(sites[s][1] - sites[c][1]) + abs(sites[s][2] - sites[c][2]) <= 60.0] + [c]
+                    for c in (k, p)}
+            pairs = sorted((abs(sites[a][1] - sites[k][1]) + abs(sites[a][2] - sites[k][2]) +
+                            abs(sites[b][1] - sites[p][1]) + abs(sites[b][2] - sites[p][2]), a, b)
+                           for a in near[k] for b in near[p] if a != b and (a, b) != (k, p))
+            firm_before = [o for o in rest if firm(o, o, chosen)]
+            for _, a, b in pairs:
+                if not need <= covers[a] | covers[b]:
+                    continue
+                clocks[a] = clocks_of(sites[a])
+                clocks[b] = clocks_of(sites[b])
+                trial = rest + [a, b]
+                if firm(a, a, trial) and firm(b, b, trial) and all(firm(o, o, trial) for o in firm_before):
+                    return a, b
+            return None
+
+        for _ in range(len(chosen)):
+            loose = [k for k in chosen if not firm(k, k, chosen)]
+            change = None
+            for k in loose:
+                for p in loose:
+                    if p != k and sites[p][0] == sites[k][0] and abs(sites[p][1] - sites[k][1]) <= 2 * CHANNEL_REACH:
+                        found = pair_move(k, p)
+                        if found:
+                            change = (k, p) + found
+                            break
+                if change:
+                    break
+            if not change:
+                break
+            k, p, a, b = change
+            chosen = [a if c == k else b if c == p else c for c in chosen]
+            moved += 2
+        loose = [k for k in chosen if not firm(k, k, chosen)]
+
     clusters = sorted(((sites[k], clocks[k]) for k in chosen),
                       key=lambda entry: (REGIONS.index(entry[0][0]), entry[0][1]))
 
@@ -414,7 +589,7 @@ def main():
     for index, (site, site_clocks) in enumerate(clusters):
         where, x, y = site
         print(f'spare_cluster {index:02d} "{where}" {x:.2f} {y:.2f} {{{" ".join(sorted(site_clocks))}}}')
-    for x1, y1, x2, y2 in keep_outs[:8]:
+    for x1, y1, x2, y2 in (keep_outs if margin else keep_outs[:8]):
         print(f"spare_keep_out {x1:.2f} {y1:.2f} {x2:.2f} {y2:.2f}")
     for x1, y1, x2, y2 in merge_bins(control_boxes) + merge_bins(fixed_boxes):
         print(f"spare_keep_out {x1:.2f} {y1:.2f} {x2:.2f} {y2:.2f}")
@@ -423,6 +598,16 @@ def main():
     print(f"# spare cells: {cells}, {area:.0f} um2, {100 * area / CELL_AREA_20:.1f}% of the release 2.0 cell area; "
           f"flops {flops}")
     print(f"# control registers deep in the control logic, reached at the channel reach: {len(deep)}")
+    if margin:
+        print(f"# margin {margin:.1f} um: of these, reached at the control reach as well from beside a bin "
+              f"filled to 20%: {len(doubles)}" + (" (" + ", ".join(item[0][10:] for item in doubles) + ")" if doubles else ""))
+    if margin:
+        print(f"# margin {margin:.1f} um: control registers reached only at the channel reach with a place beside "
+              f"the logic within the control reach and the margin: {len(fragile)}" +
+              (" (" + ", ".join(fragile[:8]) + ")" if fragile else ""))
+        print(f"# margin {margin:.1f} um: loose clusters moved: {moved}; clusters without an item of their own "
+              f"by twice the margin: {len(loose)}" +
+              (" (" + ", ".join(f"{sites[k][0]} {sites[k][1]:.2f}" for k in loose) + ")" if loose else ""))
     print("# farthest register from a cluster of its clock: " +
           ", ".join(f"{name} {farthest[name]:.1f} um" for name in ["bottom", "middle", "under", "pin rows", "gap"]
                     if name in farthest))

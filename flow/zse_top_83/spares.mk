@@ -1,6 +1,8 @@
 # RELEASE 3.0: SPARE PLAN OF THE GRADE
-# The grade's spare clusters, written from the release 2.1 base's final
-# layout, and the floorplan and scan check with the grade's spare rules.
+# The grade's spare clusters: the committed plan, which holds room from the
+# floorplan on, the plan drawn again from the placed layout of the same
+# run with the clusters built from it, and the floorplan and scan check
+# with the grade's spare rules.
 ifndef TOP_83_SPARES_MK
 TOP_83_SPARES_MK := $(lastword $(MAKEFILE_LIST))
 
@@ -22,6 +24,26 @@ grade-spare-plan:
 	python3 flow/zse_top_83/spare_plan.py --source "$(GRADE_SPARE_SOURCE)" $(GRADE_SPARE_BASE_DEF) $(GRADE_SPARE_LEFS) > $(GRADE_SPARE_PLAN).new
 	mv $(GRADE_SPARE_PLAN).new $(GRADE_SPARE_PLAN)
 	@tail -3 $(GRADE_SPARE_PLAN)
+
+# SPARES FROM THE PLACED LAYOUT
+# The committed plan's clusters hold room from the floorplan on. After
+# placement the plan is drawn again from the placed layout of the same
+# run, with every reach shortened by GRADE_SPARE_MARGIN for the moves of
+# later stages, and the clusters are built again from it in free sites
+# (flow/zse_top_83/respare.tcl). The H-tree stage starts from this stage
+# when PLACED_STAGE is respare.
+GRADE_SPARE_MARGIN := 5
+$(COMPACT)/respare/inputs.md5: $(COMPACT)/place/zse_top.odb $(COMPACT)/global/scan_chains.txt $(TOP_FLOW_CONSTRAINTS) \
+    $(TOP_VIEWS) $(FLOW_COMMON) flow/scan_stitch.tcl flow/zse_top_83/spare_plan.py flow/zse_top_83/respare.tcl FORCE
+	$(stamp)
+$(COMPACT)/respare/zse_top.odb: $(COMPACT)/respare/inputs.md5
+	@mkdir -p $(@D)
+	python3 flow/zse_top_83/spare_plan.py --margin $(GRADE_SPARE_MARGIN) --source "the placed layout of this run" \
+	    $(COMPACT)/place/zse_top.def $(GRADE_SPARE_LEFS) > $(@D)/spare_plan.tcl
+	@grep '^# ' $(@D)/spare_plan.tcl | tail -6
+	$(call run_stage,zse_top,respare,$(COMPACT)/place/zse_top.odb,$(TOP_FLOW_SDC),flow/zse_top_83/respare.tcl,\
+	    SPARE_PLAN=$(@D)/spare_plan.tcl CHAINS=$(COMPACT)/global/scan_chains.txt)
+	@grep -E '^(floorplan clusters|spares|spare cells)' $(@D)/respare.log
 
 # CONGESTION
 # Global route alone on a clock-tree database, with the route stage's
@@ -64,7 +86,7 @@ grade-congestion-picture:
 
 GRADE_SPARE_DEF ?= $(BUILD)/zse_top_compact/place/zse_top.def
 GRADE_SPARE_FLOORPLAN_DEF ?= $(BUILD)/zse_top_compact/floorplan/zse_top.def
-GRADE_SPARE_CHAINS ?= $(BUILD)/zse_top_compact/global/scan_chains.txt
+GRADE_SPARE_CHAINS ?= $(COMPACT_CHAINS)
 GRADE_CHECKS_DIR ?= $(BUILD)/checks_grade
 GRADE_SPARE_SETTINGS = CHECKS_DIR=$(GRADE_CHECKS_DIR) CHECK_COMPACT=1 CHECK_TOP_DEF=$(GRADE_SPARE_DEF) \
     CHECK_TOP_FLOORPLAN_DEF=$(GRADE_SPARE_FLOORPLAN_DEF) CHECK_TOP_CHAINS=$(GRADE_SPARE_CHAINS) CHECK_SPARE_RULE=grade

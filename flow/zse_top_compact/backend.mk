@@ -14,6 +14,11 @@ TOP_COMPACT_MK := $(lastword $(MAKEFILE_LIST))
 COMPACT := $(BUILD)/zse_top_compact
 COMPACT_NETLIST ?= $(ECO_DIR)/synth/zse_top.v
 SPARE_PLAN ?= flow/zse_top_compact/spare_plan.tcl
+# The stage whose placed layout the H-tree stage starts from, and the scan
+# chains as that layout has them. The grade builds its spares again after
+# placement (flow/zse_top_83/spares.mk).
+PLACED_STAGE ?= place
+COMPACT_CHAINS ?= $(COMPACT)/$(if $(filter place,$(PLACED_STAGE)),global,$(PLACED_STAGE))/scan_chains.txt
 
 # FLOORPLAN TO PLACEMENT
 $(COMPACT)/floorplan/inputs.md5: $(COMPACT_NETLIST) $(TOP_FLOW_CONSTRAINTS) $(TOP_VIEWS) $(FLOW_COMMON) \
@@ -52,10 +57,10 @@ spare-plan:
 # The compact top's own H-tree with its trunk through an inner gap, then
 # the top's trees and the matching step that lands the taps on the
 # partition's table.
-$(COMPACT)/htree/inputs.md5: $(COMPACT)/place/zse_top.odb $(TOP_BACKEND_INPUTS) flow/zse_top_compact/htree.tcl FORCE
+$(COMPACT)/htree/inputs.md5: $(COMPACT)/$(PLACED_STAGE)/zse_top.odb $(TOP_BACKEND_INPUTS) flow/zse_top_compact/htree.tcl FORCE
 	$(call write_stamp,$(TOP_STRIP_VIEWS) $(TOP_CTS_ARGS) $(PARTIAL_EXTRACT_ARGS)$(if $(HALF_RATE_GATE), HALF_RATE_GATE=$(HALF_RATE_GATE)))
 $(COMPACT)/htree/zse_top.odb: $(COMPACT)/htree/inputs.md5
-	$(call run_stage,zse_top,htree,$(COMPACT)/place/zse_top.def,$(TOP_FLOW_SDC),flow/zse_top_compact/htree.tcl,$(TOP_STAGE_ENV) HALF_RATE_GATE=$(HALF_RATE_GATE))
+	$(call run_stage,zse_top,htree,$(COMPACT)/$(PLACED_STAGE)/zse_top.def,$(TOP_FLOW_SDC),flow/zse_top_compact/htree.tcl,$(TOP_STAGE_ENV) HALF_RATE_GATE=$(HALF_RATE_GATE))
 	$(call top_figures,$(@D)/htree.log)
 
 $(COMPACT)/cts/inputs.md5: $(COMPACT)/htree/zse_top.odb $(TOP_BACKEND_INPUTS) $(STRIP_TAP_SDC) \

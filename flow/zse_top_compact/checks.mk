@@ -20,7 +20,7 @@ COMPACT_POWER_SOURCES := signoff/zse_top_compact.sources.toml
 COMPACT_CHECK_SETTINGS = CHECKS_DIR=$(COMPACT_CHECKS_DIR) CHECK_COMPACT=1 CHECK_TOP_NETLIST=$(TOP_COMPACT)/final/zse_top.v \
     CHECK_TOP_DEF=$(TOP_COMPACT)/final/zse_top.def CHECK_TOP_SPEF_ss=$(TOP_COMPACT)/final/zse_top_ss.spef \
     CHECK_TOP_SPEF_tt=$(TOP_COMPACT)/final/zse_top_tt.spef CHECK_TOP_SPEF_ff=$(TOP_COMPACT)/final/zse_top_ff.spef \
-    CHECK_TOP_CHAINS=$(TOP_COMPACT)/global/scan_chains.txt CHECK_TOP_FLOORPLAN_DEF=$(TOP_COMPACT)/floorplan/zse_top.def \
+    CHECK_TOP_CHAINS=$(COMPACT_CHAINS) CHECK_TOP_FLOORPLAN_DEF=$(TOP_COMPACT)/floorplan/zse_top.def \
     CHECK_BENCH=$(ECO_SRC)/tb/zse_tb.sv POWER_SOURCES=$(COMPACT_POWER_SOURCES) POWER_SOURCES_DEF=$(TOP_COMPACT)/final/zse_top.def
 
 compact-own-checks: eco-sources
