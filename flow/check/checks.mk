@@ -143,6 +143,17 @@ check-flat-timing: $(CHECK_PARASITICS_INPUTS)
 	$(foreach session,$(CHECK_FLAT_SESSIONS),$(call check_flat_session,flow/check/flat_timing.tcl,$(basename $(session)),$(subst .,,$(suffix $(session))),$(CHECKS_DIR)/flat_timing/$(session).log) || status=1; ) \
 	$(call check_verdict,$(foreach session,$(CHECK_FLAT_SESSIONS),$(CHECKS_DIR)/flat_timing/$(session).log))
 
+# PATH GROUPS
+# A report, not a check: the worst setup and hold slack of every group of
+# paths of the flat block (flow/check/path_groups.tcl), in functional mode
+# at ss and ff, one session each.
+.PHONY: report-path-groups
+report-path-groups: $(CHECK_PARASITICS_INPUTS)
+	@mkdir -p $(CHECKS_DIR)/path_groups
+	@$(foreach session,func.ss func.ff,$(call check_flat_session,flow/check/path_groups.tcl,$(basename $(session)),$(subst .,,$(suffix $(session))),$(CHECKS_DIR)/path_groups/$(session).log) \
+	    || { tail -20 $(CHECKS_DIR)/path_groups/$(session).log; exit 1; }; ) true
+	@echo "logs in $(CHECKS_DIR)/path_groups"
+
 # The strip's parasitics scaled up twenty times must give negative slack.
 CHECK_BAD_DIR := $(CHECKS_DIR)/bad
 CHECK_BAD_STRIP_SPEF := $(CHECK_BAD_DIR)/zse_strip.x20.spef

@@ -73,6 +73,10 @@ grade-own-checks:
 grade-check-%:
 	$(GRADE_MAKE) check-$* $(GRADE_CHECK_SETTINGS) CHECK_RTL="$$(ls $(GRADE_FIX_SRC)/rtl/*/*.v | sort | tr '\n' ' ')"
 
+# The worst slack of every group of paths on the grade's final layout
+grade-path-groups:
+	$(GRADE_MAKE) report-path-groups $(GRADE_CHECK_SETTINGS)
+
 grade-own-checks-bad:
 	$(GRADE_MAKE) own-checks-bad $(GRADE_CHECK_SETTINGS) CHECK_RTL="$$(ls $(GRADE_FIX_SRC)/rtl/*/*.v | sort | tr '\n' ' ')"
 
