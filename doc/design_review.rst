@@ -581,7 +581,10 @@ run marked open has not been made yet.
        not among its cells.
      - The grade's spare figures and its floorplan and scan check with the
        grade's rules and their bad layouts (r30); global-route overflow
-       against 2.0 and 2.1 (r30, r32)
+       against 2.0 and 2.1 (r30, r32). A plan placed at the floorplan
+       missed two of those rules on the layout that it made (r32), so the
+       clusters are drawn again after placement from the placed layout of
+       the same run, and the check passes on the final layout (r34)
    * - TR-5
      - low
      - "Every port path loses 1.333 ns" is wrong for AXI, whose budget

@@ -1946,7 +1946,8 @@ its offset from that mean, which the sign-off clocks check holds within
 port. Read as counting from the clock edge at the pin, the request outputs
 would keep only 0.35 ns after 5.25 ns of insertion; that reading is not
 the constraint. Slacks are flat, at ss for setup and ff for hold, on the
-grade's final layout (r32).
+grade's final layout (r34, ``make grade-path-groups``, the worst path
+of each port group).
 
 .. list-table::
    :header-rows: 1
@@ -1961,49 +1962,49 @@ grade's final layout (r32).
      - ``clk``
      - 6.0 ns
      - 5.6 ns to the partition's input register
-     - +3.180 ns
-     - +0.447 ns
+     - +3.175 ns
+     - +0.461 ns
    * - ``mtx_read``, ``mtx_row``, ``mtx_group`` out
      - ``clk``
      - 6.0 ns
      - 5.6 ns
-     - +1.870 ns
-     - +0.519 ns
+     - +1.174 ns
+     - +0.571 ns
    * - ``frame_trigger`` in
      - ``clk``
      - 7.0 ns
      - 4.6 ns
-     - +3.307 ns
-     - +0.423 ns
+     - +3.330 ns
+     - +0.411 ns
    * - ``link_ready`` in
      - ``clk``
      - 5.3 ns
      - 6.3 ns
-     - +1.784 ns
-     - +0.569 ns
+     - +1.771 ns
+     - +0.558 ns
    * - ``link_data``, ``link_valid``, ``link_last`` out
      - ``clk``
      - 5.3 ns
      - 6.3 ns
-     - +1.751 ns
-     - +0.298 ns
+     - +1.392 ns
+     - +0.302 ns
    * - ``s_axi_*`` in
      - ``s_axi_aclk`` to ``clk_axi``
      - 12.0 ns
      - 11.6 ns
-     - +3.639 ns
-     - +0.794 ns
+     - +3.824 ns
+     - +0.781 ns
    * - ``s_axi_*`` out
      - ``clk_axi`` to ``s_axi_aclk``
      - 12.0 ns
      - 11.6 ns
-     - +8.232 ns
-     - +0.232 ns
+     - +8.128 ns
+     - +0.276 ns
    * - ``rst_n``, ``s_axi_aresetn``
      - bounded
      - 5.0 ns at most to the first stages
      - 
-     - +3.998 ns
+     - +3.980 ns
      - not timed (release synchronised)
 
 Partition budgets
@@ -2081,21 +2082,22 @@ The partition's tap table is measured again on the grade's final top
    :header-rows: 1
 
    * - Corner
-     - Taps of the grade's top (r32)
+     - Taps of the grade's top (r32; r34)
      - Table
    * - ss
-     - 2.943 to 2.946 ns
+     - 2.943 to 2.946 ns; the same
      - 2.95 ns
    * - tt
-     - 1.610 to 1.611 ns
+     - 1.610 to 1.611 ns; 1.606 to 1.608 ns
      - 1.61 ns
    * - ff
-     - 1.071 to 1.072 ns
+     - 1.071 to 1.072 ns; the same
      - 1.07 ns
 
 The table keeps the values of release 2.1, which the measured taps meet
-within 0.007 ns. Insertion takes up to 5.459 ns of the 12.000 ns period
-at ss, against 6.0 ns allowed, with a skew of 0.447 ns.
+within 0.007 ns. Insertion takes up to 5.554 ns of the 12.000 ns period
+at ss, against 6.0 ns allowed, with a skew of 0.541 ns (r34; 5.459 and
+0.447 ns in r32).
 
 Area
 ~~~~
@@ -2112,7 +2114,7 @@ Spares at the grade
 
 The 2.1 rule holds (mix, 150 um along a channel, about 200 um from a gap,
 75 um for the control registers, a flop for each clock in reach, scan,
-ties, fixed at the floorplan), with these changes (r30, r32):
+ties, fixed cells), with these changes (r30, r32, r34):
 
 - After the cover, a cluster goes when every register and control point
   it reaches is reached by another cluster with every clock of this one,
@@ -2130,32 +2132,52 @@ ties, fixed at the floorplan), with these changes (r30, r32):
   each side, and each cluster takes a flop for every clock within twice
   its reach (r30).
 
-The plan is written from the grade top's own final layout, not from the
-2.1 base's, because the 2.1 positions left a register 175.5 um from its
-cluster on the grade's layout.
+The committed plan (``flow/zse_top_83/spare_plan.tcl``, 30 clusters) is
+placed at the floorplan, where it holds room. The clusters that the
+layout keeps are drawn again after placement, from the placed layout of
+the same run (r34):
+
+- A stage after placement (``flow/zse_top_83/respare.tcl``) takes the
+  floorplan's clusters out and splices their flops out of the scan chains.
+- It then runs ``flow/zse_top_83/spare_plan.py --margin 5`` on the placed
+  DEF. In that plan every reach is 5 um short, except for registers fixed
+  at the floorplan. A control cluster stands within 25 um of the control
+  logic. A lone control register is also reached at 70 um from beside a
+  bin that its logic fills to 20%.
+- Each cluster is built in the free sites nearest its centre, so no placed
+  cell moves.
+- Each new spare flop joins the chain beside its nearest member on its
+  clock, among the chains below their share.
+
+After the place stage no register moves more than 5.1 um, while between
+global placement and the end some move by hundreds of um. A plan drawn
+from any other layout moves the placement that it is meant to cover
+(r32, r34). The final layout has 31 clusters, 631 cells and 4,478 um2,
+3.6% against 4.4% in 2.1. Every grade rule holds on it, and every bad
+layout of those rules fails the check.
 
 Results
 ~~~~~~~
 
-Both levels gave SIGNOFF PASS at the grade with ``--record``, the
-partition in r31 and the top in r32. The partition's setup is +0.868 ns
-and its hold +0.059 ns, and its packer loop keeps +2.173 ns. The top's
-worst setup path is the lock-up latch that ends scan chain 5, which
-borrows 0.010 ns of its open phase and meets with 0.000 ns; the worst flop
-path has +0.282 ns flat, in the framer's CRC. Hold is +0.125 ns at the top
-and flat. The workload and moderate runs give 5,323 and 5,300 Mb/s with
-the bench's clock at 12.0 ns, against the goal of 5,067. Insertion is
-5.459 ns at ss and skew 0.447 ns. Idle power is 1.92% of the workload
-figure at ss and 1.29% at tt, and the top's static drop 0.417%.
+The partition gave SIGNOFF PASS at the grade with ``--record`` in r31.
+Its setup is +0.868 ns and its hold +0.059 ns, and its packer loop keeps
++2.173 ns.
 
-The spares take 30 clusters and 4,343 um2, 3.5% against 4.4% in 2.1.
-Three plans missed two of the grade's spare rules on the grade's layout
-(r32): the best leaves one cluster that reaches no register and eight
-control registers without a cluster of their clock beside the control
-logic. Both stand in ``signoff/pending``. The global-route overflow of
-the committed layout is 381 edges, 384 after repair, against 482 and 467
-in 2.1 and 91 and 111 in 2.0; the same plan gave between 114 and 384 with
-small changes of the layout, and the detailed route is clean.
+The top with the spares drawn after placement (r34) passed every check of
+the sign-off command except ``record``, whose figures had moved from r32's.
+Its worst setup path is flop to flop in the framer's CRC, at +0.272 ns in
+sign-off and flat. Hold is +0.120 ns. The workload and moderate runs give
+5,323 and 5,300 Mb/s with the bench's clock at 12.0 ns, against the goal
+of 5,067. Insertion is 5.554 ns at ss and skew 0.541 ns. Idle power is
+1.90% of the workload figure at ss and 1.27% at tt. The top's static drop
+is 0.417%. Every own check passes. The global-route overflow is 559 edges,
+589 after repair, against 482 and 467 in 2.1 and 91 and 111 in 2.0, and
+the detailed route is clean.
+
+The first layout of the top at the grade (r32) gave SIGNOFF PASS with its
+committed plan alone. Its worst setup path was the lock-up latch that
+ends scan chain 5, which met with 0.000 ns, and two spare rules were
+missed.
 
 One mutant of the partition's sample survives at the grade (97: the
 packer's third stage loads only when it is empty). It changes no word and
