@@ -395,6 +395,19 @@ something follows the table, in the file named in the first column.
      - as r28, r32
      - 0 (kit deck)
      - as r28, r31 and r32
+   * - `r34 <r34_grade_spares_placed.rst>`_
+     - db4e974
+     - zse_top_83
+     - spares drawn from the placed layout of the same run (stage
+       respare), three plans; own checks PASS with the grade's spare rules;
+       sign-off without --record: 30 checks pass, record fails on moved
+       figures
+     - +0.272 (framer CRC); flat as sign-off
+     - 0
+     - +0.120; flat +0.120
+     - 559, 589 after repair
+     - 0 (kit deck)
+     - 131,420
 
 Releases
 --------
