@@ -276,7 +276,7 @@ signoff-checks-released:
 
 signoff-checks-grade:
 	@status=0; \
-	for target in grade-own-checks grade-released-runs check-grade-views; do \
+	for target in grade-own-checks grade-released-runs check-grade-views check-grade-throughput check-grade-throughput-bad; do \
 	    $(MAKE) --no-print-directory -j 1 $$target || status=1; \
 	done; \
 	exit $$status

@@ -97,6 +97,38 @@ grade-check-floorplan-bad:
 grade-released-runs:
 	$(GRADE_MAKE) fix-released-runs FIX_DESIGNS="rtl synth final" COMPACT_FIX=$(GRADE_COMPACT)
 
+# THROUGHPUT AT THE GRADE
+# The workload and moderate runs of the released bench, with its clock at
+# 12.0 ns, on the grade's doubly patched RTL, held to the grade's goal of
+# 5,067 Mb/s. The bench prints both figures without a bound, so sign-off's
+# mutant check cannot kill a mutant that only slows the link; this check
+# fails on one, mutant 97 of the grade partition's sample
+# (tests/cases/grade_mutant97.patch on a copy of the same RTL).
+.PHONY: check-grade-throughput check-grade-throughput-bad
+GRADE_THROUGHPUT_GOAL := 5067
+GRADE_THROUGHPUT_DIR := $(GRADE_BUILD)/checks/throughput
+
+# RTL copy, log folder
+define grade_throughput
+mkdir -p $(2) && sed -e 's#^-y #-y $(1)/#' -e 's#^tb/#$(1)/tb/#' $(1)/tb/files.f > $(2)/rtl.f && \
+{ PERIOD_NS=12.0 BENCH_LOGS=$(2) TB_FILES=$(2)/rtl.f tools/sim/bench.sh "workload moderate" x > $(2)/bench.txt 2>&1 || true; } && \
+cat $(2)/bench.txt && \
+python3 flow/check/throughput.py --goal $(GRADE_THROUGHPUT_GOAL) $(2)/workload.x.log:link_mbps $(2)/moderate.x.log:moderate_mbps
+endef
+
+check-grade-throughput:
+	$(GRADE_MAKE) fix-sources
+	@$(call grade_throughput,$(GRADE_FIX_SRC),$(GRADE_THROUGHPUT_DIR)/rtl)
+
+check-grade-throughput-bad:
+	$(GRADE_MAKE) fix-sources
+	@rm -rf $(GRADE_THROUGHPUT_DIR)/mutant97/src && mkdir -p $(GRADE_THROUGHPUT_DIR)/mutant97/src
+	@cp -r $(GRADE_FIX_SRC)/rtl $(GRADE_FIX_SRC)/tb $(GRADE_THROUGHPUT_DIR)/mutant97/src/
+	@patch -d $(GRADE_THROUGHPUT_DIR)/mutant97/src -p1 -s --no-backup-if-mismatch < tests/cases/grade_mutant97.patch
+	@if $(call grade_throughput,$(GRADE_THROUGHPUT_DIR)/mutant97/src,$(GRADE_THROUGHPUT_DIR)/mutant97); then \
+	    echo "the check passed a bad input: mutant 97"; exit 1; fi; \
+	echo "the check failed on mutant 97, as it must"
+
 # PICTURE
 # The grade top's final layout, drawn as the 2.1 fix's, for the README.
 .PHONY: grade-images
