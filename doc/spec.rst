@@ -2182,7 +2182,10 @@ missed.
 One mutant of the partition's sample survives at the grade (97: the
 packer's third stage loads only when it is empty). It changes no word and
 lowers the moderate run's throughput to 4,740 Mb/s, which the locked
-testbench prints without a bound (r31).
+testbench prints without a bound (r31). The project's own
+``make check-grade-throughput`` holds the workload and moderate runs on
+the grade's RTL to the goal of 5,067 Mb/s. It passes at 5,323 and
+5,300 Mb/s and fails on this mutant (``check-grade-throughput-bad``).
 
 Changes from the plan
 ---------------------
