@@ -45,19 +45,19 @@ zse_top,wire_length_um,1.13196e+06
 zse_top_83,bench_disabled_frame_cycles,1024
 zse_top_83,bench_link_mbps,5323
 zse_top_83,bench_moderate_mbps,5300
-zse_top_83,cell_area_um2,130558
+zse_top_83,cell_area_um2,131425
 zse_top_83,core_area_um2,4.46045e+06
 zse_top_83,die_area_um2,4.59128e+06
 zse_top_83,excepted_endpoints,40
 zse_top_83,exceptions,8
-zse_top_83,hold_slack_ns,0.12495
+zse_top_83,hold_slack_ns,0.120317
 zse_top_83,max_delays_ns,5
 zse_top_83,period_ns,12
-zse_top_83,power_mw,195.62
-zse_top_83,setup_slack_ns,0
+zse_top_83,power_mw,195.802
+zse_top_83,setup_slack_ns,0.272168
 zse_top_83,synth_cells,6803
-zse_top_83,timed_endpoints,11925
-zse_top_83,wire_length_um,1.0497e+06
+zse_top_83,timed_endpoints,11927
+zse_top_83,wire_length_um,1.05776e+06
 zse_top_compact,bench_disabled_frame_cycles,1024
 zse_top_compact,bench_link_mbps,4790
 zse_top_compact,bench_moderate_mbps,4770
