@@ -408,6 +408,18 @@ something follows the table, in the file named in the first column.
      - 559, 589 after repair
      - 0 (kit deck)
      - 131,420
+   * - `r35 <r35_clean_build_c245e4f.rst>`_
+     - c245e4f
+     - all seven
+     - make signoff from an empty folder: every level built and every
+       check passed (own checks PASS on five tops), but the sign-off
+       command refused --record with --release, so nothing was signed off
+     - as r28, r31 and r34
+     - 0
+     - as r28, r31 and r34
+     - as r28, r34
+     - 
+     - as r28, r31 and r34
 
 Releases
 --------
