@@ -227,7 +227,8 @@ signoff-early-top: synth-top
 # sign-off command runs on the seven configurations one at a time, since
 # the runs share runs/signoff.csv, while the released tops' checks and the
 # grade's checks run beside it. Outside CI. SIGNOFF_FLAGS=--release
-# applies the release bars.
+# applies the release bars; the command takes it only without --record
+# (r35).
 .PHONY: signoff-build-released signoff-build-grade signoff-runs signoff-checks-released signoff-checks-grade
 
 signoff:

@@ -2164,7 +2164,8 @@ Its setup is +0.868 ns and its hold +0.059 ns, and its packer loop keeps
 +2.173 ns.
 
 The top with the spares drawn after placement (r34) passed every check of
-the sign-off command except ``record``, whose figures had moved from r32's.
+the sign-off command except ``record``, whose figures had moved from r32's,
+and then gave SIGNOFF PASS with ``--record`` (r35).
 Its worst setup path is flop to flop in the framer's CRC, at +0.272 ns in
 sign-off and flat. Hold is +0.120 ns. The workload and moderate runs give
 5,323 and 5,300 Mb/s with the bench's clock at 12.0 ns, against the goal
