@@ -33,8 +33,9 @@ After it, on the working copy's build, whose grade top has that final DEF:
 - ``signoff run signoff/zse_top_83.toml --record`` gave SIGNOFF PASS
   (30 checks), and wrote the figures of r34's layout to
   ``runs/signoff.csv`` (98fbe1e).
-- ``signoff run signoff/zse_top_83.toml --release`` was started next; the
-  closing note of the session gives its verdict.
+- ``signoff run signoff/zse_top_83.toml --release`` then gave SIGNOFF
+  PASS (31 checks; ``build/signoff/release_zse_top_83_r35``).
+- CI (``.ci/run`` on a fresh clone of 4346e93 with an empty HOME) passed.
 
 Release 3.0 stays at 0866f1e (r33). The next clean ``make signoff`` must
 run with ``--record`` or ``--release``, not both.
