@@ -568,7 +568,9 @@ run marked open has not been made yet.
      - One ``make signoff`` builds every level, the released ones and the
        grade's side by side at pinned thread counts, and runs the sign-off
        command on all seven configurations.
-     - The release's clean ``make signoff``
+     - The release's clean ``make signoff``: r33 at 0866f1e, and r36 at
+       f4d28d5 with the spares drawn after placement (exit 0, SIGNOFF PASS
+       for all seven, own checks PASS on all five tops)
    * - TR-4
      - low
      - At about 0.116% of cell area per cluster, 3% allows 25 clusters;

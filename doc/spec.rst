@@ -2165,7 +2165,10 @@ Its setup is +0.868 ns and its hold +0.059 ns, and its packer loop keeps
 
 The top with the spares drawn after placement (r34) passed every check of
 the sign-off command except ``record``, whose figures had moved from r32's,
-and then gave SIGNOFF PASS with ``--record`` (r35).
+and then gave SIGNOFF PASS with ``--record`` (r35). The clean ``make
+signoff`` of release 3.0 (r36) gave the same layouts and figures, with
+SIGNOFF PASS for both grade levels and the five released configurations,
+with ``--record`` and then with ``--release``.
 Its worst setup path is flop to flop in the framer's CRC, at +0.272 ns in
 sign-off and flat. Hold is +0.120 ns. The workload and moderate runs give
 5,323 and 5,300 Mb/s with the bench's clock at 12.0 ns, against the goal

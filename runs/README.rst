@@ -420,12 +420,48 @@ something follows the table, in the file named in the first column.
      - as r28, r34
      - 
      - as r28, r31 and r34
+   * - `r36 <r36_release30_clean_f4d28d5.rst>`_
+     - f4d28d5
+     - all seven
+     - make signoff from an empty folder, exit 0 in 101 minutes: SIGNOFF
+       PASS with --record for all seven, every figure as recorded, own
+       checks PASS on all five tops (the grade's spare rules included);
+       release bars PASS for all seven (release 3.0); final DEFs as r28,
+       r31 and r34
+     - as r28; +0.868 (strip_83), +0.272 (top_83)
+     - 0
+     - as r28; +0.059 (strip_83), +0.120 (top_83)
+     - as r28, r34
+     - 0 (kit deck)
+     - as r28, r31 and r34
 
 Releases
 --------
 
 How each release was reached and signed off, in the order of the
 releases. The README's table of releases gives their commits and runs.
+
+Release 3.0 is commit f4d28d5. Run r36 rebuilt every level there from an
+empty build folder with ``make signoff``, which ended with exit 0 after
+101 minutes: the five released configurations as in r28, and the
+83.33 MHz grade, ``zse_strip_83`` and ``zse_top_83`` with its spare
+clusters drawn from its placed layout (the respare stage, r34). The
+sign-off command gave SIGNOFF PASS with ``--record`` for all seven, and
+``runs/signoff.csv`` stayed as it was. Every own check passed on the five
+tops, the grade's spare rules and its throughput check included, and so
+did the released runs on the grade's RTL and netlists at 12.0 ns, the
+fix's wires and proof, the frozen table, the read-back of the views and
+the mutant proofs. ``signoff run --release`` on the build of r36 then gave
+SIGNOFF PASS for all seven. At HEAD, ``make grade-top-final`` builds the
+grade top and ``make signoff`` all of it. The commits after f4d28d5
+change the README and the run records only.
+
+An earlier form of release 3.0 was commit 0866f1e (r33), signed off the
+same way but with the grade top's spare plan drawn at the floorplan; its
+layout missed the grade's revised spare rules, which were listed as open
+there. Run r35 at c245e4f built and checked everything of the new layout,
+but asked the sign-off command for ``--record`` and ``--release`` at once,
+which it refuses.
 
 Release 2.1 is commit 25c3f78. Run r28 rebuilt every level there from an
 empty build folder with ``make signoff``, which ended with exit 0 after
