@@ -265,6 +265,8 @@ signoff-checks-released:
 	$(MAKE) --no-print-directory -j 1 fix-own-checks || status=1; \
 	$(MAKE) --no-print-directory -j 1 fix-released-runs FIX_DESIGNS="rtl synth final" || status=1; \
 	$(MAKE) --no-print-directory -j 1 check-fix-wires || status=1; \
+	$(MAKE) --no-print-directory -j 1 check-fix-density || status=1; \
+	$(MAKE) --no-print-directory -j 1 check-fix-density-bad || status=1; \
 	$(MAKE) --no-print-directory -j 1 fix-equiv-bad || status=1; \
 	$(MAKE) --no-print-directory -j 1 eco-released-runs || status=1; \
 	$(MAKE) --no-print-directory -j 1 check-eco-frozen || status=1; \
@@ -277,7 +279,8 @@ signoff-checks-released:
 
 signoff-checks-grade:
 	@status=0; \
-	for target in grade-own-checks grade-released-runs check-grade-views check-grade-throughput check-grade-throughput-bad; do \
+	for target in grade-own-checks grade-released-runs check-grade-views check-grade-throughput check-grade-throughput-bad \
+	        check-grade-density check-grade-density-bad; do \
 	    $(MAKE) --no-print-directory -j 1 $$target || status=1; \
 	done; \
 	exit $$status

@@ -425,3 +425,36 @@ $(CHECK_BAD_DIR)/zse_top.moved_straps.def: $(POWER_SOURCES_DEF) tests/cases/move
 check-power-sources-bad: $(CHECK_BAD_DIR)/zse_top.moved_straps.def
 	@mkdir -p $(CHECK_BAD_DIR)/power_sources
 	@$(call check_expect_fail,$(call check_sources_session,$<,$(CHECK_BAD_DIR)/power_sources),$(CHECK_BAD_DIR)/power_sources/check.log,met5 straps moved 2.76 um up)
+
+# DENSITY
+# The kit's chip-level density deck (sky130A's KLayout rules,
+# met_min_ca_density.lydrc) on a top's final GDS with its partitions and
+# SRAMs, read by flow/check/density.py: the share of the die left clear on
+# li1 and met1 to met5, each against the deck's minimum. The deck takes the
+# whole die as one window; windowed density rules are not in it and are
+# not checked. DENSITY_GDS and DENSITY_DIR name the layout and the folder.
+DENSITY_DECK ?= $(PDK_ROOT)/sky130A/libs.tech/klayout/drc/met_min_ca_density.lydrc
+DENSITY_TOP ?= zse_top
+.PHONY: check-density check-density-bad
+
+# GDS, folder
+define check_density_session
+{ if [ ! -f "$(DENSITY_DECK)" ]; then echo "ERROR: no density deck at $(DENSITY_DECK)"; false; \
+  elif ! $(KLAYOUT) -b -r $(DENSITY_DECK) -rd input=$(1) -rd top_cell=$(DENSITY_TOP) -rd report=$(2)/density.xml > $(2)/deck.log 2>&1; then \
+      tail -20 $(2)/deck.log; echo "ERROR: the deck stopped on $(1)"; false; \
+  else python3 flow/check/density.py --log $(2)/deck.log --report $(2)/density.xml; fi; } > $(2)/check.log 2>&1
+endef
+
+check-density:
+	@test -n "$(DENSITY_GDS)" -a -n "$(DENSITY_DIR)" || { echo "ERROR: DENSITY_GDS and DENSITY_DIR must be given"; exit 1; }
+	@mkdir -p $(DENSITY_DIR) && rm -f $(DENSITY_DIR)/density.xml $(DENSITY_DIR)/deck.log
+	@$(call check_density_session,$(DENSITY_GDS),$(DENSITY_DIR)) || { cat $(DENSITY_DIR)/check.log; exit 1; }
+	@cat $(DENSITY_DIR)/check.log
+
+# A copy of the layout with met1 drawn over the whole die must fail.
+check-density-bad:
+	@test -n "$(DENSITY_GDS)" -a -n "$(DENSITY_DIR)" || { echo "ERROR: DENSITY_GDS and DENSITY_DIR must be given"; exit 1; }
+	@mkdir -p $(DENSITY_DIR)/bad && rm -f $(DENSITY_DIR)/bad/density.xml $(DENSITY_DIR)/bad/deck.log
+	@$(KLAYOUT) -zz -rd input=$(DENSITY_GDS) -rd output=$(DENSITY_DIR)/bad/met1_full.gds -r tests/cases/density_met1_gds.py > $(DENSITY_DIR)/bad/copy.log 2>&1 \
+	    || { cat $(DENSITY_DIR)/bad/copy.log; exit 1; }
+	@$(call check_expect_fail,$(call check_density_session,$(DENSITY_DIR)/bad/met1_full.gds,$(DENSITY_DIR)/bad),$(DENSITY_DIR)/bad/check.log,met1 drawn over the whole die)

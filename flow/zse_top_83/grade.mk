@@ -129,6 +129,13 @@ check-grade-throughput-bad:
 	    echo "the check passed a bad input: mutant 97"; exit 1; fi; \
 	echo "the check failed on mutant 97, as it must"
 
+# DENSITY
+# The kit's chip-level density deck on the grade top's final GDS, and on a
+# copy with met1 over the whole die, which must fail (flow/check/checks.mk).
+.PHONY: check-grade-density check-grade-density-bad
+check-grade-density check-grade-density-bad: grade-top-final
+	@$(MAKE) --no-print-directory $(patsubst check-grade-%,check-%,$@) DENSITY_GDS=$(GRADE_COMPACT)/final/zse_top.gds DENSITY_DIR=$(GRADE_BUILD)/checks/density
+
 # PICTURE
 # The grade top's final layout, drawn as the 2.1 fix's, for the README.
 .PHONY: grade-images

@@ -93,6 +93,13 @@ FIX_CHECK_SETTINGS = $(filter-out CHECKS_DIR=% CHECK_TOP_NETLIST=% CHECK_TOP_DEF
 fix-own-checks: fix-sources
 	@$(MAKE) --no-print-directory own-checks $(FIX_CHECK_SETTINGS) CHECK_RTL="$$(ls $(FIX_SRC)/rtl/*/*.v | sort | tr '\n' ' ')"
 
+# DENSITY
+# The kit's chip-level density deck on the fix's final GDS, and on a copy
+# with met1 over the whole die, which must fail (flow/check/checks.mk).
+.PHONY: check-fix-density check-fix-density-bad
+check-fix-density check-fix-density-bad: fix-final
+	@$(MAKE) --no-print-directory $(patsubst check-fix-%,check-%,$@) DENSITY_GDS=$(COMPACT_FIX)/final/zse_top.gds DENSITY_DIR=$(FIX_CHECKS_DIR)/density
+
 # PICTURE
 # The fix's final layout, drawn as the compact top's, with the spare
 # clusters in purple, for the README.
