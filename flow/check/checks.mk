@@ -433,6 +433,7 @@ check-power-sources-bad: $(CHECK_BAD_DIR)/zse_top.moved_straps.def
 # li1 and met1 to met5, each against the deck's minimum. The deck takes the
 # whole die as one window; windowed density rules are not in it and are
 # not checked. DENSITY_GDS and DENSITY_DIR name the layout and the folder.
+# The deck takes relative paths from elsewhere, so it gets absolute ones.
 DENSITY_DECK ?= $(PDK_ROOT)/sky130A/libs.tech/klayout/drc/met_min_ca_density.lydrc
 DENSITY_TOP ?= zse_top
 .PHONY: check-density check-density-bad
@@ -440,7 +441,7 @@ DENSITY_TOP ?= zse_top
 # GDS, folder
 define check_density_session
 { if [ ! -f "$(DENSITY_DECK)" ]; then echo "ERROR: no density deck at $(DENSITY_DECK)"; false; \
-  elif ! $(KLAYOUT) -b -r $(DENSITY_DECK) -rd input=$(1) -rd top_cell=$(DENSITY_TOP) -rd report=$(2)/density.xml > $(2)/deck.log 2>&1; then \
+  elif ! $(KLAYOUT) -b -r $(DENSITY_DECK) -rd input=$(abspath $(1)) -rd top_cell=$(DENSITY_TOP) -rd report=$(abspath $(2))/density.xml > $(2)/deck.log 2>&1; then \
       tail -20 $(2)/deck.log; echo "ERROR: the deck stopped on $(1)"; false; \
   else python3 flow/check/density.py --log $(2)/deck.log --report $(2)/density.xml; fi; } > $(2)/check.log 2>&1
 endef
