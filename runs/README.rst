@@ -434,6 +434,18 @@ something follows the table, in the file named in the first column.
      - as r28, r34
      - 0 (kit deck)
      - as r28, r31 and r34
+   * - `r37 <r37_density_deck.rst>`_
+     - 332a30d
+     - zse_top_83, zse_top_compact_eco
+     - the kit's chip-level density deck on the final GDS of r36: PASS on
+       both, each least clear share li1 0.552, met1 0.754; the copies with
+       met1 over the die fail
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Releases
 --------
@@ -453,8 +465,9 @@ did the released runs on the grade's RTL and netlists at 12.0 ns, the
 fix's wires and proof, the frozen table, the read-back of the views and
 the mutant proofs. ``signoff run --release`` on the build of r36 then gave
 SIGNOFF PASS for all seven. At HEAD, ``make grade-top-final`` builds the
-grade top and ``make signoff`` all of it. The commits after f4d28d5
-change the README and the run records only.
+grade top and ``make signoff`` all of it. The commits after f4d28d5 add
+an own check of the kit's chip-level density deck (r37), which no stage of
+the layouts reads, and change the README and the run records.
 
 An earlier form of release 3.0 was commit 0866f1e (r33), signed off the
 same way but with the grade top's spare plan drawn at the floorplan; its
