@@ -38,6 +38,10 @@ set_design_rules -same_polarity
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 set clock_gates [get_cells -hierarchical -quiet -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
 if {[llength $clock_gates]} { set_dont_touch $clock_gates }
+# The reset bypass multiplexers stay whole, so that functional mode's case
+# analysis of scan_mode cuts their bypass input
+set bypass_muxes [get_cells -hierarchical -quiet -filter "ref_name =~ sky130_fd_sc_hd__mux2_*"]
+if {[llength $bypass_muxes]} { set_dont_touch $bypass_muxes }
 
 # SYNTHESIS
 synthesize -stages $output_dir/stages
