@@ -11,10 +11,10 @@ include tools/tools.mk
 include flow/check/checks.mk
 include formal/formal.mk
 
-.PHONY: ci ci-function ci-layout ci-compact signoff model-test signoff-lock signoff-function-strip signoff-function-top signoff-early-strip signoff-early-top \
+.PHONY: ci ci-function ci-layout signoff model-test signoff-lock signoff-function-strip signoff-function-top signoff-early-strip signoff-early-top \
         strip-floorplan strip-scan strip-global strip-place strip-abstract \
         top-floorplan top-scan top-global top-place \
-        check-strip check-top check-bad-input images ci-flow views FORCE
+        check-strip check-top check-bad-input images views FORCE
 .DELETE_ON_ERROR:
 
 # CONTENT STAMPS
@@ -220,61 +220,33 @@ signoff-early-top: synth-top
 	$(SIGNOFF_RUN) signoff/zse_top.toml --early $(TOP)/synth/zse_top.v --out $(BUILD)/signoff/early_zse_top
 
 # WHOLE SIGN-OFF
-# Every level of every release from its RTL to GDS, with the sign-off
-# command on each configuration and every own check. The released levels
-# (both levels of 1.0, the 1.1 ECO, the 2.1 base and its metal-only fix)
-# and the 83.33 MHz grade build side by side, each at THREADS. Then the
-# sign-off command runs on the seven configurations one at a time, since
-# the runs share runs/signoff.csv, while the released tops' checks and the
-# grade's checks run beside it. Outside CI. SIGNOFF_FLAGS=--release
-# applies the release bars; the command takes it only without --record
-# (r35).
-.PHONY: signoff-build-released signoff-build-grade signoff-runs signoff-checks-released signoff-checks-grade
+# The delivered design, both levels of the speed grade with the repairs of
+# release 3.1, from its RTL to GDS, the sign-off command on each level and
+# every own check. The partition's run goes first, since the top's reads
+# its report; the own checks run beside them. Outside CI. The earlier
+# releases, their ECOs and the metal-only fix build at their own commits
+# (README). SIGNOFF_FLAGS=--release applies the release bars; the command
+# takes it only without --record (r35).
+.PHONY: signoff-build-grade signoff-runs signoff-checks-grade
 
 signoff:
-	@$(MAKE) --no-print-directory -j 2 -O signoff-build-released signoff-build-grade
-	@$(MAKE) --no-print-directory -k -j 3 -O signoff-runs signoff-checks-released signoff-checks-grade
+	@$(MAKE) --no-print-directory signoff-build-grade
+	@$(MAKE) --no-print-directory -k -j 2 -O signoff-runs signoff-checks-grade
 
 # Each stream runs its steps in order in makes of their own (-j 1), since
 # the stages' side outputs, such as a stage's netlist beside its database,
 # have no rules of their own.
-signoff-build-released:
-	@$(MAKE) --no-print-directory -j 1 views
-	@$(MAKE) --no-print-directory -j 1 eco-views
-	@$(MAKE) --no-print-directory -j 1 compact-views
-	@$(MAKE) --no-print-directory -j 1 fix-views
-
 signoff-build-grade:
 	@$(MAKE) --no-print-directory -j 1 grade-strip-final
 	@$(MAKE) --no-print-directory -j 1 grade-views
 
-SIGNOFF_CONFIGURATIONS := zse_strip zse_top zse_top_eco zse_top_compact zse_top_compact_eco zse_strip_83 zse_top_83
+SIGNOFF_CONFIGURATIONS := zse_strip_83 zse_top_83
 
 signoff-runs:
 	@status=0; \
 	for name in $(SIGNOFF_CONFIGURATIONS); do \
 	    $(SIGNOFF_RUN) signoff/$$name.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name || status=1; \
 	done; \
-	exit $$status
-
-signoff-checks-released:
-	@status=0; \
-	$(MAKE) --no-print-directory -j 1 own-checks || status=1; \
-	$(MAKE) --no-print-directory -j 1 eco-own-checks || status=1; \
-	$(MAKE) --no-print-directory -j 1 compact-own-checks || status=1; \
-	$(MAKE) --no-print-directory -j 1 fix-own-checks || status=1; \
-	$(MAKE) --no-print-directory -j 1 fix-released-runs FIX_DESIGNS="rtl synth final" || status=1; \
-	$(MAKE) --no-print-directory -j 1 check-fix-wires || status=1; \
-	$(MAKE) --no-print-directory -j 1 check-fix-density || status=1; \
-	$(MAKE) --no-print-directory -j 1 check-fix-density-bad || status=1; \
-	$(MAKE) --no-print-directory -j 1 fix-equiv-bad || status=1; \
-	$(MAKE) --no-print-directory -j 1 eco-released-runs || status=1; \
-	$(MAKE) --no-print-directory -j 1 check-eco-frozen || status=1; \
-	$(MAKE) --no-print-directory -j 1 check-top-views || status=1; \
-	$(MAKE) --no-print-directory -j 1 check-eco-views || status=1; \
-	$(MAKE) --no-print-directory -j 1 check-compact-views || status=1; \
-	$(MAKE) --no-print-directory -j 1 check-fix-views || status=1; \
-	$(MAKE) --no-print-directory -j 1 mutant-proofs || status=1; \
 	exit $$status
 
 signoff-checks-grade:
@@ -286,53 +258,28 @@ signoff-checks-grade:
 	exit $$status
 
 # CI
-# The README's test command. Function checks of both levels and of the
-# release 1.1 ECO's patched copy with its model, the same for the release
-# 2.1 fix's doubly patched copy, the partition's flow through global
-# placement held to its targets, equivalence of that netlist
-# with the RTL, the early constraint checks of the partition and the
-# released top, and the compact top through placement held to its targets
-# with its early constraint checks, and the early constraint checks of the
-# speed grade's two levels on their synthesized netlists. The models and
-# patched copies come
-# first; then the function checks (the sign-off command on up to
-# SIGNOFF_CORES cores) and the layout steps (the router on THREADS) run side
-# by side, each stream in order and each with its output kept together.
+# The README's test command, on the delivered design: the models'
+# self-tests, the lock, the sign-off command's function checks of both
+# levels on the repaired copy, the partition's flow through global
+# placement held to its targets, equivalence of that netlist with the RTL,
+# and the early constraint checks of both levels. The function checks (the
+# sign-off command on up to SIGNOFF_CORES cores) and the layout steps (the
+# router on THREADS) run side by side, each stream in order and each with
+# its output kept together.
 ci: model-test
 	$(MAKE) signoff-lock
-	$(MAKE) eco-model-test
 	$(MAKE) fix-model-test
 	$(MAKE) -j 2 --output-sync=recurse ci-function ci-layout
 
 ci-function:
-	$(MAKE) -j 1 signoff-function-strip
-	$(MAKE) -j 1 signoff-function-top
-	$(MAKE) -j 1 signoff-function-eco
-	$(MAKE) -j 1 signoff-function-fix
+	$(MAKE) -j 1 signoff-function-grade-strip
+	$(MAKE) -j 1 signoff-function-grade-top
 
 ci-layout:
-	$(MAKE) -j 1 ci-flow
-	$(MAKE) -j 1 equiv-strip EQUIV_NETLIST=$(STRIP)/global/zse_strip.v
-	$(MAKE) -j 1 signoff-early-strip
-	$(MAKE) -j 1 signoff-early-top
-	$(MAKE) -j 1 ci-compact
+	$(MAKE) -j 1 grade-ci-flow
+	$(MAKE) -j 1 grade-equiv-strip
 	$(MAKE) -j 1 signoff-early-grade-strip
 	$(MAKE) -j 1 signoff-early-grade-top
-
-# The compact top through placement, on the partition's views, held to its
-# floorplan and scan targets, with the check's bad layouts, and its early
-# sign-off on the placed layout.
-ci-compact:
-	$(MAKE) compact-place
-	$(MAKE) check-compact-floorplan COMPACT_STAGE=place
-	$(MAKE) check-compact-floorplan-bad COMPACT_STAGE=place
-	$(MAKE) signoff-early-compact COMPACT_EARLY=place
-
-# The partition's flow through global placement, held to its targets.
-ci-flow:
-	$(MAKE) strip-global
-	$(MAKE) check-strip STAGE=global
-	$(MAKE) check-bad-input STAGE=global
 
 FORCE:
 
@@ -344,5 +291,6 @@ include flow/zse_top_compact/backend.mk
 include flow/zse_top_compact/checks.mk
 include flow/zse_top_compact_eco/function.mk
 include flow/zse_top_compact_eco/fix.mk
+include flow/zse_top_83/repairs.mk
 include flow/zse_top_83/grade.mk
 include flow/zse_top_83/spares.mk

@@ -51,8 +51,8 @@ set_output_delay {*}$outside -min -0.5 [get_ports {fb_rd_en fb_rd_addr[*] fb_wr_
 # STREAM
 set_input_delay {*}$outside -max 6.667 [get_ports out_grant]
 set_input_delay {*}$outside -min -0.3 [get_ports out_grant]
-set_output_delay {*}$outside -max 6.667 [get_ports {out_data[*] out_valid out_last out_burst_done out_burst_len[*]}]
-set_output_delay {*}$outside -min -0.5 [get_ports {out_data[*] out_valid out_last out_burst_done out_burst_len[*]}]
+set_output_delay {*}$outside -max 6.667 [get_ports {out_data[*] out_valid out_last out_burst_done out_burst_len[*] out_burst_last}]
+set_output_delay {*}$outside -min -0.5 [get_ports {out_data[*] out_valid out_last out_burst_done out_burst_len[*] out_burst_last}]
 
 # SCAN
 # Sign-off holds scan_en at 0. The flow leaves it free with a budget, so that

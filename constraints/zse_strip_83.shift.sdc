@@ -48,6 +48,6 @@ set_output_delay {*}$outside -min -0.5 [get_ports {scan_out[*]}]
 set functional_inputs [get_ports {rst_n strip_id[*] mtx_hit[*] mtx_count[*] mtx_valid frame_start frame_number[*] frame_tag[*] frame_first fb_rd_data[*] out_grant}]
 set_input_delay {*}$outside -max 10.0 $functional_inputs
 set_input_delay {*}$outside -min 0.5 $functional_inputs
-set functional_outputs [get_ports {credit_return busy fb_rd_en fb_rd_addr[*] fb_wr_en fb_wr_addr[*] fb_wr_mask[*] fb_wr_data[*] out_data[*] out_valid out_last out_burst_done out_burst_len[*]}]
+set functional_outputs [get_ports {credit_return busy fb_rd_en fb_rd_addr[*] fb_wr_en fb_wr_addr[*] fb_wr_mask[*] fb_wr_data[*] out_data[*] out_valid out_last out_burst_done out_burst_len[*] out_burst_last}]
 set_output_delay {*}$outside -max 10.0 $functional_outputs
 set_output_delay {*}$outside -min 0.0 $functional_outputs

@@ -1,8 +1,8 @@
 {
   "top": "zse_strip",
   "files": [
-    "rtl/common/*.v",
-    "rtl/strip/*.v"
+    "build/grade83/eco/repairs/src/rtl/common/*.v",
+    "build/grade83/eco/repairs/src/rtl/strip/*.v"
   ],
   "inc": [],
   "clocks": [
@@ -21,11 +21,11 @@
     "top": "zse_tb",
     "instance": "dut.u_strip0",
     "files": [
-      "rtl/top/*.v",
-      "tb/zse_tb.sv"
+      "build/grade83/eco/repairs/src/rtl/top/*.v",
+      "build/grade83/eco/repairs/src/tb/zse_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/grade83/eco/repairs/src/tb"
     ],
     "data": [
       "tests/cases"
@@ -48,7 +48,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
-  "model": "model/zse_model.py",
+  "model": "build/grade83/eco/repairs/src/model/zse_model.py",
   "macros": [],
   "platform": "sky130hd",
   "flow": {

@@ -1,9 +1,9 @@
 {
   "top": "zse_top",
   "files": [
-    "build/grade83/eco/clear_dropped/src/rtl/common/*.v",
-    "build/grade83/eco/clear_dropped/src/rtl/strip/*.v",
-    "build/grade83/eco/clear_dropped/src/rtl/top/*.v"
+    "build/grade83/eco/repairs/src/rtl/common/*.v",
+    "build/grade83/eco/repairs/src/rtl/strip/*.v",
+    "build/grade83/eco/repairs/src/rtl/top/*.v"
   ],
   "inc": [],
   "clocks": [
@@ -28,10 +28,10 @@
   "bench": {
     "top": "zse_tb",
     "files": [
-      "build/grade83/eco/clear_dropped/src/tb/zse_tb.sv"
+      "build/grade83/eco/repairs/src/tb/zse_tb.sv"
     ],
     "inc": [
-      "build/grade83/eco/clear_dropped/src/tb"
+      "build/grade83/eco/repairs/src/tb"
     ],
     "data": [
       "tests/cases"
@@ -54,7 +54,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
-  "model": "build/grade83/eco/clear_dropped/src/model/zse_model.py",
+  "model": "build/grade83/eco/repairs/src/model/zse_model.py",
   "macros": [
     "sky130_sram_2kbyte_1rw1r_32x512_8",
     "zse_strip"

@@ -4,7 +4,7 @@ design = "designs/zse_top_83.json"
 patience = 3
 
 [files]
-synth = "build/grade83/eco/clear_dropped/synth/zse_top.v"
+synth = "build/grade83/eco/repairs/synth/zse_top.v"
 def = "build/grade83/zse_top_compact/final/zse_top.def"
 gds = "build/grade83/zse_top_compact/final/zse_top.gds"
 

@@ -80,7 +80,7 @@ proc spread_pins {pins edge_y layer} {
 
 proc bus_bits {port} {
     set bits [lsort -dictionary [lmap term [get_ports -quiet $port\[*\]] { get_full_name $term }]]
-    if {[llength $bits] == 0} { set bits [lmap term [get_ports $port] { get_full_name $term }] }
+    if {[llength $bits] == 0} { set bits [lmap term [get_ports -quiet $port] { get_full_name $term }] }
     return $bits
 }
 
@@ -93,13 +93,17 @@ for {set pixel 0} {$pixel < 16} {incr pixel} {
 }
 lappend top_pins mtx_valid
 
+# The partition's netlists before release 3.1 have no out_burst_last, so
+# only that name of the plan may be missing.
 set bottom_pins {}
 foreach port {
     fb_rd_en fb_rd_addr fb_rd_data fb_wr_en fb_wr_addr fb_wr_mask fb_wr_data
     rst_n strip_id frame_start frame_number frame_tag frame_first credit_return
-    out_grant out_burst_done out_burst_len out_valid out_last out_data busy scan_en
+    out_grant out_burst_done out_burst_len out_burst_last out_valid out_last out_data busy scan_en
 } {
-    lappend bottom_pins {*}[bus_bits $port]
+    set bits [bus_bits $port]
+    if {[llength $bits] == 0 && $port ne "out_burst_last"} { stage_fail "the pin plan names $port, which the netlist lacks" }
+    lappend bottom_pins {*}$bits
 }
 
 # Scan chain i is stitched up one sixteenth of the partition's width and
