@@ -91,7 +91,10 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 # Each reset pin acts asynchronously only on the first stages of its
 # synchronisers, and its release is synchronised behind them.
 set resets [get_ports {rst_n s_axi_aresetn}]
-if {[info exists ::env(SIGNOFF_MODE)]} {
+# The post-route ECO stage times them as sign-off does (RESET_BOUND), so
+# that it repairs a path that the bound below cuts short but the flow's
+# budget, counted from the registers' clock, leaves alone.
+if {[info exists ::env(SIGNOFF_MODE)] || [info exists ::env(RESET_BOUND)]} {
     # Against the clock at its pin: a reference register would put its own
     # clock latency into the delay, which the bound below does not ignore.
     set_input_delay -clock clk 0.0 $resets

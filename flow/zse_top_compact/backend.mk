@@ -87,10 +87,12 @@ $(COMPACT)/taps/zse_top.odb: $(COMPACT)/taps/inputs.md5
 	$(call run_stage,zse_top,taps,$(COMPACT)/route/zse_top.odb,$(TOP_FLOW_SDC),flow/zse_top_compact/taps.tcl,$(TOP_STAGE_ENV) TAP_SDC=$(STRIP_TAP_SDC))
 	@grep -E '^(tap aim|match|eco changes|drc|antenna)' $(@D)/taps.log
 
+# COMPACT_ECO_ENV adds settings of a speed grade's own to this stage.
+COMPACT_ECO_ENV ?=
 $(COMPACT)/eco/inputs.md5: $(COMPACT)/taps/zse_top.odb $(TOP_BACKEND_INPUTS) flow/eco.tcl flow/zse_top/eco.tcl FORCE
-	$(call write_stamp,$(TOP_STRIP_VIEWS) $(PARTIAL_EXTRACT_ARGS) $(ECO_SETTINGS))
+	$(call write_stamp,$(TOP_STRIP_VIEWS) $(PARTIAL_EXTRACT_ARGS) $(ECO_SETTINGS) $(COMPACT_ECO_ENV))
 $(COMPACT)/eco/zse_top.odb: $(COMPACT)/eco/inputs.md5
-	$(call run_stage,zse_top,eco,$(COMPACT)/taps/zse_top.odb,$(TOP_FLOW_SDC),flow/zse_top/eco.tcl,$(TOP_STAGE_ENV) $(ECO_SETTINGS))
+	$(call run_stage,zse_top,eco,$(COMPACT)/taps/zse_top.odb,$(TOP_FLOW_SDC),flow/zse_top/eco.tcl,$(TOP_STAGE_ENV) $(ECO_SETTINGS) $(COMPACT_ECO_ENV))
 	@grep -E '^(eco [a-z]+:|drc|antenna)' $(@D)/eco.log
 
 $(COMPACT)/final/inputs.md5: $(COMPACT)/eco/zse_top.odb $(TOP_BACKEND_INPUTS) flow/zse_top/finish.tcl FORCE
