@@ -407,9 +407,13 @@ proc check_grade_spares {clusters gaps row_boxes} {
         }
     }
 
-    # Registers each cluster reaches, at the plan's reach
+    # Registers each cluster reaches, at the plan's reach. A control
+    # register in a gap, where no control logic stands, or with no such
+    # place within the channel reach, has no logic of its own to stand
+    # beside, and any cluster reaches it as any other register.
     set registers {}
     set deep 0
+    set lone 0
     foreach inst [$block getInsts] {
         if {[string match spare_* [$inst getName]] || ![is_register $inst]} continue
         lassign [inst_centre_um $inst] x y
@@ -417,12 +421,25 @@ proc check_grade_spares {clusters gaps row_boxes} {
         set control [expr {[control_block [$inst getName]] ne ""}]
         if {$region eq "gap"} {
             set reach [gap_reach $gaps $x]
-        } elseif {$control && $region ne "pin rows"} {
-            set reach $::spare_channel_reach
-            foreach place [expr {[dict exists $beside_x $region] ? [dict get $beside_x $region] : {}}] {
-                if {abs($place - $x) <= $::spare_control_reach} { set reach $::spare_control_reach; break }
+            if {$control} {
+                set control 0
+                incr lone
             }
-            if {$reach > $::spare_control_reach} { incr deep }
+        } elseif {$control && $region ne "pin rows"} {
+            set nearest inf
+            foreach place [expr {[dict exists $beside_x $region] ? [dict get $beside_x $region] : {}}] {
+                set nearest [expr {min($nearest, abs($place - $x))}]
+            }
+            if {$nearest <= $::spare_control_reach} {
+                set reach $::spare_control_reach
+            } elseif {$nearest <= $::spare_channel_reach} {
+                set reach $::spare_channel_reach
+                incr deep
+            } else {
+                set reach $::spare_channel_reach
+                set control 0
+                incr lone
+            }
         } elseif {$control} {
             set reach $::spare_control_reach
         } else {
@@ -507,6 +524,7 @@ proc check_grade_spares {clusters gaps row_boxes} {
     figure "redundant spare clusters" $redundant "" "none" [expr {$redundant == 0}]
 
     puts "control registers deep in the control logic, reached at the channel reach: $deep"
+    puts "control registers in a gap or beyond the channel reach of the control logic, reached as any register: $lone"
 
     # Control logic. A cluster stands among it when half or more of the
     # bins in a 10 um ring around the cluster's cells are control logic, so

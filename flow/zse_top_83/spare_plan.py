@@ -240,6 +240,42 @@ def main():
         x1, y1, x2, y2 = box
         return overlaps((x1 - distance, y1 - distance, x2 + distance, y2 + distance), control_boxes)
 
+    # ROOM IN THE PIN ROWS
+    # The few rows above the partitions fill with the request registers, so
+    # drawn from a placed layout a cluster there stands only where its cells
+    # find free sites within 40 um, clear of the keep-outs, as the stage
+    # that builds it looks for them: a gap as wide as a flop, and free
+    # length for every cell and three flops.
+    band_low = partition_bottom + partition_height - 0.01
+    band_spans = defaultdict(list)
+    for name, (master, cell_x, cell_y) in components.items():
+        if cell_y >= band_low and master in sizes and master != PARTITION:
+            band_spans[round(cell_y, 3)].append((cell_x, cell_x + sizes[master][0]))
+    flop_width, row_height = sizes["sky130_fd_sc_hd__" + SPARE_FLOP]
+    for x1, y1, x2, y2 in keep_outs + control_boxes + fixed_boxes:
+        for row_y, spans in band_spans.items():
+            if y1 < row_y + row_height and y2 > row_y:
+                spans.append((x1, x2))
+    cluster_width = (sum(sizes["sky130_fd_sc_hd__" + kind][0] * count for kind, count in SPARE_MIX.items())
+                     + 3 * flop_width)
+
+    def pin_row_room(x, reach=40.0):
+        free = 0.0
+        widest = 0.0
+        for spans in band_spans.values():
+            start = x - reach
+            for left, right in sorted(spans) + [(x + reach, x + reach)]:
+                if right <= start:
+                    continue
+                gap = min(left, x + reach) - start
+                if gap > 0:
+                    free += gap
+                    widest = max(widest, gap)
+                start = max(start, right)
+                if start >= x + reach:
+                    break
+        return widest >= flop_width and free >= cluster_width
+
     # CANDIDATE SITES
     # Lines along each channel every four rows, and the centre of the pin
     # rows above the partitions. A site is legal where a cluster's box
@@ -261,7 +297,8 @@ def main():
     pin_row_y = partition_bottom + partition_height + 10.0
     x = core_left + 6.0
     while x <= core_right - 6.0:
-        sites.append(("pin rows", x, pin_row_y))
+        if not margin or pin_row_room(x):
+            sites.append(("pin rows", x, pin_row_y))
         x += STEP
 
     # COVER
@@ -347,26 +384,48 @@ def main():
                 if index < len(registers):
                     deep.append(item[0])
 
-    # With a margin, the floorplan check's own places beside the control
-    # logic (every 5 um, a 44 by 38 um box clear of its bins, an 84 by
-    # 78 um box touching them) decide where it holds a control register to
-    # the control reach. A register that the plan reaches only at the
-    # channel reach while such a place lies within the control reach and
-    # the margin is fragile: the check may hold it to the control reach.
+    # The floorplan check's own places beside the control logic (every
+    # 5 um, a 44 by 38 um box clear of its bins, an 84 by 78 um box touching
+    # them) decide where it holds a control register to the control reach.
+    check_beside = defaultdict(list)
+    x = numpy.ceil(core_left)
+    while x <= core_right:
+        for name, low, high in channels:
+            y = numpy.ceil(low)
+            while y <= high:
+                if (not overlaps((x - 22, y - 19, x + 22, y + 19), control_boxes) and
+                        overlaps((x - 42, y - 39, x + 42, y + 39), control_boxes)):
+                    check_beside[name].append(x)
+                    break
+                y += STEP
+        x += STEP
+
+    # A control register in a gap, where no control logic stands, or one
+    # that placement has put beyond the channel reach of every place beside
+    # the control logic (the plan's sites and the check's places alike) has
+    # no logic of its own to stand beside. It is reached as any register.
+    lone = []
+    for index, item in enumerate(items[:len(registers)]):
+        if not control_items[index] or item[3] == "pin rows":
+            continue
+        if item[3] == "gap":
+            control_items[index] = False
+            lone.append(item[0])
+            continue
+        own = min([abs(x - item[1]) for x in beside_x[item[3]]] + [numpy.inf])
+        check = min([abs(x - item[1]) for x in check_beside[item[3]]] + [numpy.inf])
+        if own > CHANNEL_REACH - margin and check > CHANNEL_REACH + margin:
+            control_items[index] = False
+            item_reach[index] = CHANNEL_REACH
+            full_reach[index] = CHANNEL_REACH
+            lone.append(item[0])
+    deep = [name for name in deep if name not in lone]
+
+    # With a margin, a register that the plan reaches only at the channel
+    # reach while such a place lies within the control reach and the margin
+    # is fragile: the check may hold it to the control reach.
     fragile = []
     if margin:
-        check_beside = defaultdict(list)
-        x = numpy.ceil(core_left)
-        while x <= core_right:
-            for name, low, high in channels:
-                y = numpy.ceil(low)
-                while y <= high:
-                    if (not overlaps((x - 22, y - 19, x + 22, y + 19), control_boxes) and
-                            overlaps((x - 42, y - 39, x + 42, y + 39), control_boxes)):
-                        check_beside[name].append(x)
-                        break
-                    y += STEP
-            x += STEP
         for index, item in enumerate(items[:len(registers)]):
             if control_items[index] and item[3] not in ("gap", "pin rows") and item_reach[index] > CONTROL_REACH:
                 nearest = min([abs(x - item[1]) for x in check_beside[item[3]]] + [numpy.inf])
@@ -598,6 +657,8 @@ def main():
     print(f"# spare cells: {cells}, {area:.0f} um2, {100 * area / CELL_AREA_20:.1f}% of the release 2.0 cell area; "
           f"flops {flops}")
     print(f"# control registers deep in the control logic, reached at the channel reach: {len(deep)}")
+    print(f"# control registers in a gap or beyond the channel reach of the control logic, reached as any register: {len(lone)}" +
+          (" (" + ", ".join(lone[:8]) + ")" if lone else ""))
     if margin:
         print(f"# margin {margin:.1f} um: of these, reached at the control reach as well from beside a bin "
               f"filled to 20%: {len(doubles)}" + (" (" + ", ".join(item[0][10:] for item in doubles) + ")" if doubles else ""))
