@@ -413,6 +413,13 @@ give the same shapes.
      - 1
      - x 271.86, y 391.68 (met4, 1.6 x 1.6 um)
 
+The partition of release 3.1 adds ``out_burst_last`` to the stream group,
+after ``out_burst_len[4:0]`` (x 326.83). The bottom pins move by one pitch
+or less: ``credit_return`` stands at 308.43, ``out_grant`` at 310.73, the
+stream group with ``busy`` (74 pins) runs from 313.03 to 494.73 and
+``scan_en`` stands at 497.03 (its LEF, r38). The top's floorplan reads the
+pins from that LEF.
+
 Layers and blockages
 --------------------
 
@@ -910,7 +917,7 @@ are written without a driver on ``clk``.
    * - ``credit_return``, ``busy``, ``fb_rd_en``, ``fb_rd_addr``,
        ``fb_wr_en``, ``fb_wr_addr``, ``fb_wr_mask``, ``fb_wr_data``,
        ``out_data``, ``out_valid``, ``out_last``, ``out_burst_done``,
-       ``out_burst_len``
+       ``out_burst_len``, ``out_burst_last``
      - out
      - func
      - -0.5
@@ -993,11 +1000,13 @@ the cycle in which the pin falls.
        short the pulse. ``CTRL``, ``TAG`` and ``SCRATCH`` keep their values,
        and the AXI4-Lite port and ``s_axi_aclk`` keep working.
      - The top's registers run from edge 11 after ``rst_n`` rises and the
-       strips' from edge 12. A ``frame_trigger`` that rises after edge 10
-       starts a frame, with its first request two cycles or more after the
-       trigger. AXI4-Lite transfers are accepted throughout the reset and in
-       the first cycle after it, and the count registers then read 0.
-       Triggers and ``COMMAND`` writes during the reset are ignored.
+       strips' from edge 12. A ``frame_trigger`` rise sampled at edge 11 or
+       later, or a ``COMMAND`` write accepted at edge 11 or later, starts a
+       frame, with its first request two cycles or more after the trigger.
+       A rise sampled or a write accepted at edge 10 or earlier is ignored.
+       AXI4-Lite transfers are accepted throughout the reset and in the
+       first cycle after it, and the count registers then read 0. A frame
+       cut by the reset ends on the link without a trailer.
    * - AXI, ``s_axi_aresetn`` low
      - Lowers ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
        ``s_axi_bvalid`` and ``s_axi_rvalid`` in the cycle in which the pin
@@ -1018,6 +1027,10 @@ cycle after the core reset. ``CTRL`` resets to ``TRIG_EN`` set, so a rising
 ``core_reset``, ``axi_reset`` and ``short_reset`` test each reset alone in
 mid-traffic and an access in the first cycle after each. The behaviour is
 specified in full in the Abidjan-ZSE interface, section Resets.
+
+The receiver must drop a frame that has no trailer and resynchronise on the
+next frame header. After a core reset that header is frame 0 with the
+first-frame flag set.
 
 Scan
 ----

@@ -363,32 +363,46 @@ Only the bytes that hold a register's fields are written: ``CTRL`` and
 and 1. All 12 address bits are decoded, so an address that is not a multiple
 of 4 is an unmapped address. ``CTRL``, ``TAG`` and ``SCRATCH`` are reset by the
 AXI reset. The status and
-count registers are reset by the core reset, and read through the AXI port they
-lag the core by two cycles at most. An access to any other address is answered
-with ``SLVERR`` and changes nothing. Every other access gives ``OKAY``.
+count registers are reset by the core reset. A read accepted at the AXI edge
+that falls on ``clk`` edge a returns the values that they held after edge a-1.
+An access to any other address is answered with ``SLVERR``, changes nothing
+and, for a read, returns 0. Every other access gives ``OKAY``.
 
 The port accepts a write when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both
 high and no write response is waiting, by raising ``s_axi_awready`` and
 ``s_axi_wready`` together for one AXI cycle, and gives ``s_axi_bvalid`` in the
 next AXI cycle. It accepts a read when ``s_axi_arvalid`` is high and no read
-data is waiting, and gives ``s_axi_rvalid`` in the next AXI cycle. Reads and
-writes are independent. A register is written at the AXI cycle edge at which
-its write is accepted.
+data is waiting, and gives ``s_axi_rvalid`` in the next AXI cycle. Ready rises
+at the AXI edge that ends an AXI cycle in which the valids are high and no
+response waits. A response taken at an AXI edge still counts as waiting at
+that edge, so a transfer that waits for a response sees ready rise at the
+next AXI edge and is accepted at the second AXI edge after that response is
+taken. A transfer presented to an idle port is likewise accepted at the
+second AXI edge after the one that presents it. Reads and writes are
+independent and follow these rules alike. A register is written at the AXI
+edge at which its write is accepted.
 
 Triggers and frames
 -------------------
 
 A trigger comes from a rising edge of ``frame_trigger`` while ``TRIG_EN`` is
-1, or from a write of 1 to ``COMMAND.TRIGGER``. Both in the same cycle count as
-one trigger. When a trigger comes while no frame is running and no trigger is
-pending, the frame starts: the gates open if they were closed, and the first
-request follows at least two cycles after the trigger. When a frame is running,
-the trigger is held as pending and starts the next frame as soon as the last
-request of the running frame has been issued. A trigger that comes while one
-is pending is dropped and counted in ``TRIG_DROPPED``. With ``CONTINUOUS`` set,
-each frame's last request is followed by the next frame's start without a
-trigger, and a trigger in the cycle of that last request is taken by this
-start rather than held as pending.
+1, or from a write of 1 to ``COMMAND.TRIGGER``. A rise sampled at edge e
+counts when ``TRIG_EN``, as written at an AXI edge up to e, is 1. A trigger
+comes in the cycle after the edge that samples the rise or accepts the write,
+and both in the same cycle count as one trigger. When a trigger comes while no
+frame is running and no trigger is pending, the frame starts: the gates open
+if they were closed, and the first request follows at least two cycles after
+the trigger. When a frame is running, the trigger is held as pending and
+starts the next frame at the edge that loads the last request of the running
+frame. A trigger that comes while one is pending is dropped and counted in
+``TRIG_DROPPED``. With ``CONTINUOUS`` set, each frame's last request is
+followed by the next frame's start without a trigger.
+
+The cycle of a frame's last request is the cycle that ends with the edge
+that loads that request. A trigger in that cycle, with none pending, starts
+the next frame at that edge, as a pending trigger does, and with
+``CONTINUOUS`` set it is taken by this start rather than held as pending.
+With one pending, it is dropped (section Where requests meet).
 
 Each frame samples ``TAG`` and the first-frame state when it starts. After a
 core reset, and after a write of 1 to ``COMMAND.CLEAR``, the next frame to
@@ -420,10 +434,12 @@ Where requests meet
      - Held in the always-on logic, and the next frame is a first frame
    * - ``TAG`` written during a frame
      - The running frame keeps its tag, later frames take the new one
-   * - Trigger during a core reset, or a ``COMMAND`` write while the core is in reset
-     - Ignored. No frame starts and nothing is pending when the reset ends
+   * - ``frame_trigger`` rise sampled, or ``COMMAND`` write accepted, during a core reset or up to edge 10 after ``rst_n`` rises
+     - Ignored. No frame starts and nothing is pending when the reset ends. A rise sampled or a write accepted at edge 11 or later acts (run ``reset_edges``)
    * - Trigger while a frame runs
      - Pending, or dropped and counted when one is already pending
+   * - Trigger in the cycle of a frame's last request while another is pending, with or without ``CONTINUOUS``
+     - Dropped and counted. The pending trigger starts the next frame at the edge that loads the last request
    * - Link FIFO full (``link_ready`` low for long)
      - The merger stops granting bursts, the strips' FIFOs and input buffers fill, credits run out and the sequencer stops issuing. Nothing is lost and every frame is sent whole once the link resumes
    * - Frame-buffer read and write of one strip in one cycle
@@ -447,6 +463,25 @@ after ``rst_n`` rises, however short the pulse, so that every matrix beat still
 in flight is dropped. The AXI registers keep their values, and the AXI port
 keeps working.
 
+Below, edge n is the n-th edge after ``rst_n`` rises, so the internal reset
+ends after edge 10. The pin and the commands are heard from the second cycle
+after that. A ``frame_trigger`` rise sampled at edge 10 or earlier, and a
+``COMMAND`` write accepted at edge 10 or earlier, are ignored. A rise sampled
+at edge 11 or later, and a write accepted at edge 11 or later, act (run
+``reset_edges``).
+
+When the internal reset ends, every strip refills its frame-buffer
+read-ahead, with no frame running. The busy register behind ``STATUS[1]`` is
+set at edge 14 and cleared at edge 26, and the gates close at edge 34 if no
+frame starts. Read through the AXI port, ``STATUS[1]`` is 1 for reads
+accepted at edges 15 to 26, and ``STATUS[2]`` is 0 for reads accepted at
+edge 35 or later.
+
+A frame that a core reset cuts ends on the link without a trailer, and the
+next word on the link is the header of frame 0 with the first-frame flag set.
+The receiver must drop a frame that has no trailer and resynchronise on the
+next frame header.
+
 An AXI reset (``s_axi_aresetn`` low) lowers ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` within the cycle in
 which it falls, drops any open transfer, and returns ``CTRL``, ``TAG`` and
@@ -456,7 +491,8 @@ three AXI cycles.
 
 ``s_axi_aclk`` keeps running through a reset of either domain alone. It stops
 only while both resets are asserted, and starts within three ``clk`` cycles of
-either pin rising.
+either pin rising. While both are asserted it is held low, from the first
+``clk`` edge after the second pin falls, as at power-on.
 
 In scan shift (``scan_mode`` and ``scan_en`` high) every register shifts on
 ``clk`` through eight chains from ``scan_in[i]`` through the top's own segment
@@ -484,7 +520,8 @@ items:
 - Frame header bits 36:33 carry the frame's enables, ``0xF`` with all strips
   enabled. Bits 39:37 stay zero.
 - A first frame whose enables differ from those of the frame before it starts
-  only once the frames before it have left the block.
+  only once the frames before it have left the block, and after a core reset
+  only once the strips have refilled their frame-buffer read-ahead.
 
 .. list-table:: Registers added or changed in 1.1
    :header-rows: 1
@@ -546,6 +583,13 @@ is held in the same way. A trigger that comes while one is held is dropped
 and counted in ``TRIG_DROPPED`` as in 1.0. A first frame whose sample equals
 the enables in force starts exactly as in 1.0.
 
+After a core reset the enables in force are ``0xF``. A first frame with other
+enables then waits until the strips and the top's datapath are idle again
+after the read-ahead that the reset starts (section Resets). A trigger that
+would start it at edge 14 to 27 after ``rst_n`` rises starts it at edge 27,
+with its first request at edge 28. At edge 12 or 13, or at edge 28 or later,
+it starts at once (run ``reset_first_frame``).
+
 With a dense strip disabled, the frame rate is that of the enabled strips
 alone. With all strips enabled, the link carries exactly what 1.0 carries.
 A stalled link stalls the strips and the sequencer as in 1.0, also when every
@@ -566,7 +610,7 @@ FIFO, and no frame is lost or merged with another.
    * - AXI reset alone
      - ``STRIP_EN`` returns to ``0xF``. Frames in flight and the frames after them keep their sample until the next first frame
    * - Core reset alone
-     - Frames in flight are dropped as in 1.0. ``STATUS`` [8:5] reads ``0xF`` until a frame starts, and the next frame, a first frame, samples ``STRIP_EN``
+     - Frames in flight are dropped as in 1.0. ``STATUS`` [8:5] reads ``0xF`` until a frame starts, and the next frame, a first frame, samples ``STRIP_EN``. With ``STRIP_EN`` not ``0xF`` that frame waits for the strips' read-ahead as given above
    * - AXI access to ``STRIP_EN`` or ``STATUS`` in the first cycle after either reset ends
      - Answered as any access at that time: after an AXI reset no transfer is accepted for three AXI cycles, after a core reset the access is answered at once with the values above
 
@@ -600,13 +644,13 @@ the compact top and behaves as 1.1 except for these items:
      - [0] ``TRIGGER`` and [1] ``CLEAR`` as in 1.0. [2] ``CLEAR_DROPPED``: ``TRIG_DROPPED`` returns to 0. Writing 1 acts once, reads give 0
 
 A write of 1 to ``COMMAND.CLEAR_DROPPED`` with ``s_axi_wstrb[0]`` set crosses
-to the core as ``TRIGGER`` and ``CLEAR`` do. It acts in the core cycle in
-which the command reaches the sequencer, and ``TRIG_DROPPED`` reads 0 through
-the AXI port at most two core cycles later. Triggers dropped after that cycle
-are counted from 0 again. Like the other command bits, it is dropped when it
-is written during a core reset, and a write that has not yet reached the core
-when an AXI reset asserts is lost. The count is reset by the core reset only,
-as before.
+to the core as ``TRIGGER`` and ``CLEAR`` do. It acts in the cycle after the
+AXI edge that accepts it, and ``TRIG_DROPPED`` is 0 from the next edge. A
+read accepted at the same AXI edge as the write still returns the old count.
+Triggers dropped after that cycle are counted from 0 again. Like the other
+command bits, it is dropped when it is written during a core reset (section
+Resets gives the edges). A ``COMMAND`` write accepted before an AXI reset
+asserts still acts. The count is reset by the core reset only, as before.
 
 .. list-table:: Where requests meet in 2.1
    :header-rows: 1
@@ -621,10 +665,12 @@ as before.
      - ``TRIG_DROPPED`` reads 0 and counts again from there
    * - ``CLEAR_DROPPED`` while the gates are closed
      - It acts, since the sequencer runs on the free clock, and the gates stay closed
-   * - ``CLEAR_DROPPED`` written during a core reset, or with an AXI reset asserted before it reaches the core
+   * - ``CLEAR_DROPPED`` written during a core reset
      - Ignored. ``TRIG_DROPPED`` reads 0 after the core reset in any case
+   * - AXI reset asserted after a ``CLEAR_DROPPED`` write is accepted
+     - A ``COMMAND`` write accepted before an AXI reset asserts still acts
    * - AXI access in the first cycle after either reset ends
-     - Answered as in 1.1. A ``CLEAR_DROPPED`` write accepted then acts as any other
+     - Answered as in 1.1. A ``CLEAR_DROPPED`` write acts as any other ``COMMAND`` write, so after a core reset it acts when it is accepted at edge 11 or later
 
 Partition ports
 ---------------
@@ -737,6 +783,10 @@ port budgets are in the specification.
      - out
      - 5
      - Words of that burst, its header included, with ``out_burst_done``
+   * - ``out_burst_last``
+     - out
+     - 1
+     - 1 when that burst holds the strip's last word of its frame, with ``out_burst_done``
    * - ``busy``
      - out
      - 1
@@ -771,7 +821,10 @@ grants a strip only as many bursts as it has announced, and only while the
 link FIFO has room for the burst and the frame's trailer and next header. The
 merger takes the strips round robin: after picking strip s it looks at
 strips s+1, s+2, s+3 and s, in that order (modulo 4), and picks the first
-that has an announced burst, is not masked after its last word, and has no
-burst still arriving. After a core reset the search starts at strip 0. So
-while every strip of a frame has bursts waiting, the bursts on the link come
-from the strips in turn.
+that has an announced burst, is not masked and is not already picked. A strip
+is masked from the grant of its burst with ``out_burst_last`` set until the
+frame's trailer is written. It can be picked again while its previous burst
+is still arriving, so the merger does not slow a strip that sends alone.
+After a core reset the search starts at strip 0. So while every strip of a
+frame has bursts waiting, the bursts on the link come from the strips in
+turn.
