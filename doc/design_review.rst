@@ -18,7 +18,9 @@ LEF before its floorplan was written. TR-1 to TR-5 come from
 reading the release 3.0 plan, the 83.33 MHz speed grade, against the
 requirements and the whole plan; TR-1 was checked against the released
 constraints and the sign-off command's port-budget rule, is not a fault
-and is kept with its reason. Each row gives the
+and is kept with its reason. GR-3 and RR-1 to RR-2 are faults of the
+delivered 3.0 RTL against the requirements and the interface, which
+release 3.1 mends. Each row gives the
 failing case, the fix now in the design and the test or run that covers it. A
 run marked open has not been made yet.
 
@@ -213,17 +215,17 @@ run marked open has not been made yet.
        assertion that at most one strip delivers a word per cycle.
      - Bench runs ``sparse_dense`` and ``workload``
    * - GR-3
-     - low
-     - A strip is not picked again until its previous burst has arrived
-       whole, since only the arrival shows whether it ended with ``last``.
-       With one strip alone holding bursts, each burst waits for the one
-       before, which leaves five idle cycles per burst at the merger
-       (counted from the RTL). With the 6-word bursts of depth 12 such a
-       strip fills 6 of 11 link cycles.
-     - None in the RTL. The link FIFO hides the gaps while it holds a
-       backlog, and with two or more strips holding bursts they cost nothing.
-     - Not measured alone. The ``workload`` and ``moderate`` figures include
-       it
+     - medium
+     - A strip picked only once its previous burst has arrived whole (the
+       arrival being the first sign of ``last``) leaves one dense strip alone
+       five idle cycles per 6-word burst: 0.546 link words a cycle against
+       its packer's 0.800, so a detector triggered at the packer's rate drops
+       about a third of its triggers whenever one strip is hot.
+     - Each announcement carries ``out_burst_last``, and granting that burst
+       masks the strip, so its next burst is granted while the one before is
+       in flight (release 3.1).
+     - ``dense_strip`` and ``dense_random`` hold a lone dense strip to 95% of
+       its packer's rate and fail on 3.0's RTL (r38)
 
    * - CR-1
      - medium
@@ -598,6 +600,27 @@ run marked open has not been made yet.
        capture -0.667 ns), and every 2.1 path group is listed at the
        grade.
      - The grade's first timing record, by path group (r29)
+   * - RR-1
+     - medium
+     - The trigger pin's samples and the command toggles' copies follow
+       their inputs through the core reset, so a rise sampled at edge 10
+       after ``rst_n`` rises, or a ``COMMAND`` write accepted at AXI edge
+       10, is compared after the reset ends and starts a frame at edge 11.
+     - The pin and the commands are heard from the second cycle after the
+       core reset ends (release 3.1).
+     - ``reset_edges``, at edges 8 to 12 for the pin and the command, fails
+       on 3.0's RTL (r38)
+   * - RR-2
+     - medium
+     - After a core reset the strips refill their frame-buffer read-ahead by
+       themselves, while the busy register still shows them idle, so a first
+       frame with new enables triggered at edge 14 starts with the strips
+       busy and the assertion ``enable_drained`` fails on legal input.
+     - The drain also reads the strips' and datapath flags of the cycle, so
+       such a start waits until the read-ahead ends; a start before the flags
+       show it is harmless, since the read-ahead carries no frame data.
+     - ``reset_first_frame``, a trigger acting at each edge from 12 to 31
+       with the assertions on, fails on 3.0's RTL (r38)
 
 The same readings found these parts of the plan sound: the 4-cycle frame-buffer
 round trip and the half-cycle read capture, the row layout with two-byte masks,

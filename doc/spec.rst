@@ -120,7 +120,10 @@ With the plan's 8 credits the loop would limit an empty frame to
 
 Frames follow one another with no gap. A pending trigger, or ``CONTINUOUS``,
 starts the next frame at the edge that loads the last request of the running
-one, and the next frame's group 0 follows at the next edge.
+one, and the next frame's group 0 follows at the next edge. In general the
+sequencer loads a frame's first request at the edge after its start, however
+the frame starts, while every strip has a credit, and otherwise as soon as
+every strip has one.
 
 Stages
 ~~~~~~
@@ -307,10 +310,11 @@ Top datapath
 Merger
 ~~~~~~
 
-The top registers all strip outputs (data, valid, last, burst done and
-length). For each strip the merger keeps the lengths of the announced bursts in
-a queue of 16 entries, enough for a FIFO of the largest depth full of two-word
-bursts. It grants a strip only for a burst that has been announced and not yet
+The top registers all strip outputs (data, valid, last, burst done, length
+and the burst's last flag). Each strip announces a burst with its length and
+with ``out_burst_last``, which is 1 when the burst holds the strip's last word
+of the frame. For each strip the merger keeps both in a queue of 16 entries,
+enough for a FIFO of the largest depth full of two-word bursts. It grants a strip only for a burst that has been announced and not yet
 granted, so no strip is granted a burst that is still being written. This
 replaces the plan's ``out_burst_ready`` level flag, which was registered in the
 strip and again at the top and could still show a burst for two cycles after it
@@ -320,8 +324,8 @@ The merger works in two stages:
 
 - The pick stage chooses, in the round-robin order of the Abidjan-ZSE
   interface, section Partition ports, among the strips that have an announced
-  burst, are not masked, have no burst in flight and are not already picked.
-  It loads the strip and the length at the head of its queue.
+  burst, are not masked and are not already picked. It loads the strip, the
+  length and the last flag at the head of its queue.
 - The grant stage pulses that strip's ``out_grant`` register when the pick is
   valid, the slot counter is zero and the link FIFO has room, and it loads the
   slot counter with the length less one.
@@ -331,15 +335,13 @@ one. All strips answer a grant after the same fixed delay, so the next
 burst's first word follows the previous burst's last word with no idle cycle.
 The pick for the next burst is made while the current one is sent.
 
-A strip is not picked again until its previous burst has arrived whole,
-because only the arrival shows whether that burst ended with ``last`` (a
-burst of full length can be the strip's last). With two or more strips holding
-bursts this costs nothing. With one strip alone, each of its bursts waits for
-the one before, and we count five idle cycles per burst at the merger from the
-RTL. At depth 12 a strip alone therefore fills only 6 of 11 link cycles, for
-example at the end of a frame in which one strip is much denser than the
-others. This has not been measured. The link FIFO hides it while it holds a
-backlog.
+A strip can be picked again while its previous burst is in flight, since
+the last flag comes with the announcement, so one strip alone fills every
+link cycle that its packer fills. The merger counts the words granted and not
+yet arrived for each strip, and a word without a grant fails an assertion.
+One dense strip alone leaves the block at 99% of its packer's rate (0.793 of
+0.800 words a cycle), and a strip hit at random in half its pixels at 98%
+(0.821 of 0.839), in the runs ``dense_strip`` and ``dense_random`` (r38).
 
 Each grant reserves its burst length in the link FIFO, and the first grant of a
 frame also reserves the header and the trailer. The merger grants only while
@@ -348,8 +350,9 @@ the reservation leaves room for the longest burst that the port can announce
 (GR-1). The first grant of a frame also waits while three trailers are queued
 in the link FIFO.
 
-A strip is masked when its ``last`` word arrives and unmasked when the framer
-has written the trailer. A strip that runs ahead into the next frame therefore
+A strip is masked when its burst with the last flag is granted and unmasked
+when the framer has written the trailer. A ``last`` word that arrives while
+its strip is not masked fails an assertion. A strip that runs ahead into the next frame therefore
 waits, and no frame carries a word of the next one (DR-2). The mask cannot
 stop the block. Every request of a frame is sent before the first request of
 the next, so a strip that is still in the old frame already holds all of its
@@ -715,7 +718,12 @@ pins is 10, and the windows above have several cycles of margin.
 After the reset the next frame is a first frame with frame number 0.
 Commands written during the core reset are dropped, since the ``clk`` side
 follows the toggles while it is in reset. Triggers during the reset are
-ignored.
+ignored. The pin's samples and the toggles' copies still follow their inputs
+at the reset's last edge, so the sequencer compares them only from the
+second cycle after the reset ends (``core_running``, one edge behind
+``core_reset_n``). A ``frame_trigger`` rise sampled at edge 10 or earlier
+after ``rst_n`` rises, and a ``COMMAND`` write accepted at edge 10 or
+earlier, are ignored, and both act from edge 11 on (run ``reset_edges``).
 
 AXI reset and power-on
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1200,13 +1208,20 @@ so one register in each unit holds the enables of every frame in flight and
 no queue is needed. A queue carrying the enables with each frame would need
 one entry for every frame between the sequencer's start and the framer's
 trailer, which a stalled link and empty frames make large. The wait ends when
-every credit is back, no frame is running and neither the strips nor the
-datapath report busy, the terms that let the clock gates close. The busy
-register shows the strips two cycles back and the top datapath one cycle
-back, and with every credit back and no frame running nothing can have
-entered either since, so one such cycle is enough. While a start is held,
-its trigger is kept as pending, also one that ``CONTINUOUS`` gave at the
-last request.
+every credit is back, no frame is running, the busy register is low and the
+strips' ``busy`` ports and the datapath's busy flag of the same cycle are low
+as well. The busy register alone shows the strips two cycles back and the
+datapath one cycle back, which is not enough after a core reset: the strips
+then refill their frame-buffer read-ahead by themselves (eight reads each),
+with no frame and no credit out, and report busy one cycle after they start.
+With the flags of the cycle, a first frame with new enables that is triggered
+in the read-ahead waits until it ends, at edge 28 after ``rst_n`` rises
+(r38). A start in the read-ahead's first cycle, before the flags show it, is
+harmless, since the read-ahead carries no frame data and the enables reach
+the strips only through the hit gates. The assertion ``enable_drained``
+holds every such start to the flags of its cycle. While a start is held, its
+trigger is kept as pending, also one that ``CONTINUOUS`` gave at the last
+request.
 
 Hit gates
 ~~~~~~~~~
@@ -2190,6 +2205,65 @@ testbench prints without a bound (r31). The project's own
 ``make check-grade-throughput`` holds the workload and moderate runs on
 the grade's RTL to the goal of 5,067 Mb/s. It passes at 5,323 and
 5,300 Mb/s and fails on this mutant (``check-grade-throughput-bad``).
+
+Release 3.1: repairs
+--------------------
+
+Release 3.1 mends three faults of the 3.0 RTL and lays both levels of the
+grade out again from the mended RTL, at 12.000 ns with the grade's
+constraints, tap table and spare rules. The repairs are a third patch set,
+``eco/repairs``, on the 2.1 copy, which stays as released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Repair
+     - Run
+   * - One dense strip alone left the block at 0.546 link words a cycle
+       against its packer's 0.800 (GR-3)
+     - The burst announcement carries ``out_burst_last``, and the merger
+       grants a strip's next burst while one is in flight (section Merger)
+     - ``dense_strip``, ``dense_random``
+   * - A trigger rise sampled, or a ``COMMAND`` write accepted, at edge 10
+       after ``rst_n`` rises started a frame (RR-1)
+     - The pin and the commands are heard from the second cycle after the
+       core reset (section Core reset sequence)
+     - ``reset_edges``
+   * - ``enable_drained`` failed on a first frame with new enables
+       triggered after a core reset (RR-2)
+     - The drain reads the strips' and datapath flags of the cycle as well
+       (section Release 1.1)
+     - ``reset_first_frame``
+
+Each of the four runs fails on the 3.0 RTL (``make repair-runs-bad``) and
+passes on the 3.1 RTL, its synthesis and its final netlists.
+
+Two changes serve the layout. The scan bypass multiplexers of the resets
+are one kit cell each (``zse_scan_mux``), which synthesis keeps whole:
+merged into the logic around it, the core reset's multiplexer kept a
+consensus term that ``scan_mode`` at 0 does not cut, and ``rst_n`` then
+reached the whole core reset tree under sign-off's 5.0 ns bound. The
+sequencer loads the frame information in every cycle that wants a start,
+so that the start, which now waits for the strips' ``busy`` ports of its
+cycle, drives fewer loads. The post-route ECO stage of the grade times the
+reset pins with sign-off's bound (``RESET_BOUND``).
+
+The grade's spare rules change in three points. A control register in an
+SRAM gap, or one that placement puts beyond the channel reach of every
+place beside the control logic, is reached as any register. Drawn from a
+placed layout, a cluster in the pin rows stands only where its cells and
+flops find free sites within 40 um, clear of the keep-outs. The final
+layout has 29 clusters, 590 cells and 4,182 um2, and meets every rule.
+
+Both levels gave SIGNOFF PASS with ``--record`` (r38), the partition with
+setup +0.874 ns and hold +0.066 ns, the top with setup +0.175 ns (+0.185 ns
+flat, from a strip's ``busy`` through the drain) and hold +0.140 ns.
+Insertion is 5.607 ns at ss and skew 0.640 ns. The workload and moderate
+runs give 5,325 and 5,310 Mb/s, and one dense strip alone 0.793 link words
+a cycle. Idle power is 1.87% of the workload figure at ss and 1.24% at tt,
+and the top's static drop is 0.414%. Every own check passes. The
+global-route overflow is 21 edges, 24 after repair.
 
 Changes from the plan
 ---------------------

@@ -446,6 +446,19 @@ something follows the table, in the file named in the first column.
      - 
      - 
      - 
+   * - `r38 <r38_repairs_grade_layout.rst>`_
+     - 2c73042 to HEAD
+     - zse_strip_83, zse_top_83
+     - release 3.1: the repaired copy laid out again; five top layouts
+       (reset path through a merged bypass multiplexer, spare plan cases,
+       a drain path); SIGNOFF PASS with --record on both (28 and 30
+       checks), own checks and every grade check PASS
+     - +0.874 (strip_83), +0.175 (top_83); flat +0.185
+     - 0
+     - +0.066 (strip_83), +0.140 (top_83)
+     - 21, 24 after repair
+     - 0 (kit deck)
+     - 134,658 (top)
 
 Releases
 --------

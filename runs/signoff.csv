@@ -13,20 +13,20 @@ zse_strip,setup_slack_ns,1.36874
 zse_strip,synth_cells,18388
 zse_strip,timed_endpoints,21472
 zse_strip,wire_length_um,912956
-zse_strip_83,bench_link_mbps,5323
-zse_strip_83,bench_moderate_mbps,5300
-zse_strip_83,cell_area_um2,266090
+zse_strip_83,bench_link_mbps,5325
+zse_strip_83,bench_moderate_mbps,5310
+zse_strip_83,cell_area_um2,265069
 zse_strip_83,core_area_um2,410446
 zse_strip_83,die_area_um2,416920
 zse_strip_83,excepted_endpoints,8
 zse_strip_83,exceptions,3
-zse_strip_83,hold_slack_ns,0.059051
+zse_strip_83,hold_slack_ns,0.066078
 zse_strip_83,period_ns,12
-zse_strip_83,power_mw,29.5215
-zse_strip_83,setup_slack_ns,0.867667
-zse_strip_83,synth_cells,18427
-zse_strip_83,timed_endpoints,21472
-zse_strip_83,wire_length_um,924452
+zse_strip_83,power_mw,29.2689
+zse_strip_83,setup_slack_ns,0.874021
+zse_strip_83,synth_cells,18492
+zse_strip_83,timed_endpoints,21478
+zse_strip_83,wire_length_um,896981
 zse_top,bench_link_mbps,4790
 zse_top,bench_moderate_mbps,4770
 zse_top,cell_area_um2,123541
@@ -43,21 +43,21 @@ zse_top,synth_cells,6419
 zse_top,timed_endpoints,11762
 zse_top,wire_length_um,1.13196e+06
 zse_top_83,bench_disabled_frame_cycles,1024
-zse_top_83,bench_link_mbps,5323
-zse_top_83,bench_moderate_mbps,5300
-zse_top_83,cell_area_um2,131425
+zse_top_83,bench_link_mbps,5325
+zse_top_83,bench_moderate_mbps,5310
+zse_top_83,cell_area_um2,134658
 zse_top_83,core_area_um2,4.46045e+06
 zse_top_83,die_area_um2,4.59128e+06
-zse_top_83,excepted_endpoints,40
+zse_top_83,excepted_endpoints,38
 zse_top_83,exceptions,8
-zse_top_83,hold_slack_ns,0.120317
+zse_top_83,hold_slack_ns,0.140438
 zse_top_83,max_delays_ns,5
 zse_top_83,period_ns,12
-zse_top_83,power_mw,195.802
-zse_top_83,setup_slack_ns,0.272168
-zse_top_83,synth_cells,6803
-zse_top_83,timed_endpoints,11927
-zse_top_83,wire_length_um,1.05776e+06
+zse_top_83,power_mw,195.046
+zse_top_83,setup_slack_ns,0.174818
+zse_top_83,synth_cells,6795
+zse_top_83,timed_endpoints,12216
+zse_top_83,wire_length_um,1.04548e+06
 zse_top_compact,bench_disabled_frame_cycles,1024
 zse_top_compact,bench_link_mbps,4790
 zse_top_compact,bench_moderate_mbps,4770

@@ -1,4 +1,4 @@
-# Release 3.0: the compact top at 83.33 MHz, with the 2.1 function in its base
+# Release 3.1: the compact top at 83.33 MHz with the repaired 2.1 function
 include = ["signoff/zse_top_83.limits.toml", "signoff/zse_top_compact.sources.toml"]
 design = "designs/zse_top_83.json"
 patience = 3
