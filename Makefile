@@ -252,7 +252,7 @@ signoff-runs:
 signoff-checks-grade:
 	@status=0; \
 	for target in grade-own-checks grade-released-runs check-grade-views check-grade-throughput check-grade-throughput-bad \
-	        check-grade-density check-grade-density-bad; do \
+	        check-grade-density check-grade-density-bad grade-mutant-proofs; do \
 	    $(MAKE) --no-print-directory -j 1 $$target || status=1; \
 	done; \
 	exit $$status

@@ -54,3 +54,14 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   output wire [31:0] dout1
 );
 endmodule
+
+module sky130_fd_sc_hd__mux2_1 (
+  input  wire A0,
+  input  wire A1,
+  input  wire S,
+  output wire X
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule

@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import pathlib
 import re
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
+# MUTANT_SOURCES names another copy of rtl/, such as the repaired one
+SOURCE_ROOT = pathlib.Path(os.environ.get("MUTANT_SOURCES", ROOT))
 SOURCES = ["rtl/common", "rtl/strip", "rtl/top"]
 
 
@@ -72,7 +75,7 @@ def main():
 
     files = {}
     for folder in SOURCES:
-        for path in sorted((ROOT / folder).glob("*.v")):
+        for path in sorted((SOURCE_ROOT / folder).glob("*.v")):
             files[f"{folder}/{path.name}"] = path.read_text()
     if args.mutant != "none":
         MUTANTS[args.mutant](files)

@@ -134,6 +134,14 @@ check-grade-throughput-bad:
 	    echo "the check passed a bad input: mutant 97"; exit 1; fi; \
 	echo "the check failed on mutant 97, as it must"
 
+# MUTANT PROOFS
+# The proofs of the mutant check's lock-up latch and frame queue survivors
+# (formal/formal.mk), on the repaired copy.
+.PHONY: grade-mutant-proofs grade-mutant-proofs-bad
+grade-mutant-proofs grade-mutant-proofs-bad: grade-%: grade-repair-sources
+	MUTANT_SOURCES=$(GRADE_SRC) $(MAKE) --no-print-directory $* \
+	    FORMAL_DIR=$(GRADE_BUILD)/formal MUTANT_EQUIV_DIR=$(GRADE_BUILD)/formal/equiv
+
 # DENSITY
 # The kit's chip-level density deck on the grade top's final GDS, and on a
 # copy with met1 over the whole die, which must fail (flow/check/checks.mk).
