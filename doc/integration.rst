@@ -1489,6 +1489,28 @@ needs new base layers.
 The fix uses ten of the spares, in clusters 23 and 24 at the left end of
 the channel under the partitions.
 
+Release 3.1
+-----------
+
+Release 3.1 is the block to integrate: the compact top at the 83.33 MHz
+grade, ``zse_top`` with four ``zse_strip`` partitions synthesized and laid
+out at 12.000 ns (``clk_axi`` at 24.000 ns) from the repaired RTL. Its
+outline, pin sides, SRAMs, supply straps and clock structure are those of
+2.1. For software and for the receiver it differs from 2.1 in three points,
+which the interface gives: one dense strip alone leaves at its packer's
+rate, a ``frame_trigger`` rise sampled or a ``COMMAND`` write accepted up to
+edge 10 after ``rst_n`` rises is ignored, and after a core reset a first
+frame with new enables waits for the strips' read-ahead (up to edge 27).
+The partition adds the internal port ``out_burst_last``.
+
+``make grade-views`` builds the hand-off views in
+``build/grade83/zse_top_compact/views`` (LEF, Liberty at ss, tt and ff,
+SDC) and beside the final database in ``build/grade83/zse_top_compact/final``
+(GDS, netlist, SPEF); the partition's stand in
+``build/grade83/zse_strip/views``. The top carries 29 spare clusters,
+590 cells and 4,182 um2, drawn from its placed layout and named
+``spare_NN_KIND_N`` as in 2.1 (r38, r39).
+
 Hand-off views
 --------------
 

@@ -2256,8 +2256,10 @@ placed layout, a cluster in the pin rows stands only where its cells and
 flops find free sites within 40 um, clear of the keep-outs. The final
 layout has 29 clusters, 590 cells and 4,182 um2, and meets every rule.
 
-Both levels gave SIGNOFF PASS with ``--record`` (r38), the partition with
-setup +0.874 ns and hold +0.066 ns, the top with setup +0.175 ns (+0.185 ns
+Both levels gave SIGNOFF PASS with ``--record`` (r38), and the clean
+``make signoff`` of release 3.1 (r39) gave the same layouts with SIGNOFF
+PASS with ``--record`` and then with ``--release``. The partition has
+setup +0.874 ns and hold +0.066 ns, the top setup +0.175 ns (+0.185 ns
 flat, from a strip's ``busy`` through the drain) and hold +0.140 ns.
 Insertion is 5.607 ns at ss and skew 0.640 ns. The workload and moderate
 runs give 5,325 and 5,310 Mb/s, and one dense strip alone 0.793 link words

@@ -459,12 +459,38 @@ something follows the table, in the file named in the first column.
      - 21, 24 after repair
      - 0 (kit deck)
      - 134,658 (top)
+   * - `r39 <r39_release31_clean_59e545d.rst>`_
+     - 59e545d
+     - zse_strip_83, zse_top_83
+     - make signoff from an empty folder, exit 0 in 18 minutes: SIGNOFF
+       PASS with --record on both, every figure as recorded, every grade
+       check PASS; release bars PASS on both (release 3.1); final DEFs as
+       r38
+     - as r38
+     - 0
+     - as r38
+     - as r38
+     - 0 (kit deck)
+     - as r38
 
 Releases
 --------
 
 How each release was reached and signed off, in the order of the
 releases. The README's table of releases gives their commits and runs.
+
+Release 3.1 is commit 59e545d. It mends three faults of the 3.0 RTL with
+a third patch set, ``eco/repairs``, and lays both levels of the grade out
+again from the repaired copy (r38). Run r39 rebuilt them there from an
+empty build folder with ``make signoff``, which now builds the delivered
+design alone, and ended with exit 0 after 18 minutes: SIGNOFF PASS with
+``--record`` on ``zse_strip_83`` and ``zse_top_83``, with
+``runs/signoff.csv`` unchanged, every own check and grade check passing,
+and the final DEFs of r38. ``signoff run --release`` then gave SIGNOFF
+PASS on both. The commits after 59e545d add the mutant proofs on the
+repaired copy to ``make signoff`` (run on r38's build) and change the
+README and the records. The flows of releases 1.0 to 2.1 run at
+f4d28d5.
 
 Release 3.0 is commit f4d28d5. Run r36 rebuilt every level there from an
 empty build folder with ``make signoff``, which ended with exit 0 after

@@ -170,10 +170,15 @@ Not checked or left open
 
 - The sign-off mutant check's survivors are 9 and 97 at the partition and 4
   and 17 at the top: the lock-up latch mutants, the frame queue's
-  ``load_second`` and the packer's third stage. ``make mutant-proofs``
-  proves the same mutations equivalent on the 1.0 RTL, whose lock-up latch
-  and frame queue the repairs do not change; the proofs were not run on
-  the 3.1 RTL. The own throughput check kills 97.
+  ``load_second`` and the packer's third stage. The own throughput check
+  kills 97. After commit 59e545d, ``make grade-mutant-proofs`` ran the
+  project's proofs on the repaired copy on this build: ``lockup_open`` and
+  ``lockup_invert`` proved by the equivalence checker, ``frame_queue_pop``
+  by k-induction (context, pair and cover passed), in 2 min 40 s; and
+  ``make grade-mutant-proofs-bad`` refused its three output-changing
+  mutants with a difference or a trace, in 22 min 41 s. The formal cell
+  models gained the kit multiplexer that the reset bypass wrapper
+  instantiates.
 - The edges after a core reset in the interface (``STATUS[1]`` from edge
   14 to 26, the gates closed at edge 34) were measured with a probe
   simulation of the repaired RTL that is not in the repository; no bench
