@@ -1215,8 +1215,9 @@ datapath one cycle back, which is not enough after a core reset: the strips
 then refill their frame-buffer read-ahead by themselves (eight reads each),
 with no frame and no credit out, and report busy one cycle after they start.
 With the flags of the cycle, a first frame with new enables that is triggered
-in the read-ahead waits until it ends, at edge 28 after ``rst_n`` rises
-(r38). A start in the read-ahead's first cycle, before the flags show it, is
+in the read-ahead waits until it ends: a trigger acting at edge 14 to 27
+after ``rst_n`` rises starts it at edge 27, with its first request at edge
+28 (run ``reset_first_frame``, r38). A start in the read-ahead's first cycle, before the flags show it, is
 harmless, since the read-ahead carries no frame data and the enables reach
 the strips only through the hit gates. The assertion ``enable_drained``
 holds every such start to the flags of its cycle. While a start is held, its
