@@ -259,7 +259,8 @@ signoff-checks-grade:
 
 # CI
 # The README's test command, on the delivered design: the models'
-# self-tests, the lock, the sign-off command's function checks of both
+# self-tests, the lock, the repaired copy (made once, before the two
+# streams that read it), the sign-off command's function checks of both
 # levels on the repaired copy, the partition's flow through global
 # placement held to its targets, equivalence of that netlist with the RTL,
 # and the early constraint checks of both levels. The function checks (the
@@ -269,6 +270,7 @@ signoff-checks-grade:
 ci: model-test
 	$(MAKE) signoff-lock
 	$(MAKE) fix-model-test
+	$(MAKE) grade-repair-sources
 	$(MAKE) -j 2 --output-sync=recurse ci-function ci-layout
 
 ci-function:
