@@ -191,8 +191,7 @@ signoff-early-grade-strip:
 	$(GRADE_MAKE) synth-strip
 	$(SIGNOFF_RUN) signoff/zse_strip_83.toml --early $(GRADE_BUILD)/zse_strip/synth/zse_strip.v --out $(BUILD)/signoff/early_zse_strip_83
 
-signoff-early-grade-top:
-	$(GRADE_MAKE) grade-top-synth
+signoff-early-grade-top: grade-top-synth
 	$(SIGNOFF_RUN) signoff/zse_top_83.toml --early $(GRADE_BUILD)/eco/repairs/synth/zse_top.v --out $(BUILD)/signoff/early_zse_top_83
 
 endif
