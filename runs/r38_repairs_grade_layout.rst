@@ -183,6 +183,12 @@ Not checked or left open
   14 to 26, the gates closed at edge 34) were measured with a probe
   simulation of the repaired RTL that is not in the repository; no bench
   run checks them.
+- ``make grade-own-checks-bad`` and ``make grade-check-floorplan-bad``
+  ran on this build after the final layout and every check failed on its
+  bad input, among them the spare rules' redundant cluster, spare among
+  the control logic, spare in a gap, mouth spare and untied spare. No bad
+  layout tries the new branch for a control register in a gap or beyond
+  the channel reach of the control logic.
 - The flow's own view still reads -0.313 ns after the ECO stage, on paths
   into scan data pins (``u_link_fifo.link_data[63]/SCD``) timed at the core
   clock with ``scan_en`` free, which functional mode does not have; shift
