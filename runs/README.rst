@@ -488,8 +488,11 @@ design alone, and ended with exit 0 after 18 minutes: SIGNOFF PASS with
 ``runs/signoff.csv`` unchanged, every own check and grade check passing,
 and the final DEFs of r38. ``signoff run --release`` then gave SIGNOFF
 PASS on both. The commits after 59e545d add the mutant proofs on the
-repaired copy to ``make signoff`` (run on r38's build) and change the
-README and the records. The flows of releases 1.0 to 2.1 run at
+repaired copy to ``make signoff`` (run on r38's build), mend two faults
+of ``make ci``'s own rules that made it fail on a clean clone of 59e545d
+(two streams copying the repaired sources at once, and a nested build
+folder for the top's early check; CI then passed in 6 minutes on
+3dc8848), and change the README and the records. The flows of releases 1.0 to 2.1 run at
 f4d28d5.
 
 Release 3.0 is commit f4d28d5. Run r36 rebuilt every level there from an
