@@ -1509,7 +1509,7 @@ SDC) and beside the final database in ``build/grade83/zse_top_compact/final``
 (GDS, netlist, SPEF); the partition's stand in
 ``build/grade83/zse_strip/views``. The top carries 29 spare clusters,
 590 cells and 4,182 um2, drawn from its placed layout and named
-``spare_NN_KIND_N`` as in 2.1 (r38, r39).
+``spare_NN_KIND_N`` as in 2.1 (r38, r40).
 
 Hand-off views
 --------------

@@ -2258,7 +2258,7 @@ flops find free sites within 40 um, clear of the keep-outs. The final
 layout has 29 clusters, 590 cells and 4,182 um2, and meets every rule.
 
 Both levels gave SIGNOFF PASS with ``--record`` (r38), and the clean
-``make signoff`` of release 3.1 (r39) gave the same layouts with SIGNOFF
+``make signoff`` of release 3.1 (r40) gave the same layouts with SIGNOFF
 PASS with ``--record`` and then with ``--release``. The partition has
 setup +0.874 ns and hold +0.066 ns, the top setup +0.175 ns (+0.185 ns
 flat, from a strip's ``busy`` through the drain) and hold +0.140 ns.

@@ -472,6 +472,19 @@ something follows the table, in the file named in the first column.
      - as r38
      - 0 (kit deck)
      - as r38
+   * - `r40 <r40_release31_clean_5111407.rst>`_
+     - 5111407
+     - zse_strip_83, zse_top_83
+     - make signoff from an empty folder, exit 0 in 22 minutes, with the
+       mutant proofs: SIGNOFF PASS with --record on both, every figure as
+       recorded, every grade check PASS; release bars PASS on both
+       (release 3.1); final DEFs as r38
+     - as r38
+     - 0
+     - as r38
+     - as r38
+     - 0 (kit deck)
+     - as r38
 
 Releases
 --------
@@ -479,9 +492,10 @@ Releases
 How each release was reached and signed off, in the order of the
 releases. The README's table of releases gives their commits and runs.
 
-Release 3.1 is commit 59e545d. It mends three faults of the 3.0 RTL with
+Release 3.1 is commit 5111407. It mends three faults of the 3.0 RTL with
 a third patch set, ``eco/repairs``, and lays both levels of the grade out
-again from the repaired copy (r38). Run r39 rebuilt them there from an
+again from the repaired copy (r38). It was first named at 59e545d. Run r39
+rebuilt them there from an
 empty build folder with ``make signoff``, which now builds the delivered
 design alone, and ended with exit 0 after 18 minutes: SIGNOFF PASS with
 ``--record`` on ``zse_strip_83`` and ``zse_top_83``, with
@@ -492,8 +506,12 @@ repaired copy to ``make signoff`` (run on r38's build), mend two faults
 of ``make ci``'s own rules that made it fail on a clean clone of 59e545d
 (two streams copying the repaired sources at once, and a nested build
 folder for the top's early check; CI then passed in 6 minutes on
-3dc8848), and change the README and the records. The flows of releases 1.0 to 2.1 run at
-f4d28d5.
+3dc8848), and change the README and the records. Run r40 then did the
+same at 5111407, where ``make signoff`` also runs the mutant proofs on the
+repaired copy: exit 0 after 22 minutes, SIGNOFF PASS with ``--record`` on
+both levels with ``runs/signoff.csv`` unchanged, every check and proof
+passing, the final DEFs of r38, and SIGNOFF PASS with ``--release`` on
+both. The flows of releases 1.0 to 2.1 run at f4d28d5.
 
 Release 3.0 is commit f4d28d5. Run r36 rebuilt every level there from an
 empty build folder with ``make signoff``, which ended with exit 0 after
